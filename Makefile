@@ -93,9 +93,77 @@ $(GLOBAL_ROUTE): | $(CTS)
 	$(call run,global_route,CTS_DB=$(FLOW)/cts.odb GRT_DB=$(FLOW)/grt.odb FUNC_SDC=$(FUNC_SDC) \
 	  REPORT_DIR=$(REPORTS) $(OPENROAD) flow/global_route.tcl,$(GLOBAL_ROUTE_KEY))
 
-# floorplan and scan targets on the placed database
-CHECK_DB ?= $(FLOW)/place.odb
-check-floorplan: | $(PLACE)
+# detailed route, antenna rounds and fill
+DETAIL_ROUTE_KEY := $(call key,flow/detail_route.tcl flow/checks.tcl flow/config.tcl,$(GLOBAL_ROUTE_KEY))
+DETAIL_ROUTE := $(STAMPS)/detail_route.$(DETAIL_ROUTE_KEY)
+detail_route: $(DETAIL_ROUTE)
+$(DETAIL_ROUTE): | $(GLOBAL_ROUTE)
+	$(call run,detail_route,GRT_DB=$(FLOW)/grt.odb ROUTE_DB=$(FLOW)/route.odb REPORT_DIR=$(REPORTS) \
+	  $(OPENROAD) flow/detail_route.tcl,$(DETAIL_ROUTE_KEY))
+
+# final database, def, netlist and picture
+FINISH_KEY := $(call key,flow/finish.tcl flow/checks.tcl flow/config.tcl,$(DETAIL_ROUTE_KEY))
+FINISH := $(STAMPS)/finish.$(FINISH_KEY)
+finish: $(FINISH)
+$(FINISH): | $(DETAIL_ROUTE)
+	$(call run,finish,ROUTE_DB=$(FLOW)/route.odb FLOW_DIR=$(FLOW) REPORT_DIR=$(REPORTS) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl,$(FINISH_KEY))
+
+# gds with the cells' and memories' layouts
+PDK_REF := $(PDK_ROOT)/sky130A/libs.ref
+GDS_KEY := $(call key,flow/gds.py,$(FINISH_KEY))
+GDS := $(STAMPS)/gds.$(GDS_KEY)
+gds: $(GDS)
+$(GDS): | $(FINISH)
+	$(call run,gds,KLAYOUT_TECH=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt FINAL_DEF=$(FLOW)/final.def \
+	  LEF_FILES="$(PDK_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	  $(PDK_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(FLOW)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef" \
+	  GDS_FILES="$(PDK_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	  $(PDK_REF)/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds" \
+	  FINAL_GDS=$(FLOW)/final.gds $(PYTHON_EXE) flow/gds.py,$(GDS_KEY))
+
+# parasitics, one corner a session
+HANDOFF := $(FLOW)/views_out
+CORNERS := slow typical fast
+SPEF_KEY := $(call key,flow/extract.tcl flow/config.tcl,$(FINISH_KEY))
+SPEF := $(foreach corner,$(CORNERS),$(STAMPS)/spef_$(corner).$(SPEF_KEY))
+spef: $(SPEF)
+$(STAMPS)/spef_%.$(SPEF_KEY): | $(FINISH)
+	$(call run,spef_$*,CORNER=$* FINAL_DB=$(FLOW)/final.odb SPEF=$(FLOW)/spef/$*.spef \
+	  $(OPENROAD) flow/extract.tcl,$(SPEF_KEY))
+
+# slack at both corners and the clock tree on the extracted wires
+ROUTE_REPORT_KEY := $(call key,flow/final_report.tcl $(CLOCK_REPORT),$(SPEF_KEY))
+ROUTE_REPORT := $(STAMPS)/route_report.$(ROUTE_REPORT_KEY)
+route_report: $(ROUTE_REPORT)
+$(ROUTE_REPORT): | $(SPEF)
+	$(call run,route_report,FINAL_DB=$(FLOW)/final.odb SPEF_DIR=$(FLOW)/spef FUNC_SDC=$(FUNC_SDC) \
+	  REPORT_DIR=$(REPORTS) $(OPENROAD) flow/final_report.tcl,$(ROUTE_REPORT_KEY))
+	$(call run,route_clocks,CLOCK_DB=$(FLOW)/final.odb SPEF_DIR=$(FLOW)/spef FUNC_SDC=$(FUNC_SDC) \
+	  CLOCK_REPORT=$(REPORTS)/route_clocks.txt $(OPENROAD) scripts/clock_report.tcl,$(ROUTE_REPORT_KEY))
+
+# hand-off views: netlist, parasitics, abstract, timing models and constraints
+views: $(SPEF) | $(FINISH)
+	mkdir -p $(HANDOFF)/model
+	cp $(FLOW)/final.v $(HANDOFF)/prml.v
+	cp constraints/prml_func.sdc constraints/prml_shift.sdc constraints/prml_common.tcl $(HANDOFF)/
+	FINAL_DB=$(FLOW)/final.odb ABSTRACT_LEF=$(HANDOFF)/prml.lef $(OPENROAD) flow/abstract.tcl \
+	  > $(LOGS)/abstract.log 2>&1 || { tail -20 $(LOGS)/abstract.log; exit 1; }
+	cp constraints/prml_func.sdc $(HANDOFF)/model/
+	sed '/set_driving_cell .*core_clk hclk/d' constraints/prml_common.tcl > $(HANDOFF)/model/prml_common.tcl
+	for corner in $(CORNERS); do \
+	  cp $(FLOW)/spef/$$corner.spef $(HANDOFF)/prml_$$corner.spef; \
+	  CORNER=$$corner FINAL_DB=$(FLOW)/final.odb MODEL_SDC=$(HANDOFF)/model/prml_func.sdc \
+	    SPEF=$(FLOW)/spef/$$corner.spef LIBERTY=$(HANDOFF)/prml_$$corner.lib \
+	    $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: cts global_route detail_route finish gds spef route_report views
+
+# floorplan and scan targets; utilization is a starting figure, so the default is the
+# database before repair
+CHECK_DB ?= $(FLOW)/global_place.odb
+check-floorplan: | $(GLOBAL_PLACE)
 	FLOW_CONFIG=flow/config.tcl CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 # the check must fail once the settings expect unmirrored memories
@@ -115,10 +183,15 @@ ci-flow: | $(GLOBAL_PLACE)
 ci:
 	bash scripts/ci_checks.sh
 
+# the whole sign-off from a clean checkout: layout, hand-off views, the command and the
+# project's own scripts
+signoff: gds route_report views
+	bash scripts/signoff_checks.sh
+
 clean:
 	rm -rf $(FLOW)
 
-.PHONY: power-sources model cases picture synth floorplan global_place place check-floorplan check-floorplan-selftest ci-flow ci clean
+.PHONY: power-sources model cases picture synth floorplan global_place place check-floorplan check-floorplan-selftest ci-flow ci signoff clean
 
 # readme picture, committed; made from the routed database once it exists
 PICTURE_DB ?= $(FLOW)/place.odb
@@ -133,9 +206,10 @@ model:
 cases:
 	python3 model/gen_cases.py
 
-# ir feed points at the met5 crossings of the integration notes, committed
+# ir feed points at the met5 crossings of the integration notes, committed; the
+# straps are fixed at the floorplan
 power-sources:
-	POWER_DB=$(FLOW)/final.odb POWER_TOML=signoff/power_sources.toml \
+	POWER_DB=$(FLOW)/floorplan.odb POWER_TOML=signoff/power_sources.toml \
 	  openroad -exit -no_init -threads 1 scripts/power_sources.tcl
 
 

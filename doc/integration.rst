@@ -55,17 +55,18 @@ apart:
 =======  ===========  ===========  ==========================
 pair     VPWR y (um)  VGND y (um)  over
 =======  ===========  ===========  ==========================
-0        40           48           south band
-1        210          218          reliability buffer row
-2        380          388          reliability buffer row
-3        550          558          middle band
-4        720          728          middle band
-5        890          898          metric store row
-6        1060         1068         metric store row
-7        1230         1238         north band
+0        18           26           south band
+1        178          186          reliability buffer row
+2        338          346          reliability buffer row
+3        498          506          middle band
+4        658          666          middle band
+5        818          826          metric store row
+6        978          986          metric store row
+7        1138         1146         north band
 =======  ===========  ===========  ==========================
 
-The pitch is 170 um. Each strap is joined by via4 to every met4 strap of its
+The pitch is 160 um. The south band spans only 10.88 to 31.10 um, so pair 0
+has little room to move. Each strap is joined by via4 to every met4 strap of its
 net that it crosses in a band. The SRAMs have no met5 obstruction, so the
 straps may pass over them. The block's static IR drop is computed with feed
 points only at these crossings and is held within 3% of the supply on each

@@ -467,10 +467,12 @@ north band               sample pipelines, forward branch metrics and ACS
                          registers near the middle of the north edge
 metric store row         four metric stores
 middle band              sample store, acquisition and backward recursions,
-                         reliability unit and post-processor of each track
-reliability buffer row   four reliability buffers
-south band               decoders and output queues, arbiter and link
+                         reliability unit, post-processor, decoder and
+                         output queue of each track; arbiter and link
                          stage at the east end
+reliability buffer row   four reliability buffers
+south band               read data captures of the reliability buffers,
+                         core reset synchronizer
 =======================  ==================================================
 
 The columns are one macro width plus a 40 um channel apart, and the outer
@@ -481,29 +483,58 @@ obstruct met1 to met4 over their whole area, and a 40 um channel holds about
 6.9 um, a position at which columns of these macros route, and the macros sit
 flush with their band edges so that no row narrower than 14 um is left beside
 one. Samples run east along the north and middle bands and user words east
-along the south band, both as narrow registered buses. The wide metric and
+along the middle band, both as narrow registered buses. The reliability
+buffers' read data (32 bits a track) are the one wide bus through the
+channels of the buffer row, because the decoders sit north of the row with
+the post-processors, whose result and sequence signals to the decoder are
+several times wider. The wide metric and
 reliability wiring stays inside its column.
 
-The first floorplan, before RTL freeze, is derived in the flow's floorplan
-script from the macro size, the channel width and band heights of about
-150 um (north), 330 um (middle) and 60 um (south).
-
-=======================  ==================================
-first floorplan          value
-=======================  ==================================
-die                      2,139.46 by 1,362.72 um
-core                     2,119.22 by 1,340.96 um
-column pitch             519.78 um
-north band               150.44 um
-middle band              333.90 um
-south band               61.62 um
-rows                     199
-=======================  ==================================
-
 Starting utilization is the standard-cell area over the area of the rows
-actually created, with tap cells counted as cells. The outline is fixed at RTL
-freeze at 48% of that measure, counting the scan flip-flops and 500 cells for
-the two ECOs.
+actually created, with tap cells counted as cells, and with 500 cells of the
+netlist's mean area added for the two ECOs. The outline is fixed at RTL freeze
+at 48% of that measure.
+
+The outline follows from the frozen netlist:
+
+==============================  ================================================
+quantity                        derivation
+==============================  ================================================
+core width                      four columns of 479.78 um and five channels of
+                                40 um, 2,119.22 um on the site grid
+cell area at placement start    388,065 um2 (33,092 cells, 7,392 of them scan
+                                flip-flops)
+tap cells                       14,643 um2, one each 14 um of row
+ECO reserve                     500 cells of the mean 11.73 um2, 5,865 um2
+rows at 48%                     408,573 / 0.48 = 851,200 um2
+band height                     851,200 / 2,119.22 = 401.7 um, shared by the
+                                bands' cell areas (north 23%, middle 76%,
+                                south 1%, the south band kept at 7 rows for its
+                                pins and captures)
+bands as built                  91.80, 292.50 and 20.22 um, after each macro
+                                row is aligned to the 6.9 um grid
+rows                            147, 847,349 um2
+core height                     two macro rows of 397.5 um and the bands,
+                                1,199.52 um
+core                            2,119.22 by 1,199.52 um, 2,542,046 um2
+die                             10 um margin on each side, 2,139.46 by
+                                1,221.28 um, 2,612,920 um2
+starting utilization            48.2%
+==============================  ================================================
+
+The outline is 1.75 to 1, not about 1.5 to 1. The four macro columns fix the
+width, and at that width a 1.5 to 1 core is 1,412.8 um tall. Its bands would
+hold about 1,300,000 um2 of rows, which is 31% utilization and 17% more die
+area in each of the eight copies. A core of 1.5 to 1 at 48%, with the same
+macros, rows and channels, would be about 1,950 by 1,300 um, which cannot hold
+four macros and five channels side by side (2,119 um). Rotating the macros would put their met4 pins on
+their west and east edges, across the met4 direction, and the data flow of
+a column would be lost. The outline therefore keeps 48% and the columns, and
+the aspect ratio is a missed target.
+
+The bands' shares come from the cell area of the units placed in them. The
+reliability buffer read captures and the core reset synchronizer are held in
+the south band, and every other cell is kept out of it.
 
 Power
 -----

@@ -34,9 +34,9 @@ set sram_orientation MX
 # every net between two bands passes a channel; at 20 um the channels held about 170 such nets
 # per macro row against 197 needed, so they are 40 um wide
 set channel_width 40.0
-set band_target(north) 150.0
-set band_target(middle) 330.0
-set band_target(south) 60.0
+set band_target(north) 90.0
+set band_target(middle) 292.0
+set band_target(south) 19.0
 set core_margin 10.0
 set sram_top_grid 6.9
 set sram_top_offset 0.8
@@ -65,8 +65,10 @@ set max_supply_layer met4
 
 # placement
 set place_density 0.6
-# the specification's 48 % holds for the outline frozen at RTL freeze, not yet
-set utilization_limit 60.0
+# starting utilization of the frozen outline, at global placement with 500 cells for the ECOs
+set utilization_target 48.0
+set utilization_tolerance 1.0
+set eco_reserve_cells 500
 
 # scan
 set scan_chain_count 8

@@ -105,6 +105,56 @@ foreach gate $gates {
 global_connect
 puts "cts: [llength $gates] clock gates, $copies copies added for registers across memory rows"
 
+# scan enable tree
+# scan_en is constant under case analysis in both modes, so repair_design never buffers
+# it; left as one net of some 7,700 pins it breaks the drivers' capacitance limit and
+# stalls the antenna check after global routing
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc buffer_loads {block net fanout prefix} {
+  global row_height
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+  set level 0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        set strip [expr {[$box yMin] / (6 * $row_height)}]
+        set x [expr {$strip % 2 ? -[$box xMin] : [$box xMin]}]
+        lappend loads [list $strip $x $iterm]
+      }
+    }
+    if {[llength $loads] <= $fanout} {
+      return
+    }
+    # loads in serpentine order along six-row strips, a buffer for each run of them
+    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+    incr level
+    for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+      set group [lrange $loads $first [expr {$first + $fanout - 1}]]
+      set name "${prefix}_${level}_[expr {$first / $fanout}]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block $name]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      set x 0
+      set y 0
+      foreach entry $group {
+        set iterm [lindex $entry 2]
+        $iterm disconnect
+        $iterm connect $output
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + [$box xMin]}]
+        set y [expr {$y + [$box yMin]}]
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+}
+buffer_loads $block [$block findNet scan_en] 32 scan_enable
+global_connect
+
 # memory clock pins stay off the tree while it is built
 # the builder would put them on a macro tree of their own, clocked well ahead of the
 # registers that launch into and capture from them
@@ -199,12 +249,14 @@ foreach {iterm original} $memory_clock_pins {
 }
 close $memory_report
 
-# trunk rule, double width and spacing on every tree net above the leaves
+# trunk rule, double width and spacing on the nets above the leaves of each root tree
+# the trees behind the clock gates are short and keep the default rule, since global
+# routing dropped the rule from them wherever the bands are crowded
 create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunks 0
 foreach port {core_clk hclk} {
-  foreach net [tree_nets $block $port 1] {
+  foreach net [tree_nets $block $port 0] {
     if {[drives $net *clkbuf*]} {
       $net setNonDefaultRule $trunk_rule
       incr trunks
@@ -224,8 +276,9 @@ puts $report [format "before repair: setup slow %.3f fast %.3f, hold slow %.3f f
   [sta::worst_slack -max -scene slow] [sta::worst_slack -max -scene fast] \
   [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
 repair_timing -setup -setup_margin 0.05 -verbose
-# some hold margin for the step from estimated to extracted parasitics
-repair_timing -hold -hold_margin 0.1 -verbose
+# hold margin for the step from estimated to routed parasitics, since repair after
+# global routing is slow on this design
+repair_timing -hold -hold_margin 0.15 -verbose
 detailed_placement
 check_placement -verbose
 global_connect

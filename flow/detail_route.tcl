@@ -9,13 +9,15 @@ if {![grt::have_routes]} {
   error "the database holds no global routes"
 }
 
-set route_options [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $report_dir/drt_violations.rpt -verbose 1]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set route_options [list -output_drc $report_dir/drt_violations.rpt -verbose 1]
 detailed_route {*}$route_options
+# checkpoint, since a second routing pass takes as long as the first
+write_db $::env(ROUTE_DB)
 
-# second antenna round on the real wires, each followed by another routing pass
+# one more antenna round on the routed wires, then another routing pass
 set antenna_rounds 0
-while {[check_antennas -report_file $report_dir/drt_antennas.txt] && $antenna_rounds < 2} {
+while {[check_antennas -report_file $report_dir/drt_antennas.txt] && $antenna_rounds < 1} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   detailed_route {*}$route_options
   incr antenna_rounds

@@ -57,6 +57,54 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 global_placement -timing_driven -density $place_density
 global_connect
 
+# bands by unit
+# the south band holds only the reliability buffers' read captures, under the read ports,
+# and the core reset synchronizer at its pin; every other unit stays north of the buffer
+# row, so that the read data are the only wide bus through the channels. left free, the
+# placer split the decoders and post-processors across the row and their nets overflowed
+# the channels. placement regions cannot serve, because the placer counts every macro
+# inside a region (GPL-0305 after a negative region utilization), so each stray cell is
+# moved across the row, its distance from the row scaled into the band, and detailed
+# placement legalizes it
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set south_top [$core yMax]
+set buffer_top [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *u_reliability_buffer* [$inst getName]]} {
+    set south_top [expr {min($south_top, [[$inst getBBox] yMin])}]
+    set buffer_top [expr {max($buffer_top, [[$inst getBBox] yMax])}]
+  }
+}
+set south_height [expr {$south_top - [$core yMin]}]
+set north_height [expr {[$core yMax] - $buffer_top}]
+set south_pattern {^(gen_track\[\d+\]\.u_track\.u_reliability_buffer|u_reset_sync)\.}
+set moved_south 0
+set moved_north 0
+set south_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set height [$master getHeight]
+  if {[regexp $south_pattern [string map {\\ {}} [$inst getName]]]} {
+    incr south_cells
+    if {$y + $height > $south_top} {
+      set ratio [expr {min(1.0, double($y - $south_top) / $north_height)}]
+      set y [expr {$south_top - $height - round(max(0.0, $ratio) * ($south_height - $height))}]
+      $inst setLocation $x $y
+      incr moved_south
+    }
+  } elseif {$y < $buffer_top} {
+    set ratio [expr {min(1.0, max(0.0, double($south_top - $y - $height) / $south_height))}]
+    $inst setLocation $x [expr {$buffer_top + round($ratio * $north_height / 4)}]
+    incr moved_north
+  }
+}
+puts "bands: $south_cells cells of the south band, $moved_south moved into it, $moved_north moved out"
+
 # scan units in placement order
 # a synchronizer's first stage is kept just ahead of its second, so no chain ends on it
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

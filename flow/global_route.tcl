@@ -23,7 +23,20 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
+# the stage stops on overflow, read from the router's own table, with the congestion
+# report to read
+utl::teeFileBegin $report_dir/grt_route.log
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report_dir/grt_congestion.rpt -verbose
+utl::teeFileEnd
+set file [open $report_dir/grt_route.log]
+set route_log [read $file]
+close $file
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$} $route_log -> overflow]} {
+  error "no congestion table in $report_dir/grt_route.log"
+}
+if {$overflow > 0} {
+  error "global routing left an overflow of $overflow, see $report_dir/grt_congestion.rpt"
+}
 estimate_parasitics -global_routing
 
 proc slacks {} {

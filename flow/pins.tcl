@@ -1,7 +1,7 @@
 # ports by side, from the neighbours and the bands that hold their logic
 set port_sides {
   sample_* west_north
-  link_* east_south
+  link_* east_middle
   ahb_* north_middle
   irq north_middle
   hclk north_middle
@@ -25,10 +25,23 @@ proc pin_regions {block} {
       set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
     }
   }
+  # the middle band lies between the two macro rows
+  set buffer_top [$core yMin]
+  set store_bottom [$core yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {[$box yMin] == $macro_bottom} {
+        set buffer_top [expr {max($buffer_top, [$box yMax])}]
+      } else {
+        set store_bottom [expr {min($store_bottom, [$box yMin])}]
+      }
+    }
+  }
   set middle [expr {([$die xMin] + [$die xMax]) / 2 / $dbu}]
   return [dict create \
     west_north [list left [expr {$macro_top / $dbu}] [expr {[$core yMax] / $dbu}]] \
-    east_south [list right [expr {[$core yMin] / $dbu}] [expr {$macro_bottom / $dbu}]] \
+    east_middle [list right [expr {$buffer_top / $dbu}] [expr {$store_bottom / $dbu}]] \
     north_middle [list top [expr {$middle - 300}] [expr {$middle + 300}]] \
     south_middle [list bottom [expr {$middle - 30}] [expr {$middle + 30}]] \
     south_west [list bottom [expr {$middle - 330}] [expr {$middle - 60}]]]

@@ -7,11 +7,13 @@ file mkdir $out_dir $report_dir
 
 read_liberty -lib $slow_lib
 read_verilog -lib $sram_verilog
-read_slang --top prml -G NUM_TRACKS=$::env(NUM_TRACKS) --ignore-assertions {*}$::env(RTL_FILES)
+read_slang --top prml --keep-hierarchy -G NUM_TRACKS=$::env(NUM_TRACKS) --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top prml
 
 # adders as prefix trees, since ripple chains miss the clock at the slow corner
-synth -top prml -flatten -noabc
+# modules are mapped one by one and flattened afterwards, so that every cell keeps its
+# module's path in its name and placement can hold a unit to its band
+synth -top prml -noabc
 
 # register names survive mapping
 splitnets
@@ -36,6 +38,11 @@ setundef -zero
 abc -liberty $slow_lib {*}$dont_use_args -constr $abc_constraints -D $core_period_ps
 
 splitnets
+opt_clean -purge
+
+# public names for mapped cells, then one flat netlist
+yosys rename -enumerate -pattern cell% c:*
+flatten
 opt_clean -purge
 hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
 insbuf -buf sky130_fd_sc_hd__buf_4 A X

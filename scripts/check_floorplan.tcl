@@ -17,31 +17,40 @@ proc fault {text} {
   puts "FAIL $text"
 }
 
-# utilization over the rows created
+# starting utilization over the rows created, with the ECO reserve at the mean cell area
 set row_area 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
 }
 set cell_area 0
+set logic_area 0
+set logic_cells 0
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
+    if {[$master getName] ne $tap_master} {
+      set logic_area [expr {$logic_area + $area}]
+      incr logic_cells
+    }
   }
 }
-if {$row_area == 0} {
-  fault "the database has no rows"
+if {$row_area == 0 || $logic_cells == 0} {
+  fault "the database has no rows or no cells"
   set utilization 100
 } else {
-  set utilization [expr {100 * $cell_area / $row_area}]
+  set reserve [expr {$eco_reserve_cells * $logic_area / $logic_cells}]
+  set utilization [expr {100 * ($cell_area + $reserve) / $row_area}]
 }
-puts [format "utilization over %d rows: %.1f %% (bound %.1f %%)" [llength [$block getRows]] \
-  $utilization $utilization_limit]
-if {$utilization > $utilization_limit} {
-  fault [format "utilization %.1f %% exceeds %.1f %%" $utilization $utilization_limit]
+puts [format "utilization over %d rows with %d ECO cells: %.1f %% (target %.1f %% within %.1f)" \
+  [llength [$block getRows]] $eco_reserve_cells $utilization $utilization_target $utilization_tolerance]
+if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+  fault [format "utilization %.1f %% is not within %.1f of %.1f %%" $utilization \
+    $utilization_tolerance $utilization_target]
 }
 
 # memories, one column per track

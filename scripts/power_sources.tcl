@@ -4,13 +4,13 @@ read_db $::env(POWER_DB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-set pitch 170.0
+set pitch 160.0
 set pair_count 8
-set first(VPWR) 40.0
-set first(VGND) 48.0
+set first(VPWR) 18.0
+set first(VGND) 26.0
 
 set out [open $::env(POWER_TOML) w]
-puts $out "# written by scripts/power_sources.tcl from the routed database; do not edit"
+puts $out "# written by scripts/power_sources.tcl from the floorplan database (make power-sources); do not edit"
 puts $out "\[power\]"
 foreach net_name {VPWR VGND} {
   set net [$block findNet $net_name]

@@ -1,4 +1,4 @@
-include = "signoff/prml.limits.toml"
+include = ["signoff/prml.limits.toml", "signoff/power_sources.toml"]
 name = "prml-$variant"
 design = "design.json"
 
@@ -144,4 +144,4 @@ what = "unread_input"
 names = ["ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "no register has a writable field in these bits"
 
-# power sources wait for the met5 crossings of the power grid
+
