@@ -176,3 +176,33 @@ column says so.
        wide. Overflow fell to 1,184 with three congestion iterations.
      - Runs 03 and 04. The remaining overflow is at the reliability buffer
        row and is open.
+   * - R4-1
+     - With the decoders, output queues, arbiter and link in the south band,
+       as first planned, the post-processor's result, sequence and drop
+       signals to the decoder cross the reliability buffer row: 1,163 nets
+       against about 475 routes in five 40 um channels, and an overflow of
+       49,957 after three congestion iterations.
+     - high
+     - The decoders, queues, arbiter and link sit in the middle band with
+       the link pins on the east edge of that band, and only the read
+       captures stay south under the read ports. 277 nets cross the row.
+     - Run 05. Overflow fell to 2,001 after three iterations; a global route
+       to convergence is still open.
+   * - R4-2
+     - The arbiter's grant loop (a queue's count, the round-robin grant, the
+       pop into another track's queue) crosses the die in one cycle and was
+       2.75 ns short at placement.
+     - medium
+     - Each output queue keeps its occupied state in a register of its own,
+       which takes the count decode off the loop without changing any cycle.
+     - Run 05 (+0.383 ns after the tree); bench runs ``test=workload`` and
+       ``test=stalls`` unchanged.
+   * - R4-3
+     - About 1.5 to 1 and 48% starting utilization cannot both hold: four
+       macro columns fix the core width at 2,119.22 um, and 1.5 to 1 at that
+       width gives 31% utilization.
+     - medium
+     - The outline keeps 48% (48.2% measured) at 1.75 to 1, the smaller
+       area for the eight copies. The aspect ratio is listed as a missed
+       target.
+     - Run 05 and the floorplan check in CI.

@@ -495,7 +495,9 @@ actually created, with tap cells counted as cells, and with 500 cells of the
 netlist's mean area added for the two ECOs. The outline is fixed at RTL freeze
 at 48% of that measure.
 
-The outline follows from the frozen netlist:
+The RTL is frozen at the netlist below. Any later RTL change needs a reason
+from a report, the review table or a failing test. The outline follows from
+the frozen netlist:
 
 ==============================  ================================================
 quantity                        derivation

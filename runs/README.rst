@@ -16,6 +16,9 @@ run  change                      stage reached   WNS (ns)  TNS (ns)  hold    ove
                                  (stopped)                           (cts)             run               2,779,474
 04   level copies, 40 um         global route    +0.789    0         not     1,184     not    33,137     die
      channels                    (3 iterations)  (place)             run               run               2,915,496
+05   frozen outline, units held  global route    +0.383    0         +0.371  2,001 at  not    33,253     die
+     to bands, occupied flag     (3 iterations   (cts)               (cts)   3 iter.   run               2,612,920
+                                 on a probe)
 ===  ==========================  ==============  ========  ========  ======  ========  =====  =========  ===========
 
 Cells are placed cells without tap, fill or decap cells.
