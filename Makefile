@@ -9,6 +9,8 @@ REPORTS := $(FLOW)/reports
 LOGS := $(FLOW)/logs
 STAMPS := $(FLOW)/stamps
 OPENROAD := openroad -exit -no_init -threads 8
+# the detailed router's result depends on its thread count, so the count is fixed
+ROUTE_THREADS := 14
 
 # A stage's stamp is named by a hash of its scripts, inputs, settings and the stamp of the
 # stage before it, so a restored build/ reruns only the stages whose inputs changed.
@@ -94,12 +96,12 @@ $(GLOBAL_ROUTE): | $(CTS)
 	  REPORT_DIR=$(REPORTS) $(OPENROAD) flow/global_route.tcl,$(GLOBAL_ROUTE_KEY))
 
 # detailed route, antenna rounds and fill
-DETAIL_ROUTE_KEY := $(call key,flow/detail_route.tcl flow/checks.tcl flow/config.tcl,$(GLOBAL_ROUTE_KEY))
+DETAIL_ROUTE_KEY := $(call key,flow/detail_route.tcl flow/checks.tcl flow/config.tcl,$(ROUTE_THREADS) $(GLOBAL_ROUTE_KEY))
 DETAIL_ROUTE := $(STAMPS)/detail_route.$(DETAIL_ROUTE_KEY)
 detail_route: $(DETAIL_ROUTE)
 $(DETAIL_ROUTE): | $(GLOBAL_ROUTE)
 	$(call run,detail_route,GRT_DB=$(FLOW)/grt.odb ROUTE_DB=$(FLOW)/route.odb REPORT_DIR=$(REPORTS) \
-	  $(OPENROAD) flow/detail_route.tcl,$(DETAIL_ROUTE_KEY))
+	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl,$(DETAIL_ROUTE_KEY))
 
 # final database, def, netlist and picture
 FINISH_KEY := $(call key,flow/finish.tcl flow/checks.tcl flow/config.tcl,$(DETAIL_ROUTE_KEY))

@@ -38,8 +38,15 @@ set band_target(north) 90.0
 set band_target(middle) 292.0
 set band_target(south) 19.0
 set core_margin 10.0
+# memory top edges 0.6 um above the 6.9 um global-routing grid. The global router closes the
+# vertical edge out of every grid cell that holds an obstruction shape lying wholly inside
+# it. Along the mirrored memory's pin edge its met4 obstruction has small shapes between the
+# pins: at an offset of 2.1 um, 77 of them (406 um) fall inside the cell that the edge
+# crosses and cut the first cell rows above the memory off from vertical routes; at 0.8 um,
+# 10 (66 um). From 0.1 to 0.7 um none does, and from 0.5 um the memory's bottom edge clears
+# the last row of the middle band
 set sram_top_grid 6.9
-set sram_top_offset 0.8
+set sram_top_offset 0.6
 set row_min_width 14.0
 set tap_distance 14
 

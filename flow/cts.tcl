@@ -249,21 +249,10 @@ foreach {iterm original} $memory_clock_pins {
 }
 close $memory_report
 
-# trunk rule, double width and spacing on the nets above the leaves of each root tree
-# the trees behind the clock gates are short and keep the default rule, since global
-# routing dropped the rule from them wherever the bands are crowded
-create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunks 0
-foreach port {core_clk hclk} {
-  foreach net [tree_nets $block $port 0] {
-    if {[drives $net *clkbuf*]} {
-      $net setNonDefaultRule $trunk_rule
-      incr trunks
-    }
-  }
-}
-puts "cts: clock_trunk rule on $trunks nets"
+# no non-default rule on the tree: with double width and spacing on the 76 trunk nets,
+# global routing dropped the rule from one net after another where the bands are crowded
+# (GRT-0273) and began its congestion iterations again each time, and did not end within
+# 300 iterations. The tree's slew and the clock pins are judged at sign-off without it
 
 # port budgets follow the tree
 set ::clock_tree_built 1

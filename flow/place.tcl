@@ -17,6 +17,11 @@ set_wire_rc -signal -layers {met2 met3}
 set_wire_rc -clock -layers {met3 met4}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+# one tie cell beside each load; synthesis leaves a single tie-high and a single tie-low
+# cell, whose nets reached pins in every column and crossed both memory rows
+repair_tie_fanout -separation 1.0 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 1.0 sky130_fd_sc_hd__conb_1/HI
+
 # electrical repair
 estimate_parasitics -placement
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
