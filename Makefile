@@ -103,12 +103,20 @@ $(DETAIL_ROUTE): | $(GLOBAL_ROUTE)
 	$(call run,detail_route,GRT_DB=$(FLOW)/grt.odb ROUTE_DB=$(FLOW)/route.odb REPORT_DIR=$(REPORTS) \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl,$(DETAIL_ROUTE_KEY))
 
+# antenna round, the router on what it changed, and fill
+FILL_KEY := $(call key,flow/fill.tcl flow/checks.tcl flow/config.tcl,$(ROUTE_THREADS) $(DETAIL_ROUTE_KEY))
+FILL := $(STAMPS)/fill.$(FILL_KEY)
+fill: $(FILL)
+$(FILL): | $(DETAIL_ROUTE)
+	$(call run,fill,ROUTE_DB=$(FLOW)/route.odb FILL_DB=$(FLOW)/fill.odb REPORT_DIR=$(REPORTS) \
+	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fill.tcl,$(FILL_KEY))
+
 # final database, def, netlist and picture
-FINISH_KEY := $(call key,flow/finish.tcl flow/checks.tcl flow/config.tcl,$(DETAIL_ROUTE_KEY))
+FINISH_KEY := $(call key,flow/finish.tcl flow/checks.tcl flow/config.tcl,$(FILL_KEY))
 FINISH := $(STAMPS)/finish.$(FINISH_KEY)
 finish: $(FINISH)
-$(FINISH): | $(DETAIL_ROUTE)
-	$(call run,finish,ROUTE_DB=$(FLOW)/route.odb FLOW_DIR=$(FLOW) REPORT_DIR=$(REPORTS) \
+$(FINISH): | $(FILL)
+	$(call run,finish,ROUTE_DB=$(FLOW)/fill.odb FLOW_DIR=$(FLOW) REPORT_DIR=$(REPORTS) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl,$(FINISH_KEY))
 
 # gds with the cells' and memories' layouts
@@ -160,7 +168,7 @@ views: $(SPEF) | $(FINISH)
 	    $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
 
-.PHONY: cts global_route detail_route finish gds spef route_report views
+.PHONY: cts global_route detail_route fill finish gds spef route_report views
 
 # floorplan and scan targets; utilization is a starting figure, so the default is the
 # database before repair

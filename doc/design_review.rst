@@ -206,3 +206,33 @@ column says so.
        area for the eight copies. The aspect ratio is listed as a missed
        target.
      - Run 05 and the floorplan check in CI.
+   * - R6-1
+     - With the metric store's top edge 0.8 um (or 2.1 um) above the global
+       router's 6.9 um grid, 10 (or 77) small met4 obstruction rectangles
+       between the memory's pins lie wholly inside the grid cell that the
+       edge crosses. The router then closes the vertical edges out of that
+       cell, which holds the first rows of the band's cells, and 20
+       congestion iterations left 2,387 overflow while the channels were
+       not full.
+     - high
+     - Every macro's top edge lies 0.6 um above the grid, where no such
+       rectangle remains and the bottom edge clears the middle band's last
+       row.
+     - Run 06: overflow 69 after 20 iterations on a probe, and the flow's
+       global route ends with none after 63.
+   * - R6-2
+     - Synthesis leaves one tie-low and one tie-high cell for the whole
+       block. The tie-low net reached 165 pins from the west end of the
+       middle band to the north edge, across both memory rows.
+     - medium
+     - The flow puts a tie cell beside each load before repair at
+       placement (199 tie cells).
+     - Run 06.
+   * - R6-3
+     - A double-width rule on the clock trunks made the global router drop
+       the rule net by net where the bands are crowded, and restart its
+       congestion iterations each time; it had not ended after 300.
+     - medium
+     - The tree carries no non-default rule. Its slew and clock pins are
+       judged by sign-off.
+     - Run 06, and the sign-off clocks check.

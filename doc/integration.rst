@@ -65,7 +65,7 @@ pair     VPWR y (um)  VGND y (um)  over
 7        1138         1146         north band
 =======  ===========  ===========  ==========================
 
-The pitch is 160 um. The south band spans only 10.88 to 31.10 um, so pair 0
+The pitch is 160 um. The south band spans only 10.88 to 30.90 um, so pair 0
 has little room to move. Each strap is joined by via4 to every met4 strap of its
 net that it crosses in a band. The SRAMs have no met5 obstruction, so the
 straps may pass over them. The block's static IR drop is computed with feed

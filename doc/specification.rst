@@ -479,8 +479,15 @@ The columns are one macro width plus a 40 um channel apart, and the outer
 columns keep a channel of the same width to the core edge. The channels hold
 no rows. Every net between two bands passes through them, because the macros
 obstruct met1 to met4 over their whole area, and a 40 um channel holds about
-80 vertical routes after the global router's adjustments. Each macro's top edge lies 0.8 um above a multiple of
-6.9 um, a position at which columns of these macros route, and the macros sit
+80 vertical routes after the global router's adjustments. Each macro's top
+edge lies 0.6 um above a multiple of the global router's 6.9 um grid. The
+router closes the vertical edge out of any grid cell that holds a macro
+obstruction rectangle wholly inside it, and the mirrored macro's met4
+obstruction has small rectangles between its pins along the top edge: from
+0.1 to 0.7 um above the grid none of them lies wholly inside the cell that the
+edge crosses, where at 0.8 um ten do and at 2.1 um 77, which cut the first
+cell rows above each macro off from vertical routes. From 0.5 um the metric
+store's bottom edge also clears the middle band's last row. The macros sit
 flush with their band edges so that no row narrower than 14 um is left beside
 one. Samples run east along the north and middle bands and user words east
 along the middle band, both as narrow registered buses. The reliability
@@ -513,7 +520,7 @@ band height                     851,200 / 2,119.22 = 401.7 um, shared by the
                                 bands' cell areas (north 23%, middle 76%,
                                 south 1%, the south band kept at 7 rows for its
                                 pins and captures)
-bands as built                  91.80, 292.50 and 20.22 um, after each macro
+bands as built                  92.00, 292.50 and 20.02 um, after each macro
                                 row is aligned to the 6.9 um grid
 rows                            147, 847,349 um2
 core height                     two macro rows of 397.5 um and the bands,

@@ -58,15 +58,13 @@ if {min($setup_slow, $setup_fast) < 0 || min($hold_slow, $hold_fast) < 0} {
   puts $report [format "after repair:       setup slow %.3f fast %.3f, hold slow %.3f fast %.3f ns" {*}[slacks]]
 }
 
-# antennas, with margin because the memory pins carry only an assumed gate area
-global_route -start_incremental
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_antennas.rpt
+# antennas are repaired on the detailed routes: here the first round found 575 nets
+# over the limit and put 3,246 diodes on them, and rerouting the nets that legalizing
+# them disturbed had not ended after 30 minutes
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
-puts $report [format "after antennas:     setup slow %.3f fast %.3f, hold slow %.3f fast %.3f ns" {*}[slacks]]
+puts $report [format "at the end:         setup slow %.3f fast %.3f, hold slow %.3f fast %.3f ns" {*}[slacks]]
 close $report
 
 write_db $::env(GRT_DB)
