@@ -81,8 +81,8 @@ column says so.
      - The integration notes give the met5 strap positions, with a VPWR and
        VGND pair over every band and no wider pitch than 180 um. The IR
        analysis feeds only there.
-     - Not run yet: the sign-off IR run with the power sources at those
-       crossings comes with routing.
+     - Sign-off ir check on the routed layout of run 06, fed only at the
+       176 crossings a rail (``signoff/power_sources.toml``): 0.41% drop.
    * - DR-8
      - A record that ends inside a window leaves its last groups in the track,
        and disabling the track between records loses them.

@@ -126,3 +126,74 @@ markers (met3 and met4 spacing) by pass 17 and then held between 32 and 56.
 By pass 49 each pass took over 5 minutes, and the run was stopped. The stage
 now runs 20 passes and writes its markers; the fill stage reroutes the signal
 nets named in them, after one antenna round, with 10 more passes.
+
+Fill and the antenna round
+--------------------------
+
+One antenna round on the detailed routes found 508 nets over the limit (737
+pins) and inserted 2,176 diodes; the router's pass over the changes then
+stopped with ``DRT-1231`` (``u_regs.levels_low_q[22]`` RESET_B had no access
+point left). The fill stage therefore places fill only, and the antenna
+violations stand. In finishing, 252 scan-enable buffers of the tree stage,
+which carry the names of the nets they drive, are renamed (``_buf``), because
+Yosys reads no netlist in which a cell and a net share a name; the first
+sign-off run stopped in equiv, crossings and every netlist check on it.
+
+Build figures::
+
+    cells as placed (no tap, fill or decap)  36745
+    tap cells                               11703
+    fill cells                              66932
+    router markers       48 (37 by sign-off's checker)
+    antenna violations   508
+
+Sign-off
+--------
+
+``signoff run signoff/prml.toml -j 12 --record`` on this build, both modes
+(func, shift), every group; the tool's lines are in ``06_signoff.txt`` and the
+figures in ``signoff.csv``::
+
+    SIGNOFF FAIL prml-base (not signed off): 22 passed; failed: routing, antenna,
+    drc, lvs, slack, clocks, electrical
+
+==================  ==========================================================
+figure              value
+==================  ==========================================================
+setup slack         -5.958 ns (ss, func; ahb_hrdata output), -2.886 ns on a
+                    core register path (sample store of track 3), +1.614 ns
+                    (tt), +4.172 ns (ff); shift +5.119 ns (ss)
+hold slack          -0.038 ns (ss), -0.099 ns (tt), -0.081 ns (ff)
+clock pin slew      324.7 ps at tt (limit 150), 48 of 7,392 pins
+power               111.4 mW on the workload (SRAMs 58.3 mW)
+static IR drop      0.41% (7.47 mV), fed at the 176 met5 crossings a rail
+wire length         2,092,197 um, 313,255 vias
+router markers      37, one short; DRC 17 (m3.2, m4.2); LVS: the same short
+antenna             508 nets
+==================  ==========================================================
+
+Cause of the timing and electrical misses
+-----------------------------------------
+
+The global route reached zero overflow by detours. A two-pin net of the
+register read multiplexer (``net3431``, 340 um between its pins in the north
+band) has 6,075 um of wire after detailed routing, and its load is 1,183 fF.
+The north band around the AHB slave, the registers and the configuration and
+status crossings is the block's congestion spot: about 197 nets cross it
+east to west, above the forward detectors of tracks 1 and 2, in a band of 13
+routing rows. The clock report on the extracted wires gives core_clk a skew of
+1.98 ns and a slew of up to 1.19 ns at the slow corner, for the same reason.
+No timing repair has run after routing.
+
+The project's own scripts on this build: the floorplan check passed (48.2%);
+the clock report is ``build/flow/reports/route_clocks.txt``, quoted above; the
+scan shift on the final netlist and the four-state run are given in the
+README with their results.
+
+Not run
+-------
+
+``make signoff`` has not run as one command from a clean checkout; its parts
+ran one by one on this build (``make gds``, ``make route_report views``, the
+sign-off command, the scan shift and the four-state run). No ECO pass on the
+routed database has run.

@@ -19,6 +19,10 @@ run  change                      stage reached   WNS (ns)  TNS (ns)  hold    ove
 05   frozen outline, units held  global route    +0.383    0         +0.371  2,001 at  not    33,253     die
      to bands, occupied flag     (3 iterations   (cts)               (cts)   3 iter.   run               2,612,920
                                  on a probe)
+06   memory tops 0.6 um above    sign-off        -5.958    -365.4    -0.099  0 (63     17     36,745     die
+     the routing grid, tie per   (routed GDS)    (sign-    (flow)    (sign-  iter.)    +37               2,612,920
+     load, no tree rule, fill                    off)                off)
 ===  ==========================  ==============  ========  ========  ======  ========  =====  =========  ===========
 
-Cells are placed cells without tap, fill or decap cells.
+Cells are placed cells without tap, fill or decap cells. For run 06, DRC is
+the deck's count, and +37 the router markers that sign-off's checker found.
