@@ -11,6 +11,7 @@ STAMPS := $(FLOW)/stamps
 OPENROAD := openroad -exit -no_init -threads 8
 # the detailed router's result depends on its thread count, so the count is fixed
 ROUTE_THREADS := 14
+CORNERS := slow typical fast
 
 # A stage's stamp is named by a hash of its scripts, inputs, settings and the stamp of the
 # stage before it, so a restored build/ reruns only the stages whose inputs changed.
@@ -95,7 +96,7 @@ $(GLOBAL_ROUTE): | $(CTS)
 	$(call run,global_route,CTS_DB=$(FLOW)/cts.odb GRT_DB=$(FLOW)/grt.odb FUNC_SDC=$(FUNC_SDC) \
 	  REPORT_DIR=$(REPORTS) $(OPENROAD) flow/global_route.tcl,$(GLOBAL_ROUTE_KEY))
 
-# detailed route, antenna rounds and fill
+# detailed route
 DETAIL_ROUTE_KEY := $(call key,flow/detail_route.tcl flow/checks.tcl flow/config.tcl,$(ROUTE_THREADS) $(GLOBAL_ROUTE_KEY))
 DETAIL_ROUTE := $(STAMPS)/detail_route.$(DETAIL_ROUTE_KEY)
 detail_route: $(DETAIL_ROUTE)
@@ -103,12 +104,29 @@ $(DETAIL_ROUTE): | $(GLOBAL_ROUTE)
 	$(call run,detail_route,GRT_DB=$(FLOW)/grt.odb ROUTE_DB=$(FLOW)/route.odb REPORT_DIR=$(REPORTS) \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl,$(DETAIL_ROUTE_KEY))
 
-# antenna round, the router on what it changed, and fill
-FILL_KEY := $(call key,flow/fill.tcl flow/checks.tcl flow/config.tcl,$(ROUTE_THREADS) $(DETAIL_ROUTE_KEY))
+# parasitics of the detailed routes, one corner a session
+ROUTE_SPEF_KEY := $(call key,flow/extract.tcl flow/config.tcl,$(DETAIL_ROUTE_KEY))
+ROUTE_SPEF := $(foreach corner,$(CORNERS),$(STAMPS)/route_spef_$(corner).$(ROUTE_SPEF_KEY))
+$(STAMPS)/route_spef_%.$(ROUTE_SPEF_KEY): | $(DETAIL_ROUTE)
+	$(call run,route_spef_$*,CORNER=$* FINAL_DB=$(FLOW)/route.odb SPEF=$(FLOW)/route_spef/$*.spef \
+	  $(OPENROAD) flow/extract.tcl,$(ROUTE_SPEF_KEY))
+
+# repair on the extracted wires, and the router over what it changed
+ROUTE_REPAIR_KEY := $(call key,flow/route_repair.tcl flow/corners.tcl flow/checks.tcl flow/config.tcl \
+  $(CONSTRAINTS),$(ROUTE_THREADS) $(ROUTE_SPEF_KEY))
+ROUTE_REPAIR := $(STAMPS)/route_repair.$(ROUTE_REPAIR_KEY)
+route_repair: $(ROUTE_REPAIR)
+$(ROUTE_REPAIR): | $(ROUTE_SPEF)
+	$(call run,route_repair,ROUTE_DB=$(FLOW)/route.odb SPEF_DIR=$(FLOW)/route_spef REPAIR_DB=$(FLOW)/repair.odb \
+	  FUNC_SDC=$(FUNC_SDC) REPORT_DIR=$(REPORTS) \
+	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route_repair.tcl,$(ROUTE_REPAIR_KEY))
+
+# fill
+FILL_KEY := $(call key,flow/fill.tcl flow/checks.tcl flow/config.tcl,$(ROUTE_THREADS) $(ROUTE_REPAIR_KEY))
 FILL := $(STAMPS)/fill.$(FILL_KEY)
 fill: $(FILL)
-$(FILL): | $(DETAIL_ROUTE)
-	$(call run,fill,ROUTE_DB=$(FLOW)/route.odb FILL_DB=$(FLOW)/fill.odb REPORT_DIR=$(REPORTS) \
+$(FILL): | $(ROUTE_REPAIR)
+	$(call run,fill,ROUTE_DB=$(FLOW)/repair.odb FILL_DB=$(FLOW)/fill.odb REPORT_DIR=$(REPORTS) \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fill.tcl,$(FILL_KEY))
 
 # final database, def, netlist and picture
@@ -134,7 +152,6 @@ $(GDS): | $(FINISH)
 
 # parasitics, one corner a session
 HANDOFF := $(FLOW)/views_out
-CORNERS := slow typical fast
 SPEF_KEY := $(call key,flow/extract.tcl flow/config.tcl,$(FINISH_KEY))
 SPEF := $(foreach corner,$(CORNERS),$(STAMPS)/spef_$(corner).$(SPEF_KEY))
 spef: $(SPEF)
@@ -168,7 +185,7 @@ views: $(SPEF) | $(FINISH)
 	    $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
 
-.PHONY: cts global_route detail_route fill finish gds spef route_report views
+.PHONY: cts global_route detail_route route_repair fill finish gds spef route_report views
 
 # floorplan and scan targets; utilization is a starting figure, so the default is the
 # database before repair

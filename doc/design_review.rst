@@ -236,3 +236,55 @@ column says so.
      - The tree carries no non-default rule. Its slew and clock pins are
        judged by sign-off.
      - Run 06, and the sign-off clocks check.
+   * - R7-1
+     - The technology LEF gives every routing layer about 0.08 fF/um, where
+       the kit's extraction rules give 0.15 to 0.22 fF/um on the routed
+       design. Every estimate before sign-off extraction was about 2.2 times
+       too light: global routing estimated +0.314 ns of setup slack and
+       516 fF on one net where extraction gave -5.958 ns and 1,183 fF, and
+       4,453 pins were over the slew limit.
+     - high
+     - Every stage sets each layer's capacitance per corner from a fit to the
+       extracted routes of run 06, and a repair stage on the extracted
+       detailed routes follows detailed routing.
+     - Run 07: the estimate at global routing against sign-off.
+   * - R7-2
+     - 11 of the 22 straps of a column end at a memory pin edge within 1 um
+       of a signal pin, with only 0.6 um between the strap's end and the
+       edge. The router could not leave those pins on met4: 37 markers, 17
+       spacing errors and one short to ``VPWR`` in run 06.
+     - high
+     - Such a strap ends two rows short of the edge, at its next rail of the
+       same net; the rail it leaves is fed by the straps beside it (104
+       straps).
+     - Run 07: routing, drc and lvs at sign-off.
+   * - R7-3
+     - Joined to their nearest free-running leaf, the clock pins of the
+       metric stores of tracks 2 and 3 shared one leaf whose route ran
+       3,422 um for a 530 um span through the north band, and clocked the
+       memories 1.3 ns after the registers writing them (hold -0.50 ns at
+       the typical corner).
+     - high
+     - Each memory clock pin has a leaf buffer of its own beside it, a copy
+       of the nearest free-running leaf buffer on that buffer's input net.
+     - Run 07: hold at every corner, and the clock report.
+   * - R7-4
+     - The bands run out of horizontal tracks before vertical ones (global
+       routes used 13 to 14 of about 20 met1 and met3 tracks a grid cell on
+       average, and 7.9 of the vertical), the north band first. With 0.45
+       kept back on met1 the router needed over 80 congestion iterations and
+       detoured 36 nets by 80 mm in the north band's middle.
+     - medium
+     - 0.35 kept back on met1, the north band one 6.9 um routing row taller
+       (98.90 um) at the middle band's expense, and routability-driven
+       placement.
+     - Run 07: zero overflow after 18 iterations.
+   * - R7-5
+     - The scan enable tree stopped where 32 loads or fewer were left, so the
+       ``scan_en`` port drove 19 buffers spread over the die (6.1 ns of slew
+       at global routing). Repair never buffers it, since it is constant
+       under case analysis in both modes.
+     - medium
+     - Above its first level the tree groups at most 8 loads in tiles four
+       times wider at each level, and a root buffer takes the port's load.
+     - Run 07: electrical at sign-off.

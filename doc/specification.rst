@@ -520,8 +520,11 @@ band height                     851,200 / 2,119.22 = 401.7 um, shared by the
                                 bands' cell areas (north 23%, middle 76%,
                                 south 1%, the south band kept at 7 rows for its
                                 pins and captures)
-bands as built                  92.00, 292.50 and 20.02 um, after each macro
-                                row is aligned to the 6.9 um grid
+bands as built                  98.90, 285.60 and 20.02 um: the shares give
+                                92.0 and 292.5 um after each macro row is
+                                aligned to the 6.9 um grid, and one 6.9 um
+                                routing row then moves from the middle band
+                                to the north band
 rows                            147, 847,349 um2
 core height                     two macro rows of 397.5 um and the bands,
                                 1,199.52 um
@@ -543,7 +546,11 @@ the aspect ratio is a missed target.
 
 The bands' shares come from the cell area of the units placed in them. The
 reliability buffer read captures and the core reset synchronizer are held in
-the south band, and every other cell is kept out of it.
+the south band, and every other cell is kept out of it. The bands run out of
+horizontal tracks (met1 and met3) before vertical ones, and the north band
+first, because the register slave and the crossings sit in its middle and
+every configuration and status bus runs along it. It is therefore one global
+routing row taller than its share, at the middle band's expense.
 
 Power
 -----
@@ -555,6 +562,11 @@ macro rows. The SRAM supply rings (met3 horizontal, met4 vertical at the macro
 edges) are joined from the band grids without met5, through openings in the
 macros' met4 obstruction over their met3 rails. The integration notes give the
 positions at which the chip's met5 straps must cross the block.
+
+A strap that ends at a macro's pin edge within 1 um of a signal pin leaves
+the router no room to leave that pin on met4. Such a strap ends two rows
+short of the edge, at its next rail of the same net, and the rail it leaves
+is fed by the straps beside it.
 
 Test
 ----

@@ -34,8 +34,11 @@ set sram_orientation MX
 # every net between two bands passes a channel; at 20 um the channels held about 170 such nets
 # per macro row against 197 needed, so they are 40 um wide
 set channel_width 40.0
-set band_target(north) 90.0
-set band_target(middle) 292.0
+# the north band is one routing row taller than its share of the cell area gives, and the
+# middle band one row shorter: global routes filled the north band's horizontal tracks
+# along its whole length and detoured around its middle, where the register slave sits
+set band_target(north) 96.9
+set band_target(middle) 285.1
 set band_target(south) 19.0
 set core_margin 10.0
 # memory top edges 0.6 um above the 6.9 um global-routing grid. The global router closes the

@@ -2,9 +2,10 @@ source flow/config.tcl
 source flow/checks.tcl
 source flow/corners.tcl
 
-# both corners read the one typical memory view
+# hold is repaired at the typical corner too, where the memory has its only real view
 suppress_message STA 1140
-read_corners {slow fast}
+set repair_corners {slow typical fast}
+read_corners $repair_corners
 read_db $::env(PLACE_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,8 +13,7 @@ set report_dir $::env(REPORT_DIR)
 
 read_constraints $::env(FUNC_SDC) $report_dir/sdc_read_cts.log
 set_dont_use $dont_use_cells
-set_wire_rc -signal -layers {met2 met3}
-set_wire_rc -clock -layers {met3 met4}
+set_wire_parasitics $repair_corners
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # bands between the memory rows, south to north
@@ -109,47 +109,81 @@ puts "cts: [llength $gates] clock gates, $copies copies added for registers acro
 # scan_en is constant under case analysis in both modes, so repair_design never buffers
 # it; left as one net of some 7,700 pins it breaks the drivers' capacitance limit and
 # stalls the antenna check after global routing
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 proc buffer_loads {block net fanout prefix} {
-  global row_height
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+  set tile [expr {120 * [$block getDbUnitsPerMicron]}]
   set level 0
   while {1} {
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        set box [[$iterm getInst] getBBox]
-        set strip [expr {[$box yMin] / (6 * $row_height)}]
-        set x [expr {$strip % 2 ? -[$box xMin] : [$box xMin]}]
-        lappend loads [list $strip $x $iterm]
+        lappend loads $iterm
       }
     }
     if {[llength $loads] <= $fanout} {
-      return
+      break
     }
-    # loads in serpentine order along six-row strips, a buffer for each run of them
-    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+    # loads by square tile, 120 um at the first level and four times wider at each next
+    # one, in serpentine order inside a tile; a buffer for each run of them, at most 8
+    # above the first level so that no upper net spans the die
+    array unset tiles
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      set column [expr {[$box xMin] / $tile}]
+      set row [expr {[$box yMin] / $tile}]
+      set strip [expr {[$box yMin] / ($tile / 8)}]
+      set x [expr {$strip % 2 ? -[$box xMin] : [$box xMin]}]
+      lappend tiles($row,$column) [list $strip $x $iterm]
+    }
     incr level
-    for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
-      set group [lrange $loads $first [expr {$first + $fanout - 1}]]
-      set name "${prefix}_${level}_[expr {$first / $fanout}]"
-      set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block $name]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $output
-      set x 0
-      set y 0
-      foreach entry $group {
-        set iterm [lindex $entry 2]
-        $iterm disconnect
-        $iterm connect $output
-        set box [[$iterm getInst] getBBox]
-        set x [expr {$x + [$box xMin]}]
-        set y [expr {$y + [$box yMin]}]
+    set count 0
+    foreach key [lsort [array names tiles]] {
+      set ordered [lsort -integer -index 0 [lsort -integer -index 1 $tiles($key)]]
+      for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
+        set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
+        set name "${prefix}_${level}_${count}"
+        incr count
+        set buffer [odb::dbInst_create $block $master "${name}_buf"]
+        set output [odb::dbNet_create $block $name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        set x 0
+        set y 0
+        foreach entry $group {
+          set iterm [lindex $entry 2]
+          $iterm disconnect
+          $iterm connect $output
+          set box [[$iterm getInst] getBBox]
+          set x [expr {$x + [$box xMin]}]
+          set y [expr {$y + [$box yMin]}]
+        }
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
       }
-      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
     }
+    set tile [expr {$tile * 4}]
+    set fanout 8
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+  }
+
+  # one root buffer at the centre of the top level, so the port drives a single load
+  if {[llength $loads] > 1} {
+    set name "${prefix}_root"
+    set buffer [odb::dbInst_create $block $master "${name}_buf"]
+    set output [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + [$box xMin]}]
+      set y [expr {$y + [$box yMin]}]
+    }
+    $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
   }
 }
 buffer_loads $block [$block findNet scan_en] 32 scan_enable
@@ -219,8 +253,10 @@ proc drives {net pattern} {
   return 0
 }
 
-# memory clock pins join the nearest free-running leaf, so they are clocked with the
-# registers beside them
+# each memory clock pin gets a leaf buffer of its own beside it: a copy of the nearest
+# free-running leaf buffer, on that buffer's input net. Joined to the leaf itself, the
+# clock pins of two metric stores shared one leaf whose wire ran 530 um through the
+# crowded north band and clocked them 1.3 ns after their registers
 set leaves {}
 foreach net [tree_nets $block core_clk 0] {
   if {[drives $net *sdf*]} {
@@ -228,6 +264,7 @@ foreach net [tree_nets $block core_clk 0] {
   }
 }
 set memory_report [open $report_dir/cts_memory_clocks.txt w]
+set memory_buffers 0
 foreach {iterm original} $memory_clock_pins {
   set pin_box [$iterm getBBox]
   set best ""
@@ -237,17 +274,36 @@ foreach {iterm original} $memory_clock_pins {
         set box [[$load getInst] getBBox]
         set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
         if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $net [$load getInst]]
+          set best [list $distance [$load getInst]]
         }
       }
     }
   }
-  lassign $best distance net driver
-  $iterm connect $net
-  puts $memory_report [format "%-60s %-5s %-40s %7.1f um" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$driver getName] [expr {$distance / double($dbu)}]]
+  lassign $best distance leaf_buffer
+  set name "memory_${memory_buffers}_core_clk"
+  incr memory_buffers
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_$name"]
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set clock_net [odb::dbNet_create $block "clknet_$name"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm X] connect $clock_net
+  $iterm connect $clock_net
+
+  # in the first row outside the pin's edge
+  set macro_box [[$iterm getInst] getBBox]
+  set height [[$buffer getMaster] getHeight]
+  if {[$pin_box yMax] >= [$macro_box yMax]} {
+    set y [expr {[$macro_box yMax] + $dbu}]
+  } else {
+    set y [expr {[$macro_box yMin] - $height - $dbu}]
+  }
+  $buffer setLocation [$pin_box xMin] $y
+  $buffer setPlacementStatus PLACED
+  puts $memory_report [format "%-60s %-5s %-28s copy of %-36s %7.1f um" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$buffer getName] [$leaf_buffer getName] [expr {$distance / double($dbu)}]]
 }
 close $memory_report
+global_connect
 
 # no non-default rule on the tree: with double width and spacing on the 76 trunk nets,
 # global routing dropped the rule from one net after another where the bands are crowded
@@ -261,9 +317,7 @@ estimate_parasitics -placement
 
 # repair at both corners
 set report [open $report_dir/cts_repair.txt w]
-puts $report [format "before repair: setup slow %.3f fast %.3f, hold slow %.3f fast %.3f ns" \
-  [sta::worst_slack -max -scene slow] [sta::worst_slack -max -scene fast] \
-  [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
+puts $report "before repair: [corner_slacks $repair_corners]"
 repair_timing -setup -setup_margin 0.05 -verbose
 # hold margin for the step from estimated to routed parasitics, since repair after
 # global routing is slow on this design
@@ -272,9 +326,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
-puts $report [format "after repair:  setup slow %.3f fast %.3f, hold slow %.3f fast %.3f ns" \
-  [sta::worst_slack -max -scene slow] [sta::worst_slack -max -scene fast] \
-  [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
+puts $report "after repair:  [corner_slacks $repair_corners]"
 close $report
 
 write_db $::env(CTS_DB)

@@ -9,23 +9,6 @@ set report_dir $::env(REPORT_DIR)
 global_connect
 check_supply $block
 
-# ECO on the routed database: the scan enable buffers of the tree stage carry the names of
-# the nets they drive, and Yosys reads no netlist in which a cell and a net share a name;
-# those instances are renamed, which changes nothing in the layout
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] ne "NULL"} {
-    set new_name "${name}_buf"
-    if {[$block findInst $new_name] ne "NULL" || [$block findNet $new_name] ne "NULL"} {
-      error "cannot rename $name: $new_name is taken"
-    }
-    $inst rename $new_name
-    incr renamed
-  }
-}
-puts "finish: $renamed instances renamed apart from their nets"
-
 # database, def and netlist before any extraction, which drops the router's patches
 write_db $flow_dir/final.odb
 write_def $flow_dir/final.def

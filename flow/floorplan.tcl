@@ -187,6 +187,96 @@ if {$sram_feeds != 8 * [llength $memories]} {
   error "$sram_feeds strap connections to memory rails, expected 8 for each memory"
 }
 
+# straps clear of the memory pins
+# a strap that ends at a memory's pin edge within a micron of a pin leaves the router no
+# room to leave that pin on met4 (spacing markers and a short to VPWR in the first routed
+# run); such a strap is cut back by two rows to its next rail of the same net, and its
+# via stack on the rail it leaves goes with it, so that rail is fed by the straps beside it
+set pin_clearance [expr {round(1.0 * $dbu)}]
+set edge_reach [expr {round(3.0 * $dbu)}]
+set cut_back [expr {round(2 * $row_height * $dbu)}]
+set edge_pins {}
+foreach inst $memories {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin yMax] >= [$box yMax] - $dbu} {
+      lappend edge_pins [list [$box yMax] 1 [$pin xMin] [$pin xMax]]
+    } elseif {[$pin yMin] <= [$box yMin] + $dbu} {
+      lappend edge_pins [list [$box yMin] -1 [$pin xMin] [$pin xMax]]
+    }
+  }
+}
+set trimmed 0
+set trimmed_pins 0
+foreach strap_net [list [$block findNet VPWR] [$block findNet VGND]] {
+  set swire [lindex [$strap_net getSWires] 0]
+  set straps {}
+  set vias {}
+  foreach shape [$swire getWires] {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] in {met2 met3}} {
+      lappend vias $shape
+    } elseif {[[$shape getTechLayer] getName] eq "met4" && [$shape getDY] > [$shape getDX]} {
+      lappend straps $shape
+    }
+  }
+  foreach strap $straps {
+    set y1 [$strap yMin]
+    set y2 [$strap yMax]
+    set cuts {}
+    foreach pin $edge_pins {
+      lassign $pin edge side pin_x1 pin_x2
+      if {$pin_x2 + $pin_clearance <= [$strap xMin] || $pin_x1 - $pin_clearance >= [$strap xMax]} {
+        continue
+      }
+      # the edge faces the strap's lower end (pins on a macro's top) or its upper end
+      if {$side == 1 && $y1 >= $edge && $y1 - $edge <= $edge_reach} {
+        lappend cuts low
+      } elseif {$side == -1 && $y2 <= $edge && $edge - $y2 <= $edge_reach} {
+        lappend cuts high
+      }
+    }
+    if {$cuts eq {}} {
+      continue
+    }
+    set new_y1 [expr {"low" in $cuts ? $y1 + $cut_back : $y1}]
+    set new_y2 [expr {"high" in $cuts ? $y2 - $cut_back : $y2}]
+    foreach via $vias {
+      if {[info exists removed($via)]} {
+        continue
+      }
+      set via_x [expr {([$via xMin] + [$via xMax]) / 2}]
+      set via_y [expr {([$via yMin] + [$via yMax]) / 2}]
+      if {$via_x > [$strap xMin] && $via_x < [$strap xMax]
+          && (($via_y >= $y1 && $via_y < $new_y1 - $dbu) || ($via_y <= $y2 && $via_y > $new_y2 + $dbu))} {
+        set removed($via) 1
+        odb::dbSBox_destroy $via
+      }
+    }
+    # the block pin over the strap is cut back with it, or the router takes the old end
+    # for supply metal
+    foreach bpin [[$block findBTerm [$strap_net getName]] getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        if {[$pin_box xMin] == [$strap xMin] && [$pin_box xMax] == [$strap xMax]
+            && [$pin_box yMin] == $y1 && [$pin_box yMax] == $y2} {
+          odb::dbBox_create $bpin [$pin_box getTechLayer] [$strap xMin] $new_y1 [$strap xMax] $new_y2
+          odb::dbBox_destroy $pin_box
+          incr trimmed_pins
+        }
+      }
+    }
+    odb::dbSBox_create $swire [$strap getTechLayer] [$strap xMin] $new_y1 [$strap xMax] $new_y2 STRIPE
+    odb::dbSBox_destroy $strap
+    incr trimmed
+  }
+}
+if {$trimmed_pins != $trimmed} {
+  error "$trimmed straps cut back, but $trimmed_pins block pin shapes"
+}
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 set report [open $::env(REPORT_DIR)/floorplan.txt w]
@@ -200,6 +290,7 @@ puts $report [format "reliability buffer row  %.2f to %.2f um" $buffer_bottom $b
 puts $report [format "south band              %.2f um" [expr {$buffer_bottom - $core_bottom}]]
 puts $report [format "rows                    %d" [llength [$block getRows]]]
 puts $report [format "memory rail connections %d" $sram_feeds]
+puts $report [format "straps cut back at pins %d" $trimmed]
 close $report
 write_db $::env(FLOORPLAN_DB)
 

@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/checks.tcl
 source flow/pins.tcl
+source flow/corners.tcl
 
 read_liberty $slow_lib
 read_liberty $sram_slow_lib
@@ -45,8 +46,7 @@ set_timing_derate -cell_delay -early [expr {1 - $derate_sram}] [get_lib_cells */
 set_timing_derate -cell_delay -late [expr {1 + $derate_sram}] [get_lib_cells */$sram_master]
 read_constraints $::env(FUNC_SDC) $report_dir/sdc_read.log
 set_dont_use $dont_use_cells
-set_wire_rc -signal -layers {met2 met3}
-set_wire_rc -clock -layers {met3 met4}
+set_wire_parasitics default
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # placement, pins refined between the passes
@@ -54,7 +54,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -skip_io -density $place_density
 constrain_pins $block
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
-global_placement -timing_driven -density $place_density
+# routability-driven, so the placer spreads where the horizontal tracks run out
+global_placement -timing_driven -routability_driven -density $place_density
 global_connect
 
 # bands by unit

@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/checks.tcl
+source flow/corners.tcl
 
 read_liberty $slow_lib
 read_liberty $sram_slow_lib
@@ -13,8 +14,7 @@ set_timing_derate -cell_delay -early [expr {1 - $derate_sram}] [get_lib_cells */
 set_timing_derate -cell_delay -late [expr {1 + $derate_sram}] [get_lib_cells */$sram_master]
 read_constraints $::env(FUNC_SDC) $report_dir/sdc_read_place.log
 set_dont_use $dont_use_cells
-set_wire_rc -signal -layers {met2 met3}
-set_wire_rc -clock -layers {met3 met4}
+set_wire_parasitics default
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # one tie cell beside each load; synthesis leaves a single tie-high and a single tie-low

@@ -53,8 +53,7 @@ if {[info exists ::env(SPEF_DIR)]} {
   }
   set parasitics "extracted ($::env(SPEF_DIR))"
 } else {
-  set_wire_rc -signal -layers {met2 met3}
-  set_wire_rc -clock -layers {met3 met4}
+  set_wire_parasitics $corners
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }

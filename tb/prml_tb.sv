@@ -523,7 +523,9 @@ module prml_tb;
     placeholders = 0;
     for (int k = 0; k < size; k++) begin
       if (expect_exact[t][first + k] && group_word[t][k] == expect_word[t][first + k]) matched++;
-      if (group_word[t][k] == PLACEHOLDER) placeholders++;
+      // a partial group of a record cut short has unknown data under both erasure flags, which can
+      // decode to 0 and look exactly like a placeholder, so such a word is not counted as one
+      if (group_word[t][k] == PLACEHOLDER && (expect_exact[t][first + k] || !expect_partial[t][first + k])) placeholders++;
     end
     if (matched == size) return;
     if (placeholders == size && size == 4) begin
@@ -988,6 +990,41 @@ module prml_tb;
     ahb_write(IRQ_STATUS, 32'h100);
     link_must_be_idle = 0;
     run_case(1, 100);
+
+    // short records right after a reset in mid-record
+    for (int round = 0; round < 3; round++) begin
+      int length [TRACKS];
+      length = '{1 + round, 17 + round, 68 - round, 69 + 40 * round};
+      program_config(1);
+      start_records(1, case_mask(1), 100);
+      core_wait(150 + $urandom % 200);
+      #(core_period * ($urandom % 100) / 100.0);
+      irq_must_be_low = 0;
+      core_rst_n = 1'b0;
+      for (int t = 0; t < TRACKS; t++) feed_mode[t] = FEED_RANDOM;
+      expect_truncate();
+      #(core_reset_length());
+      core_rst_n = 1'b1;
+      link_must_be_idle = 1;
+      hclk_wait(75);
+      ahb_expect(TRACK_STATUS, IDLE_ALL, "TRACK_STATUS after a reset in mid-record");
+      ahb_write(IRQ_STATUS, 32'h100);
+      for (int t = 0; t < TRACKS; t++) feed_mode[t] = FEED_OFF;
+      link_must_be_idle = 0;
+
+      write_enable(4'hf);
+      wait_armed(4'hf);
+      core_wait(1);
+      for (int t = 0; t < TRACKS; t++) begin
+        expect_record(1, t, length[t], accepted[t]);
+        feed_record(1, t, length[t], 100, 0);
+      end
+      wait_feeds(4'hf);
+      write_enable(0);
+      wait_idle(4'hf);
+      core_wait(20);
+      check_all_received("short records after a reset");
+    end
   endtask
 
   // hclk reset alone in mid-traffic, with accesses in the first cycle after it

@@ -1,0 +1,85 @@
+source flow/config.tcl
+source flow/checks.tcl
+source flow/corners.tcl
+
+suppress_message STA 1140
+set repair_corners {slow typical fast}
+read_corners $repair_corners
+read_db $::env(ROUTE_DB)
+set block [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+
+if {![grt::have_routes]} {
+  error "the database holds no global routes"
+}
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC) $report_dir/sdc_read_repair.log
+set_dont_use $dont_use_cells
+set_wire_parasitics $repair_corners
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# parasitics extracted from the detailed routes, one corner a session
+foreach corner $repair_corners {
+  read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
+}
+proc electrical_misses {} {
+  return "[sta::max_slew_violation_count] over slew, [sta::max_capacitance_violation_count] over capacitance"
+}
+set report [open $report_dir/route_repair.txt w]
+puts $report "routed:   [corner_slacks $repair_corners]; [electrical_misses]"
+
+# cells before repair
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+
+# repair on the extracted wires
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+
+# new and resized cells are legalized; every other cell stays where it was routed
+set changed {}
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend unchanged $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+foreach inst $unchanged {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net on a changed cell are routed again
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/repair_congestion.rpt
+global_connect
+puts $report "repair:   [llength $changed] cells added or resized, $rerouted nets routed again"
+
+detailed_route -output_drc $report_dir/repair_drt_violations.rpt -verbose 1 -droute_end_iter 20
+close $report
+
+write_db $::env(REPAIR_DB)
+
+check_supply $block
