@@ -34,9 +34,11 @@ foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 
-# repair on the extracted wires
+# repair on the extracted wires, with margins for the wires that the router lays anew;
+# no single-strength buffer, since each new one drives a routed wire
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 
@@ -77,7 +79,30 @@ global_route -end_incremental -congestion_report_file $report_dir/repair_congest
 global_connect
 puts $report "repair:   [llength $changed] cells added or resized, $rerouted nets routed again"
 
-detailed_route -output_drc $report_dir/repair_drt_violations.rpt -verbose 1 -droute_end_iter 20
+# the router can stop on a pin that it finds no access point for (DRT-1231), a pin of a
+# net left as it was beside a new cell; that net is routed again too
+set attempts 0
+while {1} {
+  utl::teeFileBegin $report_dir/repair_drt.log
+  set failed [catch {detailed_route -output_drc $report_dir/repair_drt_violations.rpt -verbose 1 \
+    -droute_end_iter 20} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set file [open $report_dir/repair_drt.log]
+  set route_log [read $file]
+  close $file
+  if {![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]
+      || [incr attempts] > 4} {
+    error $message
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts $report "router:   no access point at $inst_name/$pin_name, [$net getName] routed again"
+}
 close $report
 
 write_db $::env(REPAIR_DB)
