@@ -58,6 +58,11 @@ foreach inst [$block getInsts] {
 foreach inst $unchanged {
   $inst setPlacementStatus LOCKED
 }
+# a new or resized cell keeps a site clear on each side: abutting a routed cell, one left a
+# flip-flop's reset pin without an access point and the router stopped (DRT-1231)
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
@@ -79,30 +84,7 @@ global_route -end_incremental -congestion_report_file $report_dir/repair_congest
 global_connect
 puts $report "repair:   [llength $changed] cells added or resized, $rerouted nets routed again"
 
-# the router can stop on a pin that it finds no access point for (DRT-1231), a pin of a
-# net left as it was beside a new cell; that net is routed again too
-set attempts 0
-while {1} {
-  utl::teeFileBegin $report_dir/repair_drt.log
-  set failed [catch {detailed_route -output_drc $report_dir/repair_drt_violations.rpt -verbose 1 \
-    -droute_end_iter 20} message]
-  utl::teeFileEnd
-  if {!$failed} {
-    break
-  }
-  set file [open $report_dir/repair_drt.log]
-  set route_log [read $file]
-  close $file
-  if {![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]
-      || [incr attempts] > 4} {
-    error $message
-  }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts $report "router:   no access point at $inst_name/$pin_name, [$net getName] routed again"
-}
+detailed_route -output_drc $report_dir/repair_drt_violations.rpt -verbose 1 -droute_end_iter 20
 close $report
 
 write_db $::env(REPAIR_DB)
