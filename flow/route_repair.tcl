@@ -69,9 +69,24 @@ foreach inst $unchanged {
 }
 check_placement -verbose
 
-# wires of every net on a changed cell are routed again
+# wires of every net on a changed cell are routed again, and of every net on a cell that an
+# earlier run of this stage found a pin without an access point on (DRT-1231): the router
+# then meets the other nets' wires over that cell, which it does not move
+set blocked_cells {}
+set blocked_file $report_dir/repair_blocked_cells.txt
+if {[file exists $blocked_file]} {
+  set file [open $blocked_file]
+  foreach name [split [string trim [read $file]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "$blocked_file names $name, which is not in the design"
+    }
+    lappend blocked_cells $inst
+  }
+  close $file
+}
 set rerouted 0
-foreach inst $changed {
+foreach inst [concat $changed $blocked_cells] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -84,7 +99,23 @@ global_route -end_incremental -congestion_report_file $report_dir/repair_congest
 global_connect
 puts $report "repair:   [llength $changed] cells added or resized, $rerouted nets routed again"
 
-detailed_route -output_drc $report_dir/repair_drt_violations.rpt -verbose 1 -droute_end_iter 20
+# a pin without an access point stops the router; its cell is written down for the next
+# run of the stage, and this one fails
+utl::teeFileBegin $report_dir/repair_drt.log
+set failed [catch {detailed_route -output_drc $report_dir/repair_drt_violations.rpt -verbose 1 \
+  -droute_end_iter 20} message]
+utl::teeFileEnd
+if {$failed} {
+  set file [open $report_dir/repair_drt.log]
+  set route_log [read $file]
+  close $file
+  if {[regexp {Pin (\S+)/\S+ does not have access point} $route_log -> cell_name]} {
+    set file [open $blocked_file a]
+    puts $file $cell_name
+    close $file
+  }
+  error $message
+}
 close $report
 
 write_db $::env(REPAIR_DB)

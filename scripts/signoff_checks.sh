@@ -19,10 +19,11 @@ step() {
   fi
 }
 
-# only SIGNOFF PASS counts; an open or failed verdict fails the step
+# only SIGNOFF PASS counts; an open or failed verdict fails the step. SIGNOFF_FLAGS passes
+# more options, such as --record
 signoff_run() {
   mkdir -p build/signoff
-  signoff run signoff/prml.toml -j 8 | tee build/signoff/prml.log
+  signoff run signoff/prml.toml -j 8 ${SIGNOFF_FLAGS:-} | tee build/signoff/prml.log
   grep -q '^SIGNOFF PASS' build/signoff/prml.log
 }
 
