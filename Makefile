@@ -200,19 +200,19 @@ views: $(SPEF) | $(FINISH)
 # database before repair
 CHECK_DB ?= $(FLOW)/global_place.odb
 check-floorplan: | $(GLOBAL_PLACE)
-	FLOW_CONFIG=flow/config.tcl CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+	FLOW_CONFIG=flow/config.tcl CHECK_DB=$(CHECK_DB) START_DB=$(FLOW)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # the check must fail once the settings expect unmirrored memories
 check-floorplan-selftest: | $(GLOBAL_PLACE)
 	mkdir -p $(FLOW)/selftest
 	sed 's/^set sram_orientation .*/set sram_orientation R0/' flow/config.tcl > $(FLOW)/selftest/config.tcl
-	! FLOW_CONFIG=$(FLOW)/selftest/config.tcl CHECK_DB=$(FLOW)/global_place.odb \
+	! FLOW_CONFIG=$(FLOW)/selftest/config.tcl CHECK_DB=$(FLOW)/global_place.odb START_DB=$(FLOW)/floorplan.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/selftest/check.log 2>&1
 	grep -q 'orientation' $(FLOW)/selftest/check.log
 	@echo "check_floorplan failed on memories expected in R0, as it must"
 
 ci-flow: | $(GLOBAL_PLACE)
-	FLOW_CONFIG=flow/config.tcl CHECK_DB=$(FLOW)/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	FLOW_CONFIG=flow/config.tcl CHECK_DB=$(FLOW)/global_place.odb START_DB=$(FLOW)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 	$(MAKE) check-floorplan-selftest
 
 # the checks of every landing

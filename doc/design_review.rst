@@ -257,7 +257,7 @@ column says so.
      - Such a strap ends two rows short of the edge, at its next rail of the
        same net; the rail it leaves is fed by the straps beside it (104
        straps).
-     - Run 07: routing, drc and lvs at sign-off.
+     - Run 07: routing, drc and lvs at sign-off (clean).
    * - R7-3
      - Joined to their nearest free-running leaf, the clock pins of the
        metric stores of tracks 2 and 3 shared one leaf whose route ran
@@ -288,3 +288,13 @@ column says so.
      - Above its first level the tree groups at most 8 loads in tiles four
        times wider at each level, and a root buffer takes the port's load.
      - Run 07: electrical at sign-off.
+   * - R7-6
+     - The starting utilization was read on the globally placed database,
+       which holds the buffers and sizes that timing-driven placement keeps.
+       The frozen outline's 48.2% included them; with the calibrated wire
+       capacitance the same reading gave 50.0%, and the synthesized netlist
+       with scan twins, taps and the ECO reserve gives 46.6%.
+     - medium
+     - The floorplan check counts the floorplan's cells. The outline stays
+       frozen, and the miss stands in ``signoff/pending``.
+     - The floorplan check in CI; run 07.

@@ -534,6 +534,13 @@ die                             10 um margin on each side, 2,139.46 by
 starting utilization            48.2%
 ==============================  ================================================
 
+The cell area in this derivation was read on the globally placed database,
+which also holds the buffers and sizes that timing-driven placement keeps.
+Counted on the synthesized netlist, with each flip-flop at its scan twin's
+area, the taps and the same ECO reserve, the frozen outline's starting
+utilization is 46.6%. The outline stays frozen, and the difference is a
+listed miss.
+
 The outline is 1.75 to 1, not about 1.5 to 1. The four macro columns fix the
 width, and at that width a 1.5 to 1 core is 1,412.8 um tall. Its bands would
 hold about 1,300,000 um2 of rows, which is 31% utilization and 17% more die

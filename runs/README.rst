@@ -22,7 +22,12 @@ run  change                      stage reached   WNS (ns)  TNS (ns)  hold    ove
 06   memory tops 0.6 um above    sign-off        -5.958    -365.4    -0.099  0 (63     17     36,745     die
      the routing grid, tie per   (routed GDS)    (sign-    (flow)    (sign-  iter.)    +37               2,612,920
      load, no tree rule, fill                    off)                off)
+07   wire capacitance from       sign-off        +0.331    0         +0.059  0 (19     0      40,792     die
+     extraction, straps clear    (make signoff)  (sign-    (sign-    (sign-  iter.)    +0                2,612,920
+     of memory pins, repair on                   off)      off)      off)
+     the extracted routes
 ===  ==========================  ==============  ========  ========  ======  ========  =====  =========  ===========
 
-Cells are placed cells without tap, fill or decap cells. For run 06, DRC is
-the deck's count, and +37 the router markers that sign-off's checker found.
+Cells are placed cells without tap, fill or decap cells (run 07: 1,189 of them
+antenna diodes). For runs 06 and 07, DRC is the deck's count, and the second
+figure the router markers that sign-off's checker found.

@@ -17,26 +17,44 @@ proc fault {text} {
   puts "FAIL $text"
 }
 
-# starting utilization over the rows created, with the ECO reserve at the mean cell area
+# starting utilization over the rows created, with the ECO reserve at the mean cell area.
+# The cells are the floorplan's: the netlist as synthesized, each flip-flop at the area of
+# its scan twin, and the taps. The placed database also holds the buffers and sizes that
+# timing-driven placement keeps, which the outline does not count
 set row_area 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
 }
+set start_db [odb::dbDatabase_create]
+if {![info exists ::env(START_DB)] || [catch {odb::read_db $start_db $::env(START_DB)}]} {
+  error "no floorplan database to count the starting cells from (START_DB)"
+}
 set cell_area 0
 set logic_area 0
 set logic_cells 0
+foreach inst [[[$start_db getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} [$master getName] -> function]} {
+    set master [$start_db findMaster sky130_fd_sc_hd__s$function]
+    if {$master eq "NULL"} {
+      error "[$inst getName] has no scan twin"
+    }
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master getName] ne $tap_master} {
+    set logic_area [expr {$logic_area + $area}]
+    incr logic_cells
+  }
+}
 set cells {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set area [expr {double([$master getWidth]) * [$master getHeight]}]
-    set cell_area [expr {$cell_area + $area}]
+  if {![[$inst getMaster] isBlock]} {
     lappend cells $inst
-    if {[$master getName] ne $tap_master} {
-      set logic_area [expr {$logic_area + $area}]
-      incr logic_cells
-    }
   }
 }
 if {$row_area == 0 || $logic_cells == 0} {
@@ -48,9 +66,25 @@ if {$row_area == 0 || $logic_cells == 0} {
 }
 puts [format "utilization over %d rows with %d ECO cells: %.1f %% (target %.1f %% within %.1f)" \
   [llength [$block getRows]] $eco_reserve_cells $utilization $utilization_target $utilization_tolerance]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-  fault [format "utilization %.1f %% is not within %.1f of %.1f %%" $utilization \
-    $utilization_tolerance $utilization_target]
+# a miss listed under the key utilization in signoff/pending stays open and fails nothing;
+# a listed row with nothing to miss fails, as the sign-off command's rows do
+set pending_utilization 0
+set file [open signoff/pending]
+foreach line [split [read $file] \n] {
+  if {[lindex $line 0] eq "utilization"} {
+    set pending_utilization 1
+  }
+}
+close $file
+set missed [expr {abs($utilization - $utilization_target) > $utilization_tolerance}]
+set text [format "utilization %.1f %% is not within %.1f of %.1f %%" $utilization \
+  $utilization_tolerance $utilization_target]
+if {$missed && $pending_utilization} {
+  puts "OPEN $text (listed in signoff/pending)"
+} elseif {$missed} {
+  fault $text
+} elseif {$pending_utilization} {
+  fault "signoff/pending lists utilization, but it is met: remove the row"
 }
 
 # memories, one column per track

@@ -212,11 +212,9 @@ sources.VGND = [
   ["met4", 1335.680, 506.000],
   ["met4", 1335.680, 666.000],
   ["met4", 1380.180, 1146.000],
-  ["met4", 1380.180, 26.000],
   ["met4", 1380.180, 506.000],
   ["met4", 1380.180, 666.000],
   ["met4", 1424.680, 1146.000],
-  ["met4", 1424.680, 26.000],
   ["met4", 1424.680, 506.000],
   ["met4", 1424.680, 666.000],
   ["met4", 1469.180, 1146.000],
@@ -260,11 +258,9 @@ sources.VGND = [
   ["met4", 1855.460, 506.000],
   ["met4", 1855.460, 666.000],
   ["met4", 1899.960, 1146.000],
-  ["met4", 1899.960, 26.000],
   ["met4", 1899.960, 506.000],
   ["met4", 1899.960, 666.000],
   ["met4", 1944.460, 1146.000],
-  ["met4", 1944.460, 26.000],
   ["met4", 1944.460, 506.000],
   ["met4", 1944.460, 666.000],
   ["met4", 1988.960, 1146.000],
@@ -292,11 +288,9 @@ sources.VGND = [
   ["met4", 296.120, 506.000],
   ["met4", 296.120, 666.000],
   ["met4", 340.620, 1146.000],
-  ["met4", 340.620, 26.000],
   ["met4", 340.620, 506.000],
   ["met4", 340.620, 666.000],
   ["met4", 385.120, 1146.000],
-  ["met4", 385.120, 26.000],
   ["met4", 385.120, 506.000],
   ["met4", 385.120, 666.000],
   ["met4", 429.620, 1146.000],
@@ -340,11 +334,9 @@ sources.VGND = [
   ["met4", 815.900, 506.000],
   ["met4", 815.900, 666.000],
   ["met4", 860.400, 1146.000],
-  ["met4", 860.400, 26.000],
   ["met4", 860.400, 506.000],
   ["met4", 860.400, 666.000],
   ["met4", 904.900, 1146.000],
-  ["met4", 904.900, 26.000],
   ["met4", 904.900, 506.000],
   ["met4", 904.900, 666.000],
   ["met4", 949.400, 1146.000],
