@@ -148,7 +148,11 @@ Clock report on the extracted wires (``build/flow/reports/route_clocks.txt``)::
 
 The project's own scripts in that run: scan shift through all 8 chains of the
 final netlist passed (SCAN PASS), the four-state run passed, the clock report
-was written, and the floorplan check failed on utilization (see below).
+was written, and the floorplan check failed on utilization (see below). With
+the check script of 3fa61b8 on the same build, ``make check-floorplan``
+passed with utilization open (46.6%, listed in ``signoff/pending``), and
+``make check-floorplan-selftest`` failed the check on memories expected in
+R0, as it must.
 
 Sign-off
 --------
