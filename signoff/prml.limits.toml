@@ -70,3 +70,8 @@ min = 941
 [[goal]]
 figure = "bench_latency_cycles"
 max = 340
+
+# outline fixed at RTL freeze: 48% starting utilization, ECO cells included
+[[goal]]
+figure = "die_area_um2"
+max = 2590000
