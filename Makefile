@@ -211,9 +211,21 @@ check-floorplan-selftest: | $(GLOBAL_PLACE)
 	grep -q 'orientation' $(FLOW)/selftest/check.log
 	@echo "check_floorplan failed on memories expected in R0, as it must"
 
+# and once a port register is moved away from its pin
+check-floorplan-selftest-port: | $(GLOBAL_PLACE)
+	mkdir -p $(FLOW)/selftest
+	echo 'read_db $(FLOW)/global_place.odb; set inst [[ord::get_db_block] findInst {sample_valid_q\[2\]$$_DFF_PN0_}];' \
+	  '$$inst setPlacementStatus PLACED; $$inst setLocation 1000000 600000; write_db $(FLOW)/selftest/moved.odb' \
+	  | $(OPENROAD) > $(FLOW)/selftest/move.log 2>&1
+	! FLOW_CONFIG=flow/config.tcl CHECK_DB=$(FLOW)/selftest/moved.odb START_DB=$(FLOW)/floorplan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/selftest/check_port.log 2>&1
+	grep -q '^FAIL port register sample_valid_q' $(FLOW)/selftest/check_port.log
+	@echo "check_floorplan failed on a port register moved from its pin, as it must"
+
 ci-flow: | $(GLOBAL_PLACE)
 	FLOW_CONFIG=flow/config.tcl CHECK_DB=$(FLOW)/global_place.odb START_DB=$(FLOW)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 	$(MAKE) check-floorplan-selftest
+	$(MAKE) check-floorplan-selftest-port
 
 # the checks of every landing
 ci:
@@ -227,7 +239,7 @@ signoff: gds route_report views
 clean:
 	rm -rf $(FLOW)
 
-.PHONY: power-sources model cases picture synth floorplan global_place place check-floorplan check-floorplan-selftest ci-flow ci signoff clean
+.PHONY: power-sources model cases picture synth floorplan global_place place check-floorplan check-floorplan-selftest check-floorplan-selftest-port ci-flow ci signoff clean
 
 # readme picture, committed; made from the routed database once it exists
 PICTURE_DB ?= $(FLOW)/place.odb

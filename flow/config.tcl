@@ -34,11 +34,13 @@ set sram_orientation MX
 # every net between two bands passes a channel; at 20 um the channels held about 170 such nets
 # per macro row against 197 needed, so they are 40 um wide
 set channel_width 40.0
-# the north band is one routing row taller than its share of the cell area gives, and the
-# middle band one row shorter: global routes filled the north band's horizontal tracks
-# along its whole length and detoured around its middle, where the register slave sits
+# the north band is one routing row taller than its share of the cell area gives, because
+# global routes filled its horizontal tracks along its whole length and detoured around
+# its middle, where the register slave sits. The middle band is two 6.9 um steps of the
+# memory grid shorter than in run 07, which started at 46.6% by the specification's
+# measure; 13.8 um of band gives 48%
 set band_target(north) 96.9
-set band_target(middle) 285.1
+set band_target(middle) 271.3
 set band_target(south) 19.0
 set core_margin 10.0
 # memory top edges 0.6 um above the 6.9 um global-routing grid. The global router closes the
@@ -56,6 +58,8 @@ set tap_distance 14
 # pins
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
+# pins 3 um apart leave room for their registers beside them
+set pin_min_distance 3.0
 
 # power grid
 # strap pairs, VPWR to the west, repeat in each column from 15.5 um east of its west edge;
@@ -73,8 +77,17 @@ set min_clock_layer met3
 set max_routing_layer met4
 set max_supply_layer met4
 
+# routing repair
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_rounds 3
+
 # placement
 set place_density 0.6
+# a port register's greatest distance from its pin, centre to centre
+set port_register_reach 50.0
+# the configuration crossing's shadow registers sit this far below the metric store row
+set shadow_depth 30.0
+set shadow_reach 80.0
 # starting utilization of the frozen outline, at global placement with 500 cells for the ECOs
 set utilization_target 48.0
 set utilization_tolerance 1.0

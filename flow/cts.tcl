@@ -123,9 +123,10 @@ proc buffer_loads {block net fanout prefix} {
     if {[llength $loads] <= $fanout} {
       break
     }
-    # loads by square tile, 120 um at the first level and four times wider at each next
-    # one, in serpentine order inside a tile; a buffer for each run of them, at most 8
-    # above the first level so that no upper net spans the die
+    # loads by square tile, 120 um at the first level and twice as wide at each next
+    # one, in serpentine order inside a tile; a buffer for each run of them, at most 4
+    # above the first level. With tiles four times wider and 8 loads, the upper nets
+    # spanned the die and reached 1.2 ns of slew at ss (run 07)
     array unset tiles
     foreach iterm $loads {
       set box [[$iterm getInst] getBBox]
@@ -161,28 +162,27 @@ proc buffer_loads {block net fanout prefix} {
         $buffer setPlacementStatus PLACED
       }
     }
-    set tile [expr {$tile * 4}]
-    set fanout 8
+    set tile [expr {$tile * 2}]
+    set fanout 4
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
   }
 
-  # one root buffer at the centre of the top level, so the port drives a single load
+  # one root buffer beside the port, so the port drives a single short wire
   if {[llength $loads] > 1} {
     set name "${prefix}_root"
     set buffer [odb::dbInst_create $block $master "${name}_buf"]
     set output [odb::dbNet_create $block $name]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
-    set x 0
-    set y 0
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $output
-      set box [[$iterm getInst] getBBox]
-      set x [expr {$x + [$box xMin]}]
-      set y [expr {$y + [$box yMin]}]
     }
-    $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    set pin [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   }
 }

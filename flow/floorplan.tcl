@@ -90,7 +90,7 @@ foreach inst $memories {
 
 # pins by side
 constrain_pins $block
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
 
 tapcell -distance $tap_distance -tapcell_master $tap_master \
   -halo_width_x $channel_width -halo_width_y 0 -row_min_width $row_min_width

@@ -53,7 +53,112 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -skip_io -density $place_density
 constrain_pins $block
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
+
+# fixed cells placed by script
+# each takes the free site nearest its target and is fixed there, so that neither the
+# timing-driven placer nor repair moves it
+set dbu [$block getDbUnitsPerMicron]
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  set occupied([$box yMin]) {}
+}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend occupied([$box yMin]) [list [$box xMin] [$box xMax]]
+  }
+}
+proc place_nearest {inst target_x target_y reach} {
+  global rows occupied dbu
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set search [expr {round($reach * $dbu)}]
+  set best {}
+  foreach row $rows {
+    lassign $row row_y row_x1 row_x2 orient step
+    set dy [expr {abs($row_y + $height / 2 - $target_y)}]
+    if {$dy > $search} {
+      continue
+    }
+    set first [expr {max($row_x1, $row_x1 + (($target_x - $search - $row_x1) / $step) * $step)}]
+    set last [expr {min($row_x2 - $width, $target_x + $search)}]
+    for {set x $first} {$x <= $last} {incr x $step} {
+      set distance [expr {$dy + abs($x + $width / 2 - $target_x)}]
+      if {$best ne {} && $distance >= [lindex $best 0]} {
+        continue
+      }
+      set free 1
+      foreach span $occupied($row_y) {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best [list $distance $x $row_y $orient]
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no free site within $reach um of the target of [$inst getName]"
+  }
+  lassign $best distance x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend occupied($y) [list $x [expr {$x + $width}]]
+}
+
+# port registers beside their pins
+# left free, the placer took sample_valid_q[2] 850 um from its pin and past the port skew
+# limit (run 07)
+set port_register_count 0
+foreach {inst bterm} [port_registers $block] {
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  place_nearest $inst [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] \
+    $port_register_reach
+  incr port_register_count
+}
+puts "port registers: $port_register_count fixed beside their pins"
+
+# shadow registers of the configuration crossing in the middle band, under the central
+# channel. Their levels fan out to both level copies of every track, and from the north
+# band those 58 nets ran along the band's full length, where the horizontal tracks were
+# full: a 540 um net routed 3,000 um and reached 2.7 ns of slew (run 07). From here the
+# held values cross the memory row once, through the channel, and the fan-out runs in
+# the middle band
+set column_edges {}
+set store_bottom [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend column_edges [list [$box xMin] [$box xMax]]
+    if {[string match *u_metric_store* [$inst getName]]} {
+      set store_bottom [expr {min($store_bottom, [$box yMin])}]
+    }
+  }
+}
+set column_edges [lsort -unique -integer -index 0 $column_edges]
+set east_column [lindex $column_edges [expr {[llength $column_edges] / 2}]]
+set west_column [lindex $column_edges [expr {[llength $column_edges] / 2 - 1}]]
+set channel_x [expr {([lindex $west_column 1] + [lindex $east_column 0]) / 2}]
+set shadow_y [expr {$store_bottom - round($shadow_depth * $dbu)}]
+set shadow_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_config_cdc\.shadow_(levels|threshold|enable)_q} [$inst getName]]} {
+    place_nearest $inst $channel_x $shadow_y $shadow_reach
+    incr shadow_count
+  }
+}
+if {$shadow_count == 0} {
+  error "no shadow registers of the configuration crossing"
+}
+puts "shadow registers: $shadow_count fixed under the central channel"
+
 # routability-driven, so the placer spreads where the horizontal tracks run out
 global_placement -timing_driven -routability_driven -density $place_density
 global_connect
@@ -67,7 +172,6 @@ global_connect
 # inside a region (GPL-0305 after a negative region utilization), so each stray cell is
 # moved across the row, its distance from the row scaled into the band, and detailed
 # placement legalizes it
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set south_top [$core yMax]
 set buffer_top [$core yMin]

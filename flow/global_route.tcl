@@ -45,6 +45,9 @@ if {$overflow > 0} {
   error "global routing left an overflow of $overflow, see $report_dir/grt_congestion.rpt"
 }
 estimate_parasitics -global_routing
+proc report_electrical_counts {} {
+  return "[sta::max_slew_violation_count] over slew, [sta::max_capacitance_violation_count] over capacitance"
+}
 set report [open $report_dir/grt_repair.txt w]
 puts $report "after global route: [corner_slacks $repair_corners]"
 
@@ -57,10 +60,23 @@ repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
 utl::teeFileEnd
+estimate_parasitics -global_routing
+puts $report "after repair:       [corner_slacks $repair_corners]; [report_electrical_counts]"
+
+# a second round for the nets that the first routed anew, which can detour where the
+# bands are full (run 07 kept 261 pins over the slew limit after one round)
+utl::teeFileBegin $report_dir/grt_repair_route_2.log
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair_2.rpt
+utl::teeFileEnd
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
-puts $report "after repair:       [corner_slacks $repair_corners]"
+puts $report "second round:       [corner_slacks $repair_corners]; [report_electrical_counts]"
 
 # antennas on the global routes: jumpers first, then diodes; a round took about 80 s here
 utl::teeFileBegin $report_dir/grt_antennas.log
@@ -69,7 +85,7 @@ utl::teeFileEnd
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
-puts $report "after antennas:     [corner_slacks $repair_corners]"
+puts $report "after antennas:     [corner_slacks $repair_corners]; [report_electrical_counts]"
 close $report
 
 write_db $::env(GRT_DB)

@@ -69,3 +69,60 @@ proc constrain_pins {block} {
     set_io_pin_constraint -pin_names $side_ports($side) -region $edge:$low-$high
   }
 }
+
+# port registers: a flip-flop whose data input an input port reaches, or whose output
+# reaches an output port, through buffers only. The scan ports are left out, since a
+# chain's last flip-flop is wherever the chain ends
+proc buffer_master {inst} {
+  return [regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]
+}
+
+proc port_registers {block} {
+  set pairs {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [string match scan_* [$bterm getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set nets [list $net]
+      while {$nets ne {}} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          if {[buffer_master $inst]} {
+            lappend nets [[$inst findITerm X] getNet]
+          } elseif {[$iterm getMTerm] eq [[$inst getMaster] findMTerm D]} {
+            lappend pairs $inst $bterm
+          }
+        }
+      }
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+        }
+        if {$driver eq ""} {
+          break
+        }
+        set inst [$driver getInst]
+        if {[buffer_master $inst]} {
+          set net [[$inst findITerm A] getNet]
+        } else {
+          if {[regexp {__s?df} [[$inst getMaster] getName]]} {
+            lappend pairs $inst $bterm
+          }
+          break
+        }
+      }
+    }
+  }
+  return $pairs
+}

@@ -19,7 +19,11 @@ set_wire_parasitics $repair_corners
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# parasitics extracted from the detailed routes, one corner a session
+# parasitics extracted from the detailed routes, one corner a session. The estimate from
+# the global routes comes first, because repair estimates each net it creates from the
+# last source set: with the extracted files alone, new nets had no wire at all, and new
+# clkbuf_2 repeaters drove 400 to 1,100 um nets at up to 2.3 ns of slew (run 07)
+estimate_parasitics -global_routing
 foreach corner $repair_corners {
   read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
 }
@@ -101,20 +105,77 @@ puts $report "repair:   [llength $changed] cells added or resized, $rerouted net
 
 # a pin without an access point stops the router; its cell is written down for the next
 # run of the stage, and this one fails
-utl::teeFileBegin $report_dir/repair_drt.log
-set failed [catch {detailed_route -output_drc $report_dir/repair_drt_violations.rpt -verbose 1 \
-  -droute_end_iter 20} message]
-utl::teeFileEnd
-if {$failed} {
-  set file [open $report_dir/repair_drt.log]
-  set route_log [read $file]
-  close $file
-  if {[regexp {Pin (\S+)/\S+ does not have access point} $route_log -> cell_name]} {
-    set file [open $blocked_file a]
-    puts $file $cell_name
+proc route_changes {log} {
+  global report_dir blocked_file
+  utl::teeFileBegin $log
+  set failed [catch {detailed_route -output_drc $report_dir/repair_drt_violations.rpt -verbose 1 \
+    -droute_end_iter 20} message]
+  utl::teeFileEnd
+  if {$failed} {
+    set file [open $log]
+    set route_log [read $file]
     close $file
+    if {[regexp {Pin (\S+)/\S+ does not have access point} $route_log -> cell_name]} {
+      set file [open $blocked_file a]
+      puts $file $cell_name
+      close $file
+    }
+    error $message
   }
-  error $message
+}
+route_changes $report_dir/repair_drt.log
+
+# antennas on the new routes, diodes only, since the nets keep their layers; each round
+# routes the nets of the new diodes again
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set violations [check_antennas -report_file $report_dir/repair_antennas_$round.txt]
+  puts $report "antennas: round $round, $violations nets over the ratio"
+  if {$violations == 0} {
+    break
+  }
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) 1
+  }
+  global_route -start_incremental
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin 10 -diode_only
+  set diodes {}
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![info exists before([$inst getName])]} {
+      lappend diodes $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend kept $inst
+    }
+  }
+  array unset before
+
+  # the repair puts each diode against its gate's cell; abutting a flip-flop, one left
+  # the reset pin without an access point (DRT-1231), so the diodes are legalized again
+  # with a site clear on each side, every other cell locked
+  foreach inst $kept {
+    $inst setPlacementStatus LOCKED
+  }
+  foreach inst $diodes {
+    dpl::set_padding_inst $inst 1 1
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set diode_nets 0
+  foreach inst $diodes {
+    set net [[$inst findITerm DIODE] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr diode_nets
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  puts $report "antennas: round $round, diodes on $diode_nets nets"
+  route_changes $report_dir/repair_drt_antennas_$round.log
 }
 close $report
 

@@ -195,6 +195,26 @@ foreach bterm [$block getBTerms] {
 }
 puts "pins on their sides: $pins"
 
+# port registers beside their pins, centre to centre
+set port_register_count 0
+set farthest 0.0
+foreach {inst bterm} [port_registers $block] {
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set cell [$inst getBBox]
+  set distance [expr {(abs([$pin xMin] + [$pin xMax] - [$cell xMin] - [$cell xMax])
+    + abs([$pin yMin] + [$pin yMax] - [$cell yMin] - [$cell yMax])) / 2 / $dbu}]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > $port_register_reach} {
+    fault [format "port register %s lies %.1f um from pin %s, over %.1f um" [$inst getName] $distance \
+      [$bterm getName] $port_register_reach]
+  }
+  incr port_register_count
+}
+if {$port_register_count == 0} {
+  fault "no port registers found"
+}
+puts [format "port registers: %d, farthest %.1f um from its pin" $port_register_count $farthest]
+
 # scan chains
 # nets are followed through buffers that repair may have added
 proc buffered_loads {net} {
