@@ -463,13 +463,15 @@ the core holds these bands:
 band                     contents
 =======================  ==================================================
 north band               sample pipelines, forward branch metrics and ACS
-                         of each track under its column; AHB slave and
-                         registers near the middle of the north edge
+                         of each track under its column; AHB slave,
+                         registers and configuration crossing near the
+                         middle of the north edge
 metric store row         four metric stores
 middle band              sample store, acquisition and backward recursions,
                          reliability unit, post-processor, decoder and
                          output queue of each track; arbiter and link
-                         stage at the east end
+                         stage at the east end; crossing buffers of the
+                         configuration levels below the central channel
 reliability buffer row   four reliability buffers
 south band               read data captures of the reliability buffers,
                          core reset synchronizer
@@ -497,6 +499,17 @@ the post-processors, whose result and sequence signals to the decoder are
 several times wider. The wide metric and
 reliability wiring stays inside its column.
 
+Each port register (a flip-flop that an input port reaches, or that reaches
+an output port, through buffers only) is placed on the free site nearest its
+pin and fixed before global placement. None may lie more than 50 um from its
+pin, centre to centre, and the floorplan check measures every one. The shadow
+registers of the configuration crossing are fixed the same way in the north
+band, above the central channel. Their 48 level bits go to a forward copy in
+each track's north band and a backward copy in its middle band. Each bit fans
+out along the north band and crosses the metric store row once, through the
+central channel, to a buffer fixed below it that drives the four backward
+copies along the middle band.
+
 Starting utilization is the standard-cell area over the area of the rows
 actually created, with tap cells counted as cells, and with 500 cells of the
 netlist's mean area added for the two ECOs. The outline is fixed at RTL freeze
@@ -511,35 +524,31 @@ quantity                        derivation
 ==============================  ================================================
 core width                      four columns of 479.78 um and five channels of
                                 40 um, 2,119.22 um on the site grid
-cell area at placement start    388,065 um2 (33,092 cells, 7,392 of them scan
-                                flip-flops)
-tap cells                       14,643 um2, one each 14 um of row
-ECO reserve                     500 cells of the mean 11.73 um2, 5,865 um2
-rows at 48%                     408,573 / 0.48 = 851,200 um2
-band height                     851,200 / 2,119.22 = 401.7 um, shared by the
-                                bands' cell areas (north 23%, middle 76%,
-                                south 1%, the south band kept at 7 rows for its
-                                pins and captures)
-bands as built                  98.90, 285.60 and 20.02 um: the shares give
-                                92.0 and 292.5 um after each macro row is
-                                aligned to the 6.9 um grid, and one 6.9 um
-                                routing row then moves from the middle band
-                                to the north band
-rows                            147, 847,349 um2
+cell area of the netlist        374,319 um2 (31,495 cells, each of the 7,392
+                                flip-flops at its scan twin's area)
+tap cells                       14,165 um2, one each 14 um of row
+ECO reserve                     500 cells of the mean 11.89 um2, 5,943 um2
+rows at 48%                     394,427 / 0.48 = 821,700 um2
+band height                     821,700 / 2,119.22 = 387.7 um of rows, shared
+                                by the bands' cell areas, the south band kept
+                                at 7 rows for its pins and captures
+bands as built                  north 99.10, middle 271.80 and south 20.02 um,
+                                each macro row aligned to the 6.9 um grid and
+                                the north band one 6.9 um routing row taller
+                                than its share
+rows                            142, 818,528 um2
 core height                     two macro rows of 397.5 um and the bands,
-                                1,199.52 um
-core                            2,119.22 by 1,199.52 um, 2,542,046 um2
+                                1,185.92 um
+core                            2,119.22 by 1,185.92 um, 2,513,221 um2
 die                             10 um margin on each side, 2,139.46 by
-                                1,221.28 um, 2,612,920 um2
+                                1,207.68 um, 2,583,784 um2
 starting utilization            48.2%
 ==============================  ================================================
 
-The cell area in this derivation was read on the globally placed database,
-which also holds the buffers and sizes that timing-driven placement keeps.
-Counted on the synthesized netlist, with each flip-flop at its scan twin's
-area, the taps and the same ECO reserve, the frozen outline's starting
-utilization is 46.6%. The outline stays frozen, and the difference is a
-listed miss.
+An earlier outline (2,139.46 by 1,221.28 um) was derived from the cell area of
+the globally placed database, which also holds the buffers and sizes that
+timing-driven placement keeps, and started at 46.6% by this measure. Its middle
+band was 13.8 um taller.
 
 The outline is 1.75 to 1, not about 1.5 to 1. The four macro columns fix the
 width, and at that width a 1.5 to 1 core is 1,412.8 um tall. Its bands would

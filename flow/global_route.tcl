@@ -63,8 +63,18 @@ utl::teeFileEnd
 estimate_parasitics -global_routing
 puts $report "after repair:       [corner_slacks $repair_corners]; [report_electrical_counts]"
 
-# a second round for the nets that the first routed anew, which can detour where the
-# bands are full (run 07 kept 261 pins over the slew limit after one round)
+# antennas on the global routes: jumpers first, then diodes; a round took about 80 s here
+utl::teeFileBegin $report_dir/grt_antennas.log
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
+utl::teeFileEnd
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+puts $report "after antennas:     [corner_slacks $repair_corners]; [report_electrical_counts]"
+
+# a second round for the nets that the antenna repair and the first round routed anew,
+# which can detour where the channels and bands are full. With the antennas last, the
+# first build of run 10 ended with 441 pins over the slew limit and setup at -0.169 ns
 utl::teeFileBegin $report_dir/grt_repair_route_2.log
 global_route -start_incremental
 repair_design
@@ -77,15 +87,6 @@ check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
 puts $report "second round:       [corner_slacks $repair_corners]; [report_electrical_counts]"
-
-# antennas on the global routes: jumpers first, then diodes; a round took about 80 s here
-utl::teeFileBegin $report_dir/grt_antennas.log
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
-utl::teeFileEnd
-check_placement -verbose
-global_connect
-estimate_parasitics -global_routing
-puts $report "after antennas:     [corner_slacks $repair_corners]; [report_electrical_counts]"
 close $report
 
 write_db $::env(GRT_DB)
