@@ -88,19 +88,28 @@ $(CTS_CLOCKS): | $(CTS)
 cts: $(CTS) $(CTS_CLOCKS)
 
 # global route on met1 to met4, repair and antennas
-GLOBAL_ROUTE_KEY := $(call key,flow/global_route.tcl flow/corners.tcl flow/checks.tcl flow/config.tcl \
+GLOBAL_ROUTE_KEY := $(call key,flow/global_route.tcl flow/routing.tcl flow/corners.tcl flow/checks.tcl flow/config.tcl \
   $(CONSTRAINTS),$(CTS_KEY))
 GLOBAL_ROUTE := $(STAMPS)/global_route.$(GLOBAL_ROUTE_KEY)
 global_route: $(GLOBAL_ROUTE)
 $(GLOBAL_ROUTE): | $(CTS)
-	$(call run,global_route,CTS_DB=$(FLOW)/cts.odb GRT_DB=$(FLOW)/grt.odb FUNC_SDC=$(FUNC_SDC) \
+	$(call run,global_route,CTS_DB=$(FLOW)/cts.odb GRT_ANTENNA_DB=$(FLOW)/grt_antennas.odb FUNC_SDC=$(FUNC_SDC) \
 	  REPORT_DIR=$(REPORTS) $(OPENROAD) flow/global_route.tcl,$(GLOBAL_ROUTE_KEY))
 
+# second repair round on the global routes, in a session of its own
+GRT_REPAIR_KEY := $(call key,flow/grt_repair.tcl flow/routing.tcl flow/corners.tcl flow/checks.tcl flow/config.tcl \
+  $(CONSTRAINTS),$(GLOBAL_ROUTE_KEY))
+GRT_REPAIR := $(STAMPS)/grt_repair.$(GRT_REPAIR_KEY)
+grt_repair: $(GRT_REPAIR)
+$(GRT_REPAIR): | $(GLOBAL_ROUTE)
+	$(call run,grt_repair,GRT_ANTENNA_DB=$(FLOW)/grt_antennas.odb GRT_DB=$(FLOW)/grt.odb FUNC_SDC=$(FUNC_SDC) \
+	  REPORT_DIR=$(REPORTS) $(OPENROAD) flow/grt_repair.tcl,$(GRT_REPAIR_KEY))
+
 # detailed route
-DETAIL_ROUTE_KEY := $(call key,flow/detail_route.tcl flow/checks.tcl flow/config.tcl,$(ROUTE_THREADS) $(GLOBAL_ROUTE_KEY))
+DETAIL_ROUTE_KEY := $(call key,flow/detail_route.tcl flow/checks.tcl flow/config.tcl,$(ROUTE_THREADS) $(GRT_REPAIR_KEY))
 DETAIL_ROUTE := $(STAMPS)/detail_route.$(DETAIL_ROUTE_KEY)
 detail_route: $(DETAIL_ROUTE)
-$(DETAIL_ROUTE): | $(GLOBAL_ROUTE)
+$(DETAIL_ROUTE): | $(GRT_REPAIR)
 	$(call run,detail_route,GRT_DB=$(FLOW)/grt.odb ROUTE_DB=$(FLOW)/route.odb REPORT_DIR=$(REPORTS) \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl,$(DETAIL_ROUTE_KEY))
 
@@ -194,7 +203,7 @@ views: $(SPEF) | $(FINISH)
 	    $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
 
-.PHONY: cts global_route detail_route route_repair fill finish gds spef route_report views
+.PHONY: cts global_route grt_repair detail_route route_repair fill finish gds spef route_report views
 
 # floorplan and scan targets; utilization is a starting figure, so the default is the
 # database before repair

@@ -16,14 +16,7 @@ set_wire_parasitics $repair_corners
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# capacity kept back for detailed routing, met1 most for pin access
-# set here only, after placement, so the placer never inflates cells for them. The bands
-# run out of horizontal tracks (met1 and met3) first: with 0.45 on met1 the router needed
-# over 80 congestion iterations and left long detours, with 0.35 it needed 18
-set_global_routing_layer_adjustment met1 0.35
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+source flow/routing.tcl
 
 # the stage stops on overflow, read from the router's own table, with the congestion
 # report to read
@@ -72,30 +65,6 @@ global_connect
 estimate_parasitics -global_routing
 puts $report "after antennas:     [corner_slacks $repair_corners]; [report_electrical_counts]"
 
-# a second round for the nets that the antenna repair and the first round routed anew,
-# which can detour where the channels and bands are full. With the antennas last, the
-# first build of run 10 ended with 441 pins over the slew limit and setup at -0.169 ns
-utl::teeFileBegin $report_dir/grt_repair_route_2.log
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair_2.rpt
-utl::teeFileEnd
-check_placement -verbose
-global_connect
-estimate_parasitics -global_routing
-puts $report "second round:       [corner_slacks $repair_corners]; [report_electrical_counts]"
 close $report
 
-write_db $::env(GRT_DB)
-
-check_supply $block
-check_constraints
-
-set timing_report $report_dir/grt_timing.txt
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $timing_report
-report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $timing_report
-report_checks -path_delay min -scenes typical -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $timing_report
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/grt_electrical.txt
+write_db $::env(GRT_ANTENNA_DB)
