@@ -463,15 +463,14 @@ the core holds these bands:
 band                     contents
 =======================  ==================================================
 north band               sample pipelines, forward branch metrics and ACS
-                         of each track under its column; AHB slave,
-                         registers and configuration crossing near the
-                         middle of the north edge
+                         of each track under its column; AHB slave and
+                         registers near the middle of the north edge
 metric store row         four metric stores
 middle band              sample store, acquisition and backward recursions,
                          reliability unit, post-processor, decoder and
                          output queue of each track; arbiter and link
-                         stage at the east end; crossing buffers of the
-                         configuration levels below the central channel
+                         stage at the east end; shadow registers of the
+                         configuration crossing below the central channel
 reliability buffer row   four reliability buffers
 south band               read data captures of the reliability buffers,
                          core reset synchronizer
@@ -503,12 +502,10 @@ Each port register (a flip-flop that an input port reaches, or that reaches
 an output port, through buffers only) is placed on the free site nearest its
 pin and fixed before global placement. None may lie more than 50 um from its
 pin, centre to centre, and the floorplan check measures every one. The shadow
-registers of the configuration crossing are fixed the same way in the north
-band, above the central channel. Their 48 level bits go to a forward copy in
-each track's north band and a backward copy in its middle band. Each bit fans
-out along the north band and crosses the metric store row once, through the
-central channel, to a buffer fixed below it that drives the four backward
-copies along the middle band.
+registers of the configuration crossing are fixed the same way in the middle
+band, below the central channel. Their 48 level bits go to a forward copy in
+each track's north band and a backward copy in its middle band, and from there
+neither copy's bus runs along the crowded north band.
 
 Starting utilization is the standard-cell area over the area of the rows
 actually created, with tap cells counted as cells, and with 500 cells of the

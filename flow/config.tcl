@@ -85,11 +85,9 @@ set antenna_rounds 3
 set place_density 0.6
 # a port register's greatest distance from its pin, centre to centre
 set port_register_reach 50.0
-# the configuration crossing's shadow registers and crossing buffers sit this far from
-# the metric store row, above and below the central channel
-set shadow_height 20.0
+# the configuration crossing's shadow registers sit this far below the metric store row
+set shadow_depth 30.0
 set shadow_reach 80.0
-set crossing_buffer sky130_fd_sc_hd__buf_8
 # starting utilization of the frozen outline, at global placement with 500 cells for the ECOs
 set utilization_target 48.0
 set utilization_tolerance 1.0

@@ -134,23 +134,20 @@ foreach {inst bterm} [port_registers $block] {
 }
 puts "port registers: $port_register_count fixed beside their pins"
 
-# shadow registers of the configuration crossing above the central channel, and one
-# buffer for each level bit below it. The levels go to a forward copy in every track's
-# north band and a backward copy in its middle band. Left to the placer and repair,
-# those 48 nets ran along the north band, where the horizontal tracks were full, and
-# down every channel: a 540 um net routed 3,000 um and reached 2.7 ns of slew (run 07).
-# Now each bit fans out along the north band and crosses the memory row once, through
-# the central channel, to a buffer that drives the backward copies along the middle band
+# shadow registers of the configuration crossing in the middle band, below the central
+# channel. Left to the placer, they sat in the north band and their 48 level nets ran
+# along it to both level copies of every track, where the horizontal tracks were full:
+# a 540 um net routed 3,000 um and reached 2.7 ns of slew (run 07). Placed above the
+# channel with a buffer for the backward copies below it, setup after global routing
+# was -3.249 ns, against -0.847 ns here (run 10)
 set column_edges {}
 set store_bottom [[$block getCoreArea] yMax]
-set store_top [[$block getCoreArea] yMin]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     lappend column_edges [list [$box xMin] [$box xMax]]
     if {[string match *u_metric_store* [$inst getName]]} {
       set store_bottom [expr {min($store_bottom, [$box yMin])}]
-      set store_top [expr {max($store_top, [$box yMax])}]
     }
   }
 }
@@ -158,43 +155,18 @@ set column_edges [lsort -unique -integer -index 0 $column_edges]
 set east_column [lindex $column_edges [expr {[llength $column_edges] / 2}]]
 set west_column [lindex $column_edges [expr {[llength $column_edges] / 2 - 1}]]
 set channel_x [expr {([lindex $west_column 1] + [lindex $east_column 0]) / 2}]
+set shadow_y [expr {$store_bottom - round($shadow_depth * $dbu)}]
 set shadow_count 0
-set crossing_count 0
-set crossing_master [[ord::get_db] findMaster $crossing_buffer]
 foreach inst [$block getInsts] {
-  if {![regexp {^u_config_cdc\.shadow_(levels|threshold|enable)_q} [$inst getName]]} {
-    continue
+  if {[regexp {^u_config_cdc\.shadow_(levels|threshold|enable)_q} [$inst getName]]} {
+    place_nearest $inst $channel_x $shadow_y $shadow_reach
+    incr shadow_count
   }
-  place_nearest $inst $channel_x [expr {$store_top + round($shadow_height * $dbu)}] $shadow_reach
-  incr shadow_count
-  set output [[$inst findITerm Q] getNet]
-  set backward {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal] && [string match *.backward_levels* [[$iterm getInst] getName]]} {
-      lappend backward $iterm
-    }
-  }
-  if {$backward eq {}} {
-    continue
-  }
-  set name "[string map {\\ {}} [$output getName]]_crossing"
-  regsub -all {[^A-Za-z0-9_]} $name _ name
-  set buffer [odb::dbInst_create $block $crossing_master ${name}_buf]
-  set crossing_net [odb::dbNet_create $block $name]
-  [$buffer findITerm A] connect $output
-  [$buffer findITerm X] connect $crossing_net
-  foreach iterm $backward {
-    $iterm disconnect
-    $iterm connect $crossing_net
-  }
-  place_nearest $buffer $channel_x [expr {$store_bottom - round($shadow_height * $dbu)}] $shadow_reach
-  incr crossing_count
 }
-if {$shadow_count == 0 || $crossing_count == 0} {
-  error "$shadow_count shadow registers and $crossing_count crossing buffers of the configuration crossing"
+if {$shadow_count == 0} {
+  error "no shadow registers of the configuration crossing"
 }
-global_connect
-puts "configuration crossing: $shadow_count shadow registers above the central channel, $crossing_count buffers below it"
+puts "shadow registers: $shadow_count fixed below the central channel"
 
 # routability-driven, so the placer spreads where the horizontal tracks run out
 global_placement -timing_driven -routability_driven -density $place_density
