@@ -103,45 +103,26 @@ global_route -end_incremental -congestion_report_file $report_dir/repair_congest
 global_connect
 puts $report "repair:   [llength $changed] cells added or resized, $rerouted nets routed again"
 
-# a pin without an access point stops the router (DRT-1231); the wires of every net on
-# that cell are then routed again, so that the router meets the other nets' wires over
-# the cell, which it does not move. A cell that stops it three times is written down for
-# the next run of the stage, and this one fails
+# a pin without an access point stops the router (DRT-1231); its cell is written down
+# for the next run of the stage, and this one fails. Rerouting that cell's nets in the
+# same session after the stop left 1,491 markers after 20 passes, shorts between a clock
+# leaf and the nets beside it
 proc route_changes {log} {
-  global report_dir blocked_file block
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeFileBegin $log
-    set failed [catch {detailed_route -output_drc $report_dir/repair_drt_violations.rpt -verbose 1 \
-      -droute_end_iter 20} message]
-    utl::teeFileEnd
-    if {!$failed} {
-      return
-    }
+  global report_dir blocked_file
+  utl::teeFileBegin $log
+  set failed [catch {detailed_route -output_drc $report_dir/repair_drt_violations.rpt -verbose 1 \
+    -droute_end_iter 20} message]
+  utl::teeFileEnd
+  if {$failed} {
     set file [open $log]
     set route_log [read $file]
     close $file
-    if {![regexp {Pin (\S+)/\S+ does not have access point} $route_log -> cell_name]} {
-      error $message
-    }
-    if {$attempt == 3} {
+    if {[regexp {Pin (\S+)/\S+ does not have access point} $route_log -> cell_name]} {
       set file [open $blocked_file a]
       puts $file $cell_name
       close $file
-      error $message
     }
-    set inst [$block findInst $cell_name]
-    if {$inst eq "NULL"} {
-      error "the router named $cell_name, which is not in the design"
-    }
-    global_route -start_incremental
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
-    file rename -force $log $log.$attempt
+    error $message
   }
 }
 route_changes $report_dir/repair_drt.log
@@ -185,12 +166,22 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   }
   check_placement -verbose
 
+  # the nets of each new diode, and again those of every cell that an earlier run of the
+  # stage found a pin without an access point on
   set diode_nets 0
   foreach inst $diodes {
     set net [[$inst findITerm DIODE] getNet]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr diode_nets
+    }
+  }
+  foreach inst $blocked_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
   global_route -end_incremental
