@@ -120,7 +120,9 @@ proc buffer_loads {block net fanout prefix} {
         lappend loads $iterm
       }
     }
-    if {[llength $loads] <= $fanout} {
+    # the top level ends at two buffers, since a root that drove four across the die
+    # reached 0.89 ns of slew at ss (run 10)
+    if {[llength $loads] <= ($level == 0 ? $fanout : 2)} {
       break
     }
     # loads by square tile, 120 um at the first level and twice as wide at each next
