@@ -19,11 +19,13 @@ set_wire_parasitics $repair_corners
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# parasitics extracted from the detailed routes, one corner a session. The estimate from
-# the global routes comes first, because repair estimates each net it creates from the
-# last source set: with the extracted files alone, new nets had no wire at all, and new
-# clkbuf_2 repeaters drove 400 to 1,100 um nets at up to 2.3 ns of slew (run 07)
-estimate_parasitics -global_routing
+# parasitics extracted from the detailed routes, one corner a session. A placement
+# estimate comes first, because repair estimates each net it creates from the last source
+# set: with the extracted files alone, new nets had no wire at all, and new clkbuf_2
+# repeaters drove 400 to 1,100 um nets at up to 2.3 ns of slew (run 07). The global
+# routes cannot serve, since they no longer reach every pin that the router did
+# (RSZ-0074)
+estimate_parasitics -placement
 foreach corner $repair_corners {
   read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
 }
@@ -33,18 +35,23 @@ proc electrical_misses {} {
 set report [open $report_dir/route_repair.txt w]
 puts $report "routed:   [corner_slacks $repair_corners]; [electrical_misses]"
 
-# cells before repair
+# cells and nets before repair
 foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
+foreach net [$block getNets] {
+  set net_before([$net getName]) 1
+}
 
 # repair on the extracted wires, with margins for the wires that the router lays anew;
-# no single-strength buffer, since each new one drives a routed wire
+# no single-strength buffer, since each new one drives a routed wire. Incremental global
+# routing starts only after repair, because repair then estimates from the global routes,
+# which no longer reach every pin that the router did (RSZ-0074)
 set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+puts $report "repaired: [corner_slacks $repair_corners]; [electrical_misses], new wires estimated"
 
 # new and resized cells are legalized; every other cell stays where it was routed
 set changed {}
@@ -89,6 +96,25 @@ if {[file exists $blocked_file]} {
   }
   close $file
 }
+# the global router routes again only the nets it sees change, so each net that repair
+# created is replaced by a new one of the same name
+global_route -start_incremental
+set new_nets 0
+foreach net [$block getNets] {
+  if {[info exists net_before([$net getName])] || [$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set copy [odb::dbNet_create $block "${name}_copy"]
+  $copy setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $copy
+  }
+  odb::dbNet_destroy $net
+  $copy rename $name
+  incr new_nets
+}
 set rerouted 0
 foreach inst [concat $changed $blocked_cells] {
   foreach iterm [$inst getITerms] {
@@ -101,7 +127,7 @@ foreach inst [concat $changed $blocked_cells] {
 }
 global_route -end_incremental -congestion_report_file $report_dir/repair_congestion.rpt
 global_connect
-puts $report "repair:   [llength $changed] cells added or resized, $rerouted nets routed again"
+puts $report "repair:   [llength $changed] cells added or resized, $new_nets new nets, $rerouted nets routed again"
 
 # a pin without an access point stops the router (DRT-1231); its cell is written down
 # for the next run of the stage, and this one fails. Rerouting that cell's nets in the
