@@ -83,9 +83,20 @@ CLOCK_REPORT := scripts/clock_report.tcl flow/corners.tcl flow/config.tcl $(CONS
 CTS_CLOCKS_KEY := $(call key,$(CLOCK_REPORT),$(CTS_KEY))
 CTS_CLOCKS := $(STAMPS)/cts_clocks.$(CTS_CLOCKS_KEY)
 $(CTS_CLOCKS): | $(CTS)
-	$(call run,cts_clocks,CLOCK_DB=$(FLOW)/cts.odb FUNC_SDC=$(FUNC_SDC) CLOCK_REPORT=$(REPORTS)/cts_clocks.txt \
+	$(call run,cts_clocks,FLOW_CONFIG=flow/config.tcl CLOCK_DB=$(FLOW)/cts.odb FUNC_SDC=$(FUNC_SDC) \
+	  CLOCK_REPORT=$(REPORTS)/cts_clocks.txt \
 	  $(OPENROAD) scripts/clock_report.tcl,$(CTS_CLOCKS_KEY))
 cts: $(CTS) $(CTS_CLOCKS)
+
+# the clock report must fail once the core_clk skew budget at the slow corner is 10 ps
+clock-report-selftest: | $(CTS)
+	mkdir -p $(FLOW)/selftest
+	sed '/^  core_clk /s/slow {skew [0-9.]*/slow {skew 0.01/' flow/config.tcl > $(FLOW)/selftest/clock_config.tcl
+	grep -q 'core_clk {slow {skew 0.01 ' $(FLOW)/selftest/clock_config.tcl
+	! FLOW_CONFIG=$(FLOW)/selftest/clock_config.tcl CLOCK_DB=$(FLOW)/cts.odb FUNC_SDC=$(FUNC_SDC) \
+	  CLOCK_REPORT=$(FLOW)/selftest/clocks.txt $(OPENROAD) scripts/clock_report.tcl > $(FLOW)/selftest/clocks.log 2>&1
+	grep -q 'clock budget missed: core_clk slow skew' $(FLOW)/selftest/clocks.log
+	@echo "clock report failed on a 10 ps skew budget, as it must"
 
 # global route on met1 to met4, repair and antennas
 GLOBAL_ROUTE_KEY := $(call key,flow/global_route.tcl flow/corners.tcl flow/checks.tcl flow/config.tcl \
@@ -175,7 +186,7 @@ route_report: $(ROUTE_REPORT)
 $(ROUTE_REPORT): | $(SPEF)
 	$(call run,route_report,FINAL_DB=$(FLOW)/final.odb SPEF_DIR=$(FLOW)/spef FUNC_SDC=$(FUNC_SDC) \
 	  REPORT_DIR=$(REPORTS) $(OPENROAD) flow/final_report.tcl,$(ROUTE_REPORT_KEY))
-	$(call run,route_clocks,CLOCK_DB=$(FLOW)/final.odb SPEF_DIR=$(FLOW)/spef FUNC_SDC=$(FUNC_SDC) \
+	$(call run,route_clocks,FLOW_CONFIG=flow/config.tcl CLOCK_DB=$(FLOW)/final.odb SPEF_DIR=$(FLOW)/spef FUNC_SDC=$(FUNC_SDC) \
 	  CLOCK_REPORT=$(REPORTS)/route_clocks.txt $(OPENROAD) scripts/clock_report.tcl,$(ROUTE_REPORT_KEY))
 
 # hand-off views: netlist, parasitics, abstract, timing models and constraints
@@ -194,7 +205,7 @@ views: $(SPEF) | $(FINISH)
 	    $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
 
-.PHONY: cts global_route detail_route route_repair fill finish gds spef route_report views
+.PHONY: cts clock-report-selftest global_route detail_route route_repair fill finish gds spef route_report views
 
 # floorplan and scan targets; utilization is a starting figure, so the default is the
 # database before repair

@@ -67,6 +67,14 @@ set strap_offset 15.5
 set strap_pitch 44.5
 set strap_pairs 11
 
+# clock tree budgets in ns: spread of the clock pins and mean arrival at the registers
+# the typical and fast figures scale the slow one by the clock buffer's delay ratio
+# (0.56 and 0.38); the fast skew is held to the tree stage's hold margin instead
+set clock_budget {
+  core_clk {slow {skew 0.50 latency 3.50} typical {skew 0.28 latency 1.96} fast {skew 0.15 latency 1.33}}
+  hclk {slow {skew 0.80 latency 6.00} typical {skew 0.45 latency 3.36} fast {skew 0.15 latency 2.28}}
+}
+
 # routing
 set min_routing_layer met1
 set min_clock_layer met3

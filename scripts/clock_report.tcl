@@ -1,4 +1,4 @@
-source flow/config.tcl
+source $::env(FLOW_CONFIG)
 source flow/corners.tcl
 
 suppress_message STA 1140
@@ -27,7 +27,7 @@ foreach port $clock_ports {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set output NULL
-      if {[string match *clkbuf* $master]} {
+      if {[string match *clkbuf* $master] || [string match *clkdlybuf* $master]} {
         incr buffers
         set output [[$inst findITerm X] getNet]
       } elseif {[string match *sdlclkp* $master]} {
@@ -108,27 +108,47 @@ proc stats {values} {
 
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "clock tree of $::env(CLOCK_DB), parasitics $parasitics"
-puts $report "latency is the late rising arrival at each clock pin, skew its spread over the registers"
+puts $report "latency is the late rising arrival at each clock pin, skew its spread over the registers and memories"
 puts $report ""
-puts $report [format "%-9s %-8s %6s %8s %8s %8s %8s %10s %10s %8s" clock corner pins \
-  "min ns" "mean ns" "max ns" "skew ns" "memory ns" "offset ns" "slew ns"]
+puts $report [format "%-9s %-8s %6s %8s %8s %8s %8s %10s %10s %8s %13s %15s" clock corner pins \
+  "min ns" "mean ns" "max ns" "skew ns" "memory ns" "offset ns" "slew ns" "skew budget" "latency budget"]
+set missed {}
 foreach port $clock_ports {
   foreach corner $corners {
     if {![info exists latency($port,$corner,register)]} {
       error "$port reaches no register at $corner"
     }
+    if {![dict exists $clock_budget $port $corner skew] || ![dict exists $clock_budget $port $corner latency]} {
+      error "no clock budget for $port at $corner"
+    }
     lassign [stats $latency($port,$corner,register)] low mean high
     set memory_range "-"
     set offset "-"
+    set first $low
+    set last $high
     if {[info exists latency($port,$corner,memory)]} {
       lassign [stats $latency($port,$corner,memory)] memory_low memory_mean memory_high
       set memory_range [format "%.3f-%.3f" $memory_low $memory_high]
       set offset [format "%+.3f" [expr {$memory_mean - $mean}]]
+      set first [expr {min($low, $memory_low)}]
+      set last [expr {max($high, $memory_high)}]
+    }
+    set skew [expr {$last - $first}]
+    set skew_budget [dict get $clock_budget $port $corner skew]
+    set latency_budget [dict get $clock_budget $port $corner latency]
+    set verdicts {}
+    foreach figure {skew mean} budget [list $skew_budget $latency_budget] name {skew latency} {
+      if {[set $figure] > $budget} {
+        lappend verdicts "over"
+        lappend missed [format "%s %s %s %.3f ns over %.2f ns" $port $corner $name [set $figure] $budget]
+      } else {
+        lappend verdicts "met"
+      }
     }
     set worst_slew [tcl::mathfunc::max {*}$slew($port,$corner)]
-    puts $report [format "%-9s %-8s %6d %8.3f %8.3f %8.3f %8.3f %10s %10s %8.3f" $port $corner \
-      [llength $latency($port,$corner,register)] $low $mean $high [expr {$high - $low}] \
-      $memory_range $offset $worst_slew]
+    puts $report [format "%-9s %-8s %6d %8.3f %8.3f %8.3f %8.3f %10s %10s %8.3f %8.2f %-4s %10.2f %-4s" $port $corner \
+      [llength $latency($port,$corner,register)] $low $mean $high $skew $memory_range $offset $worst_slew \
+      $skew_budget [lindex $verdicts 0] $latency_budget [lindex $verdicts 1]]
   }
 }
 puts $report ""
@@ -138,3 +158,6 @@ foreach port $clock_ports {
 }
 close $report
 puts "clock report: $register_count clock pins"
+if {$missed ne {}} {
+  error "clock budget missed: [join $missed {; }]"
+}
