@@ -107,6 +107,14 @@ $(GLOBAL_ROUTE): | $(CTS)
 	$(call run,global_route,CTS_DB=$(FLOW)/cts.odb GRT_DB=$(FLOW)/grt.odb FUNC_SDC=$(FUNC_SDC) \
 	  REPORT_DIR=$(REPORTS) $(OPENROAD) flow/global_route.tcl,$(GLOBAL_ROUTE_KEY))
 
+# the tree on the global routes
+GRT_CLOCKS_KEY := $(call key,$(CLOCK_REPORT),$(GLOBAL_ROUTE_KEY))
+GRT_CLOCKS := $(STAMPS)/grt_clocks.$(GRT_CLOCKS_KEY)
+grt_clocks: $(GRT_CLOCKS)
+$(GRT_CLOCKS): | $(GLOBAL_ROUTE)
+	$(call run,grt_clocks,FLOW_CONFIG=flow/config.tcl CLOCK_DB=$(FLOW)/grt.odb GLOBAL_ROUTES=1 FUNC_SDC=$(FUNC_SDC) \
+	  CLOCK_REPORT=$(REPORTS)/grt_clocks.txt $(OPENROAD) scripts/clock_report.tcl,$(GRT_CLOCKS_KEY))
+
 # detailed route
 DETAIL_ROUTE_KEY := $(call key,flow/detail_route.tcl flow/checks.tcl flow/config.tcl,$(ROUTE_THREADS) $(GLOBAL_ROUTE_KEY))
 DETAIL_ROUTE := $(STAMPS)/detail_route.$(DETAIL_ROUTE_KEY)
@@ -205,7 +213,7 @@ views: $(SPEF) | $(FINISH)
 	    $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
 
-.PHONY: cts clock-report-selftest global_route detail_route route_repair fill finish gds spef route_report views
+.PHONY: cts clock-report-selftest global_route grt_clocks detail_route route_repair fill finish gds spef route_report views
 
 # floorplan and scan targets; utilization is a starting figure, so the default is the
 # database before repair

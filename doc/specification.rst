@@ -428,6 +428,63 @@ pins. ``test_mode`` and ``scan_en`` are constant in each mode. ``core_rst_n``
 is asynchronous and is bounded to one ``core_clk`` period into the reset
 synchronizer.
 
+Clock tree
+~~~~~~~~~~
+
+The ``core_clk`` tree starts at a root buffer beside the port, which feeds a
+node at the middle channel in the south and middle bands. Each of these nodes
+feeds two half nodes, at the channels between columns 0 and 1 and between
+columns 2 and 3, and each half node feeds the taps of its two columns. The
+north band's half nodes are fed from the middle band's, straight up the same
+two channels, so no trunk wire runs along the crowded north band. Trunk wires
+cross the memory rows only in the channels. Every register, clock gate and memory clock pin is joined to the tap
+of its band and column, so no leaf crosses a memory row. The tree builder
+makes the subtree below each tap and each gate, and the tap is then the
+builder's own root buffer.
+
+Clock gates of 100 registers or more (the step gates and the status gate)
+hang on the half node, ahead of their tap, because their subtrees are three
+levels deep. Each memory
+clock pin has a ``clkbuf_8`` of its own in the first row outside its edge.
+
+The branches are then balanced at the slow corner with the calibrated wire
+estimate. A branch is the registers behind one gate, one leaf buffer or one
+memory buffer. The latest branch sets the target, and delay cells
+(``clkdlybuf4s50_1``, ``clkdlybuf4s25_1``, ``clkdlybuf4s15_1`` and
+``clkbuf_2``) are put ahead of each early tap and then ahead of each early
+branch, one a pass, each no longer than what is missing. A memory pin is
+therefore balanced to the registers around it like any other branch.
+
+The ``hclk`` tree is built by the tree builder from its port.
+
+The budgets below hold at every corner on the extracted wires. Skew is the
+spread of the late rising arrival over every clock pin of the clock
+(registers and memories), and insertion delay is the mean arrival at the
+registers, from the clock port.
+
+==========  =======  ===========  ==========================
+clock       corner   skew         mean insertion delay
+==========  =======  ===========  ==========================
+core_clk    ss       0.50 ns      3.50 ns
+core_clk    tt       0.28 ns      1.96 ns
+core_clk    ff       0.15 ns      1.33 ns
+hclk        ss       0.80 ns      6.00 ns
+hclk        tt       0.45 ns      3.36 ns
+hclk        ff       0.15 ns      2.28 ns
+==========  =======  ===========  ==========================
+
+The skew at ss is about 4% of the period (0.50 ns of 11.764 ns for
+``core_clk``, 0.80 ns of 20 ns for ``hclk``). It is the setup slack that the
+tree may take from a path between two registers, and it keeps every port
+register within the sign-off offset of 0.5 ns from the mean arrival. The mean
+insertion delay at ss is at most 30% of the period, because the port budgets
+count from the mean arrival and the chip balances its own tree to it. The tt
+and ff figures scale the ss ones by the delay ratio of ``clkbuf_16`` between
+the corners, 0.56 and 0.38, which is also the ratio of the tree of run 07. At
+ff, where hold is closed, the skew is held to 0.15 ns, the hold margin that
+repair after the tree keeps, in place of the scaled 0.19 ns. The figures are
+set in ``flow/config.tcl``, and the clock report fails above them.
+
 Sizes and margins
 -----------------
 

@@ -52,6 +52,10 @@ if {[info exists ::env(SPEF_DIR)]} {
     read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
   }
   set parasitics "extracted ($::env(SPEF_DIR))"
+} elseif {[info exists ::env(GLOBAL_ROUTES)]} {
+  set_wire_parasitics $corners
+  estimate_parasitics -global_routing
+  set parasitics "estimated from the global routes"
 } else {
   set_wire_parasitics $corners
   estimate_parasitics -placement
