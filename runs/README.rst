@@ -26,6 +26,9 @@ run  change                      stage reached   WNS (ns)  TNS (ns)  hold    ove
      extraction, straps clear    (make signoff)  (sign-    (sign-    (sign-  iter.)    +0                2,612,920
      of memory pins, repair on                   off)      off)      off)
      the extracted routes
+11   core_clk tree by band and   global route    -1.417    not read  -0.049  0 (17     not    40,933     die
+     column, branches padded to                  (grt,               (grt,   iter.)    run               2,612,920
+     the latest at ss                            AHB read)           ff)
 ===  ==========================  ==============  ========  ========  ======  ========  =====  =========  ===========
 
 Cells are placed cells without tap, fill or decap cells (run 07: 1,189 of them

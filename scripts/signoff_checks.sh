@@ -30,7 +30,7 @@ signoff_run() {
 step floorplan make check-floorplan
 step scan-shift make scan-shift SCAN_NETLIST=build/flow/final.v
 step xcheck sh scripts/xcheck.sh
-step clocks test -s build/flow/reports/route_clocks.txt
+step clocks make route_clocks
 step signoff signoff_run
 
 echo "$passed passed, $failed failed"
