@@ -56,9 +56,9 @@ drove its first level without the builder's root buffer had 0.47 pF and
 The second (B, this run) feeds the north half nodes up channels 1 and 3,
 fixes the padding target at the first pass and balances ``hclk``. The gate
 bypass of A was limited to gates whose root buffer drives registers only. In
-B no gate qualified, so the step was removed from the script afterwards. The
-committed ``flow/cts.tcl`` differs from the one that built B only by that
-step, and B was not built again with it.
+B no gate qualified, so the step was removed from the script afterwards.
+The committed ``flow/cts.tcl`` was then built again through global routing
+and gave the same balance passes, repair figures and reports as B.
 
 Results
 -------
