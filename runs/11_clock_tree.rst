@@ -120,8 +120,13 @@ A gated register is nine to ten cells from the port: root, band node, half
 node (and a north half node), tap, one or two builder levels, the gate, and
 two or three levels below it. At the slow corner a trunk stage takes 0.39 to
 0.54 ns with 0.14 to 0.30 pF on its output, a builder level about 0.3 ns and a gate
-0.35 to 0.46 ns. Before padding, B's latest branch arrived at 4.18 ns and its
-earliest at 2.18 ns (the south band's captures). The 3.50 ns budget needs
+0.35 to 0.46 ns. Measured on the tree just before padding (the committed script stopped
+there, slow corner, wires estimated from placement), the branches' latest
+registers arrive between 2.18 ns (the south band's captures) and 4.15 ns,
+with the median branch at 3.81 ns and nine in ten by 3.92 ns. The latest
+are gates of 16 to 58 registers in the north band (the configuration shadow
+gate, the north control and forward configuration gates) and the middle
+band's post-processor gates, nine cells from the port. The 3.50 ns budget needs
 about two stages fewer on the gated branches, for example gates that drive
 their registers without the builder's root buffer (about 0.3 ns each), which
 the gate bypass tried and which broke the slew limit on the deeper subtrees.
