@@ -43,8 +43,13 @@ branches are then padded at the slow corner with delay cells up to the first
 pass's latest branch, for ``hclk`` too. ``make grt_clocks`` runs the report
 on the global routes.
 
-Two builds were made. The first (A) fed the north band from a node at the
-middle channel and chased the latest branch of each pass. At global routing
+Tree-only trials on placement estimates came first: with every gate under
+its tap the latest branch arrived at 4.74 ns before padding, 4.53 ns with
+the large gates lifted, and 4.31 ns once the taps handed over to the
+builder's root buffers and 365 gates drove the first level of their
+subtrees themselves. Two full builds followed. The first (A) was that last
+trial, with the north band fed from a node at the middle channel, and it
+chased the latest branch of each pass. At global routing
 its north trunk net had 0.78 pF and 1.12 ns of slew, and a status gate that
 drove its first level without the builder's root buffer had 0.47 pF and
 2.08 ns::
