@@ -79,11 +79,11 @@ $(CTS): | $(PLACE)
 	  REPORT_DIR=$(REPORTS) $(OPENROAD) flow/cts.tcl,$(CTS_KEY))
 
 # skew and insertion delay of the tree
-CLOCK_REPORT := scripts/clock_report.tcl flow/corners.tcl flow/config.tcl $(CONSTRAINTS)
+CLOCK_REPORT := scripts/clock_report.tcl flow/clock_budget.tcl flow/corners.tcl flow/config.tcl $(CONSTRAINTS)
 CTS_CLOCKS_KEY := $(call key,$(CLOCK_REPORT),$(CTS_KEY))
 CTS_CLOCKS := $(STAMPS)/cts_clocks.$(CTS_CLOCKS_KEY)
 $(CTS_CLOCKS): | $(CTS)
-	$(call run,cts_clocks,FLOW_CONFIG=flow/config.tcl CLOCK_DB=$(FLOW)/cts.odb FUNC_SDC=$(FUNC_SDC) \
+	$(call run,cts_clocks,CLOCK_DB=$(FLOW)/cts.odb FUNC_SDC=$(FUNC_SDC) \
 	  CLOCK_REPORT=$(REPORTS)/cts_clocks.txt \
 	  $(OPENROAD) scripts/clock_report.tcl,$(CTS_CLOCKS_KEY))
 cts: $(CTS) $(CTS_CLOCKS)
@@ -91,35 +91,44 @@ cts: $(CTS) $(CTS_CLOCKS)
 # the clock report must fail once the core_clk skew budget at the slow corner is 10 ps
 clock-report-selftest: | $(CTS)
 	mkdir -p $(FLOW)/selftest
-	sed '/^  core_clk /s/slow {skew [0-9.]*/slow {skew 0.01/' flow/config.tcl > $(FLOW)/selftest/clock_config.tcl
-	grep -q 'core_clk {slow {skew 0.01 ' $(FLOW)/selftest/clock_config.tcl
-	! FLOW_CONFIG=$(FLOW)/selftest/clock_config.tcl CLOCK_DB=$(FLOW)/cts.odb FUNC_SDC=$(FUNC_SDC) \
+	sed '/^  core_clk /s/slow {skew [0-9.]*/slow {skew 0.01/' flow/clock_budget.tcl > $(FLOW)/selftest/clock_budget.tcl
+	grep -q 'core_clk {slow {skew 0.01 ' $(FLOW)/selftest/clock_budget.tcl
+	! CLOCK_BUDGET=$(FLOW)/selftest/clock_budget.tcl CLOCK_DB=$(FLOW)/cts.odb FUNC_SDC=$(FUNC_SDC) \
 	  CLOCK_REPORT=$(FLOW)/selftest/clocks.txt $(OPENROAD) scripts/clock_report.tcl > $(FLOW)/selftest/clocks.log 2>&1
 	grep -q 'clock budget missed: core_clk slow skew' $(FLOW)/selftest/clocks.log
 	@echo "clock report failed on a 10 ps skew budget, as it must"
 
 # global route on met1 to met4, repair and antennas
-GLOBAL_ROUTE_KEY := $(call key,flow/global_route.tcl flow/corners.tcl flow/checks.tcl flow/config.tcl \
+GLOBAL_ROUTE_KEY := $(call key,flow/global_route.tcl flow/routing.tcl flow/corners.tcl flow/checks.tcl flow/config.tcl \
   $(CONSTRAINTS),$(CTS_KEY))
 GLOBAL_ROUTE := $(STAMPS)/global_route.$(GLOBAL_ROUTE_KEY)
 global_route: $(GLOBAL_ROUTE)
 $(GLOBAL_ROUTE): | $(CTS)
-	$(call run,global_route,CTS_DB=$(FLOW)/cts.odb GRT_DB=$(FLOW)/grt.odb FUNC_SDC=$(FUNC_SDC) \
+	$(call run,global_route,CTS_DB=$(FLOW)/cts.odb GRT_ANTENNA_DB=$(FLOW)/grt_antennas.odb FUNC_SDC=$(FUNC_SDC) \
 	  REPORT_DIR=$(REPORTS) $(OPENROAD) flow/global_route.tcl,$(GLOBAL_ROUTE_KEY))
 
-# the tree on the global routes
-GRT_CLOCKS_KEY := $(call key,$(CLOCK_REPORT),$(GLOBAL_ROUTE_KEY))
+# second repair round on the global routes, in a session of its own
+GRT_REPAIR_KEY := $(call key,flow/grt_repair.tcl flow/routing.tcl flow/corners.tcl flow/checks.tcl flow/config.tcl \
+  $(CONSTRAINTS),$(GLOBAL_ROUTE_KEY))
+GRT_REPAIR := $(STAMPS)/grt_repair.$(GRT_REPAIR_KEY)
+grt_repair: $(GRT_REPAIR)
+$(GRT_REPAIR): | $(GLOBAL_ROUTE)
+	$(call run,grt_repair,GRT_ANTENNA_DB=$(FLOW)/grt_antennas.odb GRT_DB=$(FLOW)/grt.odb FUNC_SDC=$(FUNC_SDC) \
+	  REPORT_DIR=$(REPORTS) $(OPENROAD) flow/grt_repair.tcl,$(GRT_REPAIR_KEY))
+
+# the tree on the repaired global routes
+GRT_CLOCKS_KEY := $(call key,$(CLOCK_REPORT),$(GRT_REPAIR_KEY))
 GRT_CLOCKS := $(STAMPS)/grt_clocks.$(GRT_CLOCKS_KEY)
 grt_clocks: $(GRT_CLOCKS)
-$(GRT_CLOCKS): | $(GLOBAL_ROUTE)
-	$(call run,grt_clocks,FLOW_CONFIG=flow/config.tcl CLOCK_DB=$(FLOW)/grt.odb GLOBAL_ROUTES=1 FUNC_SDC=$(FUNC_SDC) \
+$(GRT_CLOCKS): | $(GRT_REPAIR)
+	$(call run,grt_clocks,CLOCK_DB=$(FLOW)/grt.odb GLOBAL_ROUTES=1 FUNC_SDC=$(FUNC_SDC) \
 	  CLOCK_REPORT=$(REPORTS)/grt_clocks.txt $(OPENROAD) scripts/clock_report.tcl,$(GRT_CLOCKS_KEY))
 
 # detailed route
-DETAIL_ROUTE_KEY := $(call key,flow/detail_route.tcl flow/checks.tcl flow/config.tcl,$(ROUTE_THREADS) $(GLOBAL_ROUTE_KEY))
+DETAIL_ROUTE_KEY := $(call key,flow/detail_route.tcl flow/checks.tcl flow/config.tcl,$(ROUTE_THREADS) $(GRT_REPAIR_KEY))
 DETAIL_ROUTE := $(STAMPS)/detail_route.$(DETAIL_ROUTE_KEY)
 detail_route: $(DETAIL_ROUTE)
-$(DETAIL_ROUTE): | $(GLOBAL_ROUTE)
+$(DETAIL_ROUTE): | $(GRT_REPAIR)
 	$(call run,detail_route,GRT_DB=$(FLOW)/grt.odb ROUTE_DB=$(FLOW)/route.odb REPORT_DIR=$(REPORTS) \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl,$(DETAIL_ROUTE_KEY))
 
@@ -200,7 +209,7 @@ ROUTE_CLOCKS_KEY := $(call key,$(CLOCK_REPORT),$(SPEF_KEY))
 ROUTE_CLOCKS := $(STAMPS)/route_clocks.$(ROUTE_CLOCKS_KEY)
 route_clocks: $(ROUTE_CLOCKS)
 $(ROUTE_CLOCKS): | $(SPEF)
-	$(call run,route_clocks,FLOW_CONFIG=flow/config.tcl CLOCK_DB=$(FLOW)/final.odb SPEF_DIR=$(FLOW)/spef FUNC_SDC=$(FUNC_SDC) \
+	$(call run,route_clocks,CLOCK_DB=$(FLOW)/final.odb SPEF_DIR=$(FLOW)/spef FUNC_SDC=$(FUNC_SDC) \
 	  CLOCK_REPORT=$(REPORTS)/route_clocks.txt $(OPENROAD) scripts/clock_report.tcl,$(ROUTE_CLOCKS_KEY))
 
 # hand-off views: netlist, parasitics, abstract, timing models and constraints
@@ -219,7 +228,7 @@ views: $(SPEF) | $(FINISH)
 	    $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
 
-.PHONY: cts clock-report-selftest global_route grt_clocks detail_route route_repair fill finish gds spef route_report route_clocks views
+.PHONY: cts clock-report-selftest global_route grt_repair grt_clocks detail_route route_repair fill finish gds spef route_report route_clocks views
 
 # floorplan and scan targets; utilization is a starting figure, so the default is the
 # database before repair
@@ -236,9 +245,21 @@ check-floorplan-selftest: | $(GLOBAL_PLACE)
 	grep -q 'orientation' $(FLOW)/selftest/check.log
 	@echo "check_floorplan failed on memories expected in R0, as it must"
 
+# and once a port register is moved away from its pin
+check-floorplan-selftest-port: | $(GLOBAL_PLACE)
+	mkdir -p $(FLOW)/selftest
+	echo 'read_db $(FLOW)/global_place.odb; set inst [[ord::get_db_block] findInst {sample_valid_q\[2\]$$_DFF_PN0_}];' \
+	  '$$inst setPlacementStatus PLACED; $$inst setLocation 1000000 600000; write_db $(FLOW)/selftest/moved.odb' \
+	  | $(OPENROAD) > $(FLOW)/selftest/move.log 2>&1
+	! FLOW_CONFIG=flow/config.tcl CHECK_DB=$(FLOW)/selftest/moved.odb START_DB=$(FLOW)/floorplan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/selftest/check_port.log 2>&1
+	grep -q '^FAIL port register sample_valid_q' $(FLOW)/selftest/check_port.log
+	@echo "check_floorplan failed on a port register moved from its pin, as it must"
+
 ci-flow: | $(GLOBAL_PLACE)
 	FLOW_CONFIG=flow/config.tcl CHECK_DB=$(FLOW)/global_place.odb START_DB=$(FLOW)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 	$(MAKE) check-floorplan-selftest
+	$(MAKE) check-floorplan-selftest-port
 
 # the checks of every landing
 ci:
@@ -252,7 +273,7 @@ signoff: gds route_report views
 clean:
 	rm -rf $(FLOW)
 
-.PHONY: power-sources model cases picture synth floorplan global_place place check-floorplan check-floorplan-selftest ci-flow ci signoff clean
+.PHONY: power-sources model cases picture synth floorplan global_place place check-floorplan check-floorplan-selftest check-floorplan-selftest-port ci-flow ci signoff clean
 
 # readme picture, committed; made from the routed database once it exists
 PICTURE_DB ?= $(FLOW)/place.odb

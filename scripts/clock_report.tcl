@@ -1,4 +1,9 @@
-source $::env(FLOW_CONFIG)
+source flow/config.tcl
+if {[info exists ::env(CLOCK_BUDGET)]} {
+  source $::env(CLOCK_BUDGET)
+} else {
+  source flow/clock_budget.tcl
+}
 source flow/corners.tcl
 
 suppress_message STA 1140
