@@ -45,24 +45,83 @@ proc band_of_y {y} {
   return $band
 }
 
-proc centre_on {inst sinks} {
-  set x 0
-  set y 0
-  foreach iterm $sinks {
+# track columns, split at the channel centres
+set column_edges {}
+foreach west [lrange [lsort -integer -unique [lmap inst $memories {[$inst getBBox] xMin}]] 1 end] {
+  lappend column_edges [expr {$west - round($channel_width * $dbu / 2)}]
+}
+proc column_of_x {x} {
+  global column_edges
+  set column 0
+  foreach edge $column_edges {
+    if {$x > $edge} {
+      incr column
+    }
+  }
+  return $column
+}
+
+proc sink_point {iterm} {
+  global sram_master
+  if {[[[$iterm getInst] getMaster] getName] eq $sram_master} {
+    set box [$iterm getBBox]
+  } else {
     set box [[$iterm getInst] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# sinks by band and column, so that no leaf net runs around a memory row or through a channel
+proc sinks_by_region {iterms} {
+  set regions [dict create]
+  foreach iterm $iterms {
+    lassign [sink_point $iterm] x y
+    dict lappend regions "[band_of_y $y],[column_of_x $x]" [list $x $y $iterm]
+  }
+  return $regions
+}
+
+# compact clusters of at most limit sinks and span um of half perimeter, by halving along
+# the longer side
+proc split_sinks {points limit span} {
+  set count [llength $points]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$count == 1 || ($count <= $limit && $width + $height <= $span * $dbu)} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set parts [expr {max(2, ($count + $limit - 1) / $limit)}]
+  set first [expr {round(double($count) * ($parts / 2) / $parts)}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $first end] $limit $span]]
+}
+
+proc place_at {inst points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
   }
   set master [$inst getMaster]
-  set count [llength $sinks]
+  set count [llength $points]
   $inst setLocation [expr {round($x / $count - [$master getWidth] / 2.0)}] \
     [expr {round($y / $count - [$master getHeight] / 2.0)}]
   $inst setPlacementStatus PLACED
 }
 
-# clock gates beside their registers, one copy for each band they clock
-# a gate whose registers lie on both sides of a memory row would send its gated clock
-# through the narrow channels; its copies share the enable, which has a full cycle
+# clock gates as leaves
+# every gate is copied until each copy drives one compact cluster of at most 8 registers
+# within 60 um of half perimeter in one band and column, about 45 fF, which keeps the slew
+# at its clock pins near 0.2 ns at the slow corner. Gated registers are then one cell
+# below the tree like the others, where the builder's subtrees under the gates put them
+# two to four cells down. The copies share the enable, which has a full cycle
+set gate_registers 8
+set gate_span 60
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
@@ -72,40 +131,42 @@ foreach inst [$block getInsts] {
 set copies 0
 foreach gate $gates {
   set gated_clock [[$gate findITerm GCLK] getNet]
-  array unset band_sinks
+  set sinks {}
   foreach iterm [$gated_clock getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend band_sinks([band_of [$iterm getInst]]) $iterm
+      lappend sinks $iterm
     }
   }
-  set ranked {}
-  foreach band [array names band_sinks] {
-    lappend ranked [list [llength $band_sinks($band)] $band]
+  set clusters {}
+  dict for {region points} [sinks_by_region $sinks] {
+    lappend clusters {*}[split_sinks $points $gate_registers $gate_span]
   }
-  set bands {}
-  foreach entry [lsort -integer -decreasing -index 0 $ranked] {
-    lappend bands [lindex $entry 1]
-  }
-  centre_on $gate $band_sinks([lindex $bands 0])
-  foreach band [lrange $bands 1 end] {
-    set suffix [lindex $band_names $band]
-    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$suffix"]
-    foreach pin {CLK GATE SCE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  set first 1
+  foreach cluster $clusters {
+    if {$first} {
+      set leaf $gate
+      set first 0
+    } else {
+      incr copies
+      set leaf [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$copies"]
+      foreach pin {CLK GATE SCE} {
+        [$leaf findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set leaf_clock [odb::dbNet_create $block "[$gated_clock getName]_$copies"]
+      $leaf_clock setSigType CLOCK
+      [$leaf findITerm GCLK] connect $leaf_clock
+      foreach point $cluster {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $leaf_clock
+      }
     }
-    set copy_clock [odb::dbNet_create $block "[$gated_clock getName]_$suffix"]
-    $copy_clock setSigType CLOCK
-    [$copy findITerm GCLK] connect $copy_clock
-    foreach iterm $band_sinks($band) {
-      $iterm disconnect
-      $iterm connect $copy_clock
-    }
-    centre_on $copy $band_sinks($band)
-    incr copies
+    $leaf swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+    place_at $leaf $cluster
   }
 }
 global_connect
-puts "cts: [llength $gates] clock gates, $copies copies added for registers across memory rows"
+puts "cts: [llength $gates] clock gates, $copies copies, one for each cluster of registers"
 
 # scan enable tree
 # scan_en is constant under case analysis in both modes, so repair_design never buffers
@@ -195,79 +256,111 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
-# track columns, split at the channel centres
-set column_edges {}
-foreach west [lrange [lsort -integer -unique [lmap inst $memories {[$inst getBBox] xMin}]] 1 end] {
-  lappend column_edges [expr {$west - round($channel_width * $dbu / 2)}]
-}
-proc column_of {inst} {
-  global column_edges
-  set box [$inst getBBox]
-  set column 0
-  foreach edge $column_edges {
-    if {([$box xMin] + [$box xMax]) / 2 > $edge} {
-      incr column
-    }
-  }
-  return $column
-}
-
 proc add_buffer {block master name input x y} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm X] connect $output
-  $buffer setLocation [expr {round($x - [[$buffer getMaster] getWidth] / 2.0)}] $y
+  $buffer setLocation [expr {round($x - [[$buffer getMaster] getWidth] / 2.0)}] \
+    [expr {round($y - [[$buffer getMaster] getHeight] / 2.0)}]
   $buffer setPlacementStatus PLACED
   return $buffer
 }
 proc output_net {buffer} {
   return [[$buffer findITerm X] getNet]
 }
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
 
 # memory clock pins
-# each pin gets a buffer of its own in the first row outside its edge, which joins the
-# tap of its band and column and is padded below like the registers it talks to; joined
-# to a shared leaf, the pins of two metric stores were clocked 1.3 ns after their registers
-set memory_buffers {}
+# each pin gets a leaf buffer of its own in the first row outside its edge, so it is
+# clocked at the depth of the registers that talk to it
+set leaves {}
 foreach inst $memories {
   foreach pin {clk0 clk1} {
     set iterm [$inst findITerm $pin]
     set pin_box [$iterm getBBox]
     set macro_box [$inst getBBox]
-    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+    set height [[[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] getHeight]
     if {[$pin_box yMax] >= [$macro_box yMax]} {
-      set y [expr {[$macro_box yMax] + $dbu}]
+      set y [expr {[$macro_box yMax] + $dbu + $height / 2}]
     } else {
-      set y [expr {[$macro_box yMin] - [$master getHeight] - $dbu}]
+      set y [expr {[$macro_box yMin] - $dbu - $height / 2}]
     }
     set clock_net [$iterm getNet]
     $iterm disconnect
-    set buffer [add_buffer $block sky130_fd_sc_hd__clkbuf_8 "clkbuf_memory_[llength $memory_buffers]_core_clk" \
+    set buffer [add_buffer $block sky130_fd_sc_hd__clkbuf_8 "clkleaf_memory_[llength $leaves]" \
       $clock_net [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $y]
     $iterm connect [output_net $buffer]
-    lappend memory_buffers $buffer
+    lappend leaves $buffer
   }
 }
 
-# core_clk sinks by band and column
-# every leaf then stays inside its band, so no leaf wire runs around a memory row
+# leaf buffers for the registers without a gate, 12 within 80 um on a clkbuf_8
+set leaf_registers 12
+set leaf_span 80
+set leaf_count 0
+foreach port {core_clk hclk} {
+  set sinks {}
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match *__sdf* $master] || [string match *__df* $master])} {
+      lappend sinks $iterm
+    }
+  }
+  dict for {region points} [sinks_by_region $sinks] {
+    foreach cluster [split_sinks $points $leaf_registers $leaf_span] {
+      set buffer [add_buffer $block sky130_fd_sc_hd__clkbuf_8 "clkleaf_[incr leaf_count]" \
+        [[$block findBTerm $port] getNet] 0 0]
+      move_loads [lmap point $cluster {lindex $point 2}] [output_net $buffer]
+      place_at $buffer $cluster
+    }
+  }
+}
+puts "cts: $leaf_count leaf buffers for registers without a gate"
+
+# tiles
+# the leaves of each band and column in compact groups of at most 16 within 300 um, each
+# behind a clkbuf_16 at its centre
+proc build_tiles {block port} {
+  set net [[$block findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set tiles [dict create]
+  dict for {region points} [sinks_by_region $loads] {
+    set index 0
+    foreach cluster [split_sinks $points 16 300] {
+      set tile [add_buffer $block sky130_fd_sc_hd__clkbuf_16 "clktile_${port}_[string map {, _} $region]_$index" \
+        $net 0 0]
+      incr index
+      move_loads [lmap point $cluster {lindex $point 2}] [output_net $tile]
+      place_at $tile $cluster
+      dict lappend tiles $region $tile
+    }
+  }
+  return $tiles
+}
+set core_tiles [build_tiles $block core_clk]
+set hclk_tiles [build_tiles $block hclk]
+
+# core_clk trunk
+# a root beside the port, a node at the middle channel in the south and middle bands, and
+# half nodes at the channels between columns 0 and 1 and between 2 and 3, each driving
+# the taps of its two columns, at most eight tiles to a tap. The north half nodes stand in
+# the middle band beside the middle ones and drive up channels 1 and 3, so every band is
+# the same number of stages from the port. A north node at the middle channel had its
+# spine routed through the crowded north band to 0.78 pF and 1.1 ns of slew at the slow
+# corner, and the middle node driving the north half nodes carried 0.50 pF
 set core_net [[$block findBTerm core_clk] getNet]
-array unset tap_sinks
-foreach iterm [$core_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    set inst [$iterm getInst]
-    lappend tap_sinks([band_of $inst],[column_of $inst]) $iterm
-  }
-}
-
-# trunk
-# a root beside the port, a node at the middle channel in the south and middle bands,
-# and half nodes at the channels between columns 0 and 1 and between 2 and 3, each feeding
-# the taps of its two columns. The north half nodes hang on the middle ones, up channels
-# 1 and 3: a north node at the middle channel, fed from a riser there, had its spine
-# routed to 0.78 pF through the crowded north band and a slew of 1.1 ns at the slow corner
 set core_box [$block getCoreArea]
 set middle_x [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
 set band_bottom [list [$core_box yMin]]
@@ -279,179 +372,58 @@ foreach top [lsort -integer -unique [lmap inst $memories {[$inst getBBox] yMin}]
 }
 lappend band_top [$core_box yMax]
 set trunk_master sky130_fd_sc_hd__clkbuf_16
+set trunk_height [[[ord::get_db] findMaster $trunk_master] getHeight]
 set root [add_buffer $block $trunk_master clktrunk_root $core_net \
-  [[[$block findBTerm core_clk] getBBox] xMin] [$core_box yMin]]
-set taps {}
-set core_gates {}
+  [[[$block findBTerm core_clk] getBBox] xMin] [expr {[$core_box yMin] + $trunk_height / 2}]]
+set taps 0
 foreach band {0 1 2} name $band_names {
-  set bottom [lindex $band_bottom $band]
-  set top [lindex $band_top $band]
   if {$band < 2} {
-    set band_node($band) [add_buffer $block $trunk_master clktrunk_$name [output_net $root] $middle_x $bottom]
+    set bottom [lindex $band_bottom $band]
+    set band_node($band) [add_buffer $block $trunk_master clktrunk_$name [output_net $root] \
+      $middle_x [expr {$bottom + $trunk_height / 2}]]
   }
-  set y [expr {($bottom + $top) / 2}]
+  set feed [output_net $band_node([expr {min($band, 1)}])]
+  set y [expr {([lindex $band_bottom [expr {min($band, 1)}]] + [lindex $band_top [expr {min($band, 1)}]]) / 2}]
   foreach half {west east} columns {{0 1} {2 3}} edge [lmap index {0 2} {lindex $column_edges $index}] {
-    if {$band < 2} {
-      set feed [output_net $band_node($band)]
-    } else {
-      set feed [output_net $half_node(1,$half)]
-    }
-    set half_node($band,$half) [add_buffer $block $trunk_master clktrunk_${name}_$half $feed $edge $y]
+    set half_node [add_buffer $block $trunk_master clktrunk_${name}_$half $feed $edge $y]
     foreach column $columns {
-      if {![info exists tap_sinks($band,$column)]} {
+      if {![dict exists $core_tiles $band,$column]} {
         continue
       }
-      set tap [add_buffer $block $trunk_master clktap_${name}_$column [output_net $half_node($band,$half)] $edge $y]
-      foreach iterm $tap_sinks($band,$column) {
-        $iterm disconnect
-        $iterm connect [output_net $tap]
-        if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
-          lappend core_gates [$iterm getInst] $tap
-        }
+      set points [lmap tile [dict get $core_tiles $band,$column] {list {*}[sink_point [$tile findITerm A]] [$tile findITerm A]}]
+      foreach group [split_sinks $points 8 100000] {
+        set tap [add_buffer $block $trunk_master clktap_${name}_${column}_$taps [output_net $half_node] 0 0]
+        move_loads [lmap point $group {lindex $point 2}] [output_net $tap]
+        place_at $tap $group
+        incr taps
       }
-      centre_on $tap $tap_sinks($band,$column)
-      set tap_of($band,$column) $tap
-      lappend taps $tap
     }
   }
 }
+
+# hclk root beside its port
+set hclk_net [[$block findBTerm hclk] getNet]
+set pin [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]
+set hclk_root [add_buffer $block $trunk_master clkroot_hclk $hclk_net \
+  [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {[$core_box yMax] - $trunk_height / 2}]]
+set hclk_loads {}
+foreach iterm [$hclk_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $hclk_root} {
+    lappend hclk_loads $iterm
+  }
+}
+move_loads $hclk_loads [output_net $hclk_root]
 global_connect
-puts "cts: core_clk trunk to [llength $taps] taps"
+puts "cts: core_clk trunk to $taps taps, [llength [concat {*}[dict values $core_tiles]]] core_clk tiles,\
+  [llength [concat {*}[dict values $hclk_tiles]]] hclk tiles"
 
-# subtrees below the taps, the gates and the hclk port
-# a slew of 0.2 ns at the slow corner keeps clock pins near 0.13 ns at the typical one
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-configure_cts_characterization -max_slew 0.2
-set subtree_nets [lmap tap $taps {[output_net $tap] getName}]
-lappend subtree_nets [[[$block findBTerm hclk] getNet] getName]
-foreach inst [$block getInsts] {
-  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
-    lappend subtree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
-# the tree is built without rules; repair on a tree with them stops with ODB-0445
-# the builder takes clock gates for macros and would cluster them over up to 960 um;
-# they are clustered like registers instead
-clock_tree_synthesis -clk_nets [join $subtree_nets] -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers \
-  -sink_clustering_enable -macro_clustering_size 10 -macro_clustering_max_diameter 50 -apply_ndr none
-
-# gates of 100 registers or more hang on their tap's own net
-# their subtrees are three levels deep, so below the tap's subtree they were the latest
-# branches by about 0.8 ns, and every other branch would have been padded to them
-proc tree_registers {net} {
-  set count 0
-  set nets [list $net]
-  while {$nets ne {}} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      set master [[[$iterm getInst] getMaster] getName]
-      if {![$iterm isInputSignal]} {
-        continue
-      } elseif {[string match *clkbuf* $master]} {
-        set output [[[$iterm getInst] findITerm X] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      } elseif {[string match *__sdf* $master] || [string match *__df* $master]} {
-        incr count
-      }
-    }
-  }
-  return $count
-}
-set lifted 0
-foreach {gate tap} $core_gates {
-  if {[tree_registers [[$gate findITerm GCLK] getNet]] >= 100} {
-    set clock_pin [$gate findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [output_net $tap]
-    incr lifted
-  }
-}
-puts "cts: $lifted large gates on their taps"
-
-# the builder puts a root buffer of its own behind every net it is given, a stage of
-# about 0.3 ns at the slow corner with no wire of its own. Each tap hands its loads to the
-# half node and leaves the builder's root buffer as the tap
-proc builder_root {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  set roots [lsearch -all -inline -glob [lmap iterm $loads {[$iterm getInst] getName}] clkbuf_0_*]
-  if {[llength $roots] != 1} {
-    return NULL
-  }
-  return [[ord::get_db_block] findInst [lindex $roots 0]]
-}
-proc hand_over {from to} {
-  foreach iterm [$from getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $to
-    }
-  }
-}
-set tap_names {}
-foreach tap $taps {
-  set root [builder_root [output_net $tap]]
-  if {$root eq "NULL"} {
-    dict set tap_names [$tap getName] 1
-    continue
-  }
-  set output [output_net $tap]
-  hand_over $output [[$tap findITerm A] getNet]
-  odb::dbInst_destroy $tap
-  odb::dbNet_destroy $output
-  dict set tap_names [$root getName] 1
-}
-puts "cts: [dict size $tap_names] taps"
-
-# balance the branches at the slow corner
-# a group is the registers behind one clock gate, one leaf buffer or one memory buffer. Each
-# pass measures the latest arrival of every group with the calibrated wire estimate and
-# puts one delay cell ahead of each early tap, and from the fourth pass ahead of each early
-# group, chosen not to overshoot. hclk has no taps, and the builder leaves its gated
-# branches unbalanced, so it gets the group passes too
+# balance the leaves at the slow corner
+# each pass measures the latest register of every leaf with the calibrated wire estimate
+# and puts a clkbuf_2 ahead of each leaf that is early by more than most of its delay.
+# The pads are clock buffers, not delay cells, so their delay scales between corners like
+# the tree's and a branch balanced at the slow corner stays balanced at the fast one
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC) $report_dir/sdc_read_cts_balance.log
-proc clock_groups {block port} {
-  global sram_master tap_names
-  set groups {}
-  set queue [list [list [[$block findBTerm $port] getNet] NULL NULL]]
-  while {$queue ne {}} {
-    lassign [lindex $queue 0] net tap gate
-    set queue [lrange $queue 1 end]
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match *sdlclkp* $master]} {
-        lappend queue [list [[$inst findITerm GCLK] getNet] $tap $inst]
-      } elseif {[string match *clkbuf* $master] || [string match *clkdlybuf* $master]} {
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} {
-          lappend queue [list $output [expr {[dict exists $tap_names [$inst getName]] ? $inst : $tap}] $gate]
-        }
-      } elseif {[string match *__sdf* $master] || [string match *__df* $master] || $master eq $sram_master} {
-        set root [expr {$gate ne "NULL" ? $gate : $driver}]
-        dict lappend groups [$root getName] [list $iterm $tap]
-      }
-    }
-  }
-  return $groups
-}
 proc slow_arrival {iterm clock} {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set arrival {}
@@ -465,93 +437,64 @@ proc slow_arrival {iterm clock} {
   $paths finish
   return $arrival
 }
-# slow-corner delays of the pad cells with a light load, derated and rounded up
-set pad_cells {
-  sky130_fd_sc_hd__clkdlybuf4s50_1 0.82
-  sky130_fd_sc_hd__clkdlybuf4s25_1 0.50
-  sky130_fd_sc_hd__clkdlybuf4s15_1 0.33
-  sky130_fd_sc_hd__clkbuf_2 0.17
+proc leaf_input {inst} {
+  return [$inst findITerm [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
 }
-proc pad_ahead {block iterm deficit name} {
-  global pad_cells
-  foreach {master delay} $pad_cells {
-    if {$delay <= $deficit} {
-      set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-      set output [odb::dbNet_create $block "${name}_net"]
-      $output setSigType CLOCK
-      set input [$iterm getNet]
-      $iterm disconnect
-      [$pad findITerm A] connect $input
-      [$pad findITerm X] connect $output
-      $iterm connect $output
-      set box [[$iterm getInst] getBBox]
-      $pad setLocation [$box xMin] [$box yMin]
-      $pad setPlacementStatus PLACED
-      return 1
-    }
+proc leaf_output {inst} {
+  return [[$inst findITerm [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]] getNet]
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match *sdlclkp* $master] || [string match clkleaf_* [$inst getName]]} {
+    lappend leaves $inst
   }
-  return 0
 }
+set pad_master sky130_fd_sc_hd__clkbuf_2
+set pad_delay 0.17
 set balance_report [open $report_dir/cts_balance.txt w]
 set pads 0
-for {set pass 1} {$pass <= 9} {incr pass} {
-  # legal positions first: pads start on top of the cell they feed
+for {set pass 1} {$pass <= 6} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set added 0
   foreach clock {core_clk hclk} {
-    set group_latest {}
-    set tap_latest {}
-    set low {}
-    dict for {root members} [clock_groups $block $clock] {
-      foreach member $members {
-        lassign $member iterm tap
+    set leaf_latest {}
+    foreach leaf $leaves {
+      foreach iterm [[leaf_output $leaf] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
         set arrival [slow_arrival $iterm $clock]
         if {$arrival eq {}} {
-          error "no slow arrival of $clock at [[$iterm getInst] getName]"
+          continue
         }
-        if {![dict exists $group_latest $root] || $arrival > [dict get $group_latest $root]} {
-          dict set group_latest $root $arrival
-        }
-        if {![dict exists $tap_latest $tap] || $arrival > [dict get $tap_latest $tap]} {
-          dict set tap_latest $tap $arrival
-        }
-        if {$low eq {} || $arrival < $low} {
-          set low $arrival
+        if {![dict exists $leaf_latest $leaf] || $arrival > [dict get $leaf_latest $leaf]} {
+          dict set leaf_latest $leaf $arrival
         }
       }
     }
-    # the target is the first pass's latest group: pads load the nets they hang on, and
-    # chasing the latest group of each pass raised the target by 0.33 ns over eight passes
-    set latest [tcl::mathfunc::max {*}[dict values $group_latest]]
+    set values [dict values $leaf_latest]
+    set latest [tcl::mathfunc::max {*}$values]
     if {$pass == 1} {
       set target($clock) $latest
     }
-    puts $balance_report [format "pass %d: %s arrival %.3f to %.3f ns, target %.3f ns, %d groups, %d pads" \
-      $pass $clock $low $latest $target($clock) [dict size $group_latest] $pads]
-    if {$pass <= 3} {
-      dict for {tap latest} $tap_latest {
-        if {$tap ne "NULL" && [pad_ahead $block [$tap findITerm A] [expr {$target($clock) - $latest}] clkpad_$pads]} {
-          incr pads
-          incr added
-        }
-      }
-    } elseif {$pass < 9} {
-      dict for {root latest} $group_latest {
-        set inst [$block findInst $root]
-        if {[dict exists $tap_names $root]} {
-          continue
-        }
-        set pin [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-        if {[pad_ahead $block [$inst findITerm $pin] [expr {$target($clock) - $latest}] clkpad_$pads]} {
-          incr pads
-          incr added
-        }
+    puts $balance_report [format "pass %d: %s leaves %d, latest register %.3f to %.3f ns, target %.3f ns, %d pads" \
+      $pass $clock [llength $values] [tcl::mathfunc::min {*}$values] $latest $target($clock) $pads]
+    dict for {leaf arrival} $leaf_latest {
+      if {$target($clock) - $arrival > 0.7 * $pad_delay} {
+        set input [leaf_input $leaf]
+        set pad [add_buffer $block $pad_master clkpad_$pads [$input getNet] 0 0]
+        $input disconnect
+        $input connect [output_net $pad]
+        place_at $pad [list [sink_point $input]]
+        incr pads
+        incr added
       }
     }
   }
-  if {$pass > 3 && $added == 0} {
+  if {$added == 0} {
     break
   }
 }
@@ -572,6 +515,8 @@ estimate_parasitics -placement
 # repair at both corners
 set report [open $report_dir/cts_repair.txt w]
 puts $report "before repair: [corner_slacks $repair_corners]"
+# the gate copies load their enables
+repair_design
 repair_timing -setup -setup_margin 0.05 -verbose
 # hold margin for the step from estimated to routed parasitics, since repair after
 # global routing is slow on this design
