@@ -431,31 +431,35 @@ synchronizer.
 Clock tree
 ~~~~~~~~~~
 
-The ``core_clk`` tree starts at a root buffer beside the port, which feeds a
-node at the middle channel in the south and middle bands. Each of these nodes
-feeds two half nodes, at the channels between columns 0 and 1 and between
-columns 2 and 3, and each half node feeds the taps of its two columns. The
-north band's half nodes are fed from the middle band's, straight up the same
-two channels, so no trunk wire runs along the crowded north band. Trunk wires
-cross the memory rows only in the channels. Every register, clock gate and memory clock pin is joined to the tap
-of its band and column, so no leaf crosses a memory row. The tree builder
-makes the subtree below each tap and each gate, and the tap is then the
-builder's own root buffer.
+Every register of a clock is the same number of cells from its port. The
+``core_clk`` tree starts at a root buffer beside the port, which feeds a node
+at the middle channel in the south and middle bands. The south node feeds two
+half nodes, at the channels between columns 0 and 1 and between columns 2 and
+3. The middle node feeds four half nodes at the same two channels, two for the
+middle band and two that drive straight up the channels into the north band,
+so no trunk wire runs along the crowded north band and trunk wires cross the
+memory rows only in the channels. Each half node feeds the taps of its two
+columns, each tap up to eight tiles and each tile up to 16 leaves. Trunk
+nodes, taps and tiles are ``clkbuf_16``.
 
-Clock gates of 100 registers or more (the step gates and the status gate)
-hang on the half node, ahead of their tap, because their subtrees are three
-levels deep. Each memory
-clock pin has a ``clkbuf_8`` of its own in the first row outside its edge.
+A leaf drives registers directly. Each clock gate is copied until every copy
+drives one cluster of at most 8 registers within 60 um of half perimeter, and
+the copies share the gate's enable, which has a full cycle. Registers without a
+gate are clustered by 12 within 80 um behind a ``clkbuf_8``. Each memory clock
+pin has a ``clkbuf_8`` leaf of its own in the first row outside the macro
+edge. Leaves, tiles and taps are grouped by band and column, so no leaf or
+tile net crosses a memory row or a channel. The ``hclk`` tree has the same
+leaves and tiles below a root buffer beside its port.
 
-The branches are then balanced at the slow corner with the calibrated wire
-estimate. A branch is the registers behind one gate, one leaf buffer or one
-memory buffer. The latest branch sets the target, and delay cells
-(``clkdlybuf4s50_1``, ``clkdlybuf4s25_1``, ``clkdlybuf4s15_1`` and
-``clkbuf_2``) are put ahead of each early tap and then ahead of each early
-branch, one a pass, each no longer than what is missing. A memory pin is
-therefore balanced to the registers around it like any other branch.
-
-The ``hclk`` tree is built by the tree builder from its port.
+A register is thus six cells from the port (root, band node, half node, tap,
+tile and leaf) before padding. The tree is balanced at the slow corner with the
+calibrated wire estimate. The latest register of the first pass sets the
+target. Early taps are padded first, then early tiles, then early leaves,
+each by the latest register below it, with ``clkbuf_2`` cells ahead of its
+input. The pads are clock buffers, so their delay scales between corners like
+that of the rest of the tree, and a branch balanced at ss stays balanced at tt
+and ff. A memory pin is balanced to the registers around it like any other
+leaf.
 
 The budgets below hold at every corner on the extracted wires. Skew is the
 spread of the late rising arrival over every clock pin of the clock
@@ -483,7 +487,7 @@ and ff figures scale the ss ones by the delay ratio of ``clkbuf_16`` between
 the corners, 0.56 and 0.38, which is also the ratio of the tree of run 07. At
 ff, where hold is closed, the skew is held to 0.15 ns, the hold margin that
 repair after the tree keeps, in place of the scaled 0.19 ns. The figures are
-set in ``flow/config.tcl``, and the clock report fails above them.
+set in ``flow/clock_budget.tcl``, and the clock report fails above them.
 
 Sizes and margins
 -----------------

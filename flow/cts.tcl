@@ -417,11 +417,13 @@ global_connect
 puts "cts: core_clk trunk to $taps taps, [llength [concat {*}[dict values $core_tiles]]] core_clk tiles,\
   [llength [concat {*}[dict values $hclk_tiles]]] hclk tiles"
 
-# balance the leaves at the slow corner
-# each pass measures the latest register of every leaf with the calibrated wire estimate
-# and puts a clkbuf_2 ahead of each leaf that is early by more than most of its delay.
-# The pads are clock buffers, not delay cells, so their delay scales between corners like
-# the tree's and a branch balanced at the slow corner stays balanced at the fast one
+# balance at the slow corner
+# each pass measures the latest register of every leaf with the calibrated wire estimate.
+# The first passes pad the early taps, the next the early tiles and the last the early
+# leaves, each by the latest leaf below it, so that a branch that is early as a whole
+# takes its pads once. The pads are clkbuf_2, not delay cells, so their delay scales
+# between corners like the tree's and a branch balanced at the slow corner stays
+# balanced at the fast one
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC) $report_dir/sdc_read_cts_balance.log
 proc slow_arrival {iterm clock} {
@@ -437,11 +439,34 @@ proc slow_arrival {iterm clock} {
   $paths finish
   return $arrival
 }
-proc leaf_input {inst} {
+proc clock_input {inst} {
   return [$inst findITerm [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
 }
-proc leaf_output {inst} {
+proc clock_output {inst} {
   return [[$inst findITerm [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]] getNet]
+}
+# the tap and the tile above a leaf, past any pads
+proc branch_of {leaf} {
+  set tap NULL
+  set tile NULL
+  set inst $leaf
+  while {1} {
+    set driver NULL
+    foreach iterm [[[clock_input $inst] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list $tap $tile]
+    }
+    set inst $driver
+    if {$tile eq "NULL" && [string match clktile_* [$inst getName]]} {
+      set tile $inst
+    } elseif {[string match clktap_* [$inst getName]]} {
+      return [list $inst $tile]
+    }
+  }
 }
 set leaves {}
 foreach inst [$block getInsts] {
@@ -454,37 +479,47 @@ set pad_master sky130_fd_sc_hd__clkbuf_2
 set pad_delay 0.17
 set balance_report [open $report_dir/cts_balance.txt w]
 set pads 0
-for {set pass 1} {$pass <= 6} {incr pass} {
+for {set pass 1} {$pass <= 8} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
   sta::worst_slack_cmd max
+  set level [expr {$pass <= 2 ? 0 : ($pass <= 4 ? 1 : 2)}]
   set added 0
   foreach clock {core_clk hclk} {
-    set leaf_latest {}
+    set latest_below {}
+    set leaf_values {}
     foreach leaf $leaves {
-      foreach iterm [[leaf_output $leaf] getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set arrival [slow_arrival $iterm $clock]
-        if {$arrival eq {}} {
-          continue
-        }
-        if {![dict exists $leaf_latest $leaf] || $arrival > [dict get $leaf_latest $leaf]} {
-          dict set leaf_latest $leaf $arrival
+      set leaf_latest {}
+      foreach iterm [[clock_output $leaf] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set arrival [slow_arrival $iterm $clock]
+          if {$arrival ne {} && ($leaf_latest eq {} || $arrival > $leaf_latest)} {
+            set leaf_latest $arrival
+          }
         }
       }
+      if {$leaf_latest eq {}} {
+        continue
+      }
+      lappend leaf_values $leaf_latest
+      set branch [expr {$level == 2 ? $leaf : [lindex [branch_of $leaf] $level]}]
+      if {$branch eq "NULL"} {
+        continue
+      }
+      if {![dict exists $latest_below $branch] || $leaf_latest > [dict get $latest_below $branch]} {
+        dict set latest_below $branch $leaf_latest
+      }
     }
-    set values [dict values $leaf_latest]
-    set latest [tcl::mathfunc::max {*}$values]
     if {$pass == 1} {
-      set target($clock) $latest
+      set target($clock) [tcl::mathfunc::max {*}$leaf_values]
     }
-    puts $balance_report [format "pass %d: %s leaves %d, latest register %.3f to %.3f ns, target %.3f ns, %d pads" \
-      $pass $clock [llength $values] [tcl::mathfunc::min {*}$values] $latest $target($clock) $pads]
-    dict for {leaf arrival} $leaf_latest {
-      if {$target($clock) - $arrival > 0.7 * $pad_delay} {
-        set input [leaf_input $leaf]
+    puts $balance_report [format "pass %d: %s %d leaves, latest register %.3f to %.3f ns, target %.3f ns, %d pads" \
+      $pass $clock [llength $leaf_values] [tcl::mathfunc::min {*}$leaf_values] [tcl::mathfunc::max {*}$leaf_values] \
+      $target($clock) $pads]
+    dict for {branch arrival} $latest_below {
+      set count [expr {int(($target($clock) - $arrival) / $pad_delay + 0.3)}]
+      for {set index 0} {$index < $count} {incr index} {
+        set input [clock_input $branch]
         set pad [add_buffer $block $pad_master clkpad_$pads [$input getNet] 0 0]
         $input disconnect
         $input connect [output_net $pad]
@@ -494,7 +529,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       }
     }
   }
-  if {$added == 0} {
+  if {$pass > 4 && $added == 0} {
     break
   }
 }

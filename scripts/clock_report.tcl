@@ -33,9 +33,11 @@ foreach port $clock_ports {
       set master [[$inst getMaster] getName]
       set output NULL
       if {[string match *clkbuf* $master] || [string match *clkdlybuf* $master]} {
+        lappend tree_pins($port) "[$inst getName]/A"
         incr buffers
         set output [[$inst findITerm X] getNet]
       } elseif {[string match *sdlclkp* $master]} {
+        lappend tree_pins($port) "[$inst getName]/CLK"
         incr gates
         set output [[$inst findITerm GCLK] getNet]
       }
@@ -118,9 +120,10 @@ proc stats {values} {
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "clock tree of $::env(CLOCK_DB), parasitics $parasitics"
 puts $report "latency is the late rising arrival at each clock pin, skew its spread over the registers and memories"
+puts $report "slew is the worst at a clock pin, tree slew the worst at an input of a tree buffer or gate"
 puts $report ""
-puts $report [format "%-9s %-8s %6s %8s %8s %8s %8s %10s %10s %8s %13s %15s" clock corner pins \
-  "min ns" "mean ns" "max ns" "skew ns" "memory ns" "offset ns" "slew ns" "skew budget" "latency budget"]
+puts $report [format "%-9s %-8s %6s %8s %8s %8s %8s %10s %10s %8s %10s %13s %15s" clock corner pins \
+  "min ns" "mean ns" "max ns" "skew ns" "memory ns" "offset ns" "slew ns" "tree slew" "skew budget" "latency budget"]
 set missed {}
 foreach port $clock_ports {
   foreach corner $corners {
@@ -155,8 +158,17 @@ foreach port $clock_ports {
       }
     }
     set worst_slew [tcl::mathfunc::max {*}$slew($port,$corner)]
-    puts $report [format "%-9s %-8s %6d %8.3f %8.3f %8.3f %8.3f %10s %10s %8.3f %8.2f %-4s %10.2f %-4s" $port $corner \
-      [llength $latency($port,$corner,register)] $low $mean $high $skew $memory_range $offset $worst_slew \
+    set tree_slew 0
+    foreach name $tree_pins($port) {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        error "no tree pin $name"
+      }
+      set vertex [lindex [$pin vertices] 0]
+      set tree_slew [expr {max($tree_slew, [sta::Vertex_slew_scenes_string $vertex rise [sta::find_scenes $corner] max 0 4])}]
+    }
+    puts $report [format "%-9s %-8s %6d %8.3f %8.3f %8.3f %8.3f %10s %10s %8.3f %10.3f %8.2f %-4s %10.2f %-4s" $port $corner \
+      [llength $latency($port,$corner,register)] $low $mean $high $skew $memory_range $offset $worst_slew $tree_slew \
       $skew_budget [lindex $verdicts 0] $latency_budget [lindex $verdicts 1]]
   }
 }
