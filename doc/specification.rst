@@ -451,12 +451,13 @@ edge. Leaves, tiles and taps are grouped by band and column, so no leaf or
 tile net crosses a memory row or a channel. The ``hclk`` tree has the same
 leaves and tiles below a root buffer beside its port.
 
-A register is thus six cells from the port (root, band node, half node, tap,
+A ``core_clk`` register is thus six cells from the port (root, band node, half node, tap,
 tile and leaf) before padding. The tree is balanced at the slow corner with the
 calibrated wire estimate. The latest register of the first pass sets the
 target. Early taps are padded first, then early tiles, then early leaves,
 each by the latest register below it, with ``clkbuf_2`` cells ahead of its
-input. The pads are clock buffers, so their delay scales between corners like
+input. Taps and tiles take whole pads of 0.2 ns only, and the leaves the
+rest. The pads are clock buffers, so their delay scales between corners like
 that of the rest of the tree, and a branch balanced at ss stays balanced at tt
 and ff. A memory pin is balanced to the registers around it like any other
 leaf.

@@ -71,7 +71,8 @@ proc sink_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# sinks by band and column, so that no leaf net runs around a memory row or through a channel
+# sinks by band and column, so that no leaf net runs around a memory row or through a
+# channel
 proc sinks_by_region {iterms} {
   set regions [dict create]
   foreach iterm $iterms {
@@ -116,10 +117,11 @@ proc place_at {inst points} {
 
 # clock gates as leaves
 # every gate is copied until each copy drives one compact cluster of at most 8 registers
-# within 60 um of half perimeter in one band and column, about 45 fF, which keeps the slew
-# at its clock pins near 0.2 ns at the slow corner. Gated registers are then one cell
-# below the tree like the others, where the builder's subtrees under the gates put them
-# two to four cells down. The copies share the enable, which has a full cycle
+# within 60 um of half perimeter in one band and column, which keeps the clock pins near
+# 0.2 ns of slew at the slow corner and 0.13 ns at the typical one. Gated registers are
+# then one cell below the tree like the others, where the builder's subtrees under the
+# gates put them two to four cells down. The copies share the enable, which has a full
+# cycle
 set gate_registers 8
 set gate_span 60
 set gates {}
@@ -422,10 +424,9 @@ puts "cts: core_clk trunk to $taps taps, [llength [concat {*}[dict values $core_
 # balance at the slow corner
 # each pass measures the latest register of every leaf with the calibrated wire estimate.
 # The first passes pad the early taps, the next the early tiles and the last the early
-# leaves, each by the latest leaf below it, so that a branch that is early as a whole
-# takes its pads once; padded leaf by leaf, the tree held 1,725 pads. The pads are clkbuf_2, not delay cells, so their delay scales
-# between corners like the tree's and a branch balanced at the slow corner stays
-# balanced at the fast one
+# leaves, each by the latest register below it. The pads are clkbuf_2, not delay cells,
+# so their delay scales between corners like the tree's and a branch balanced at the
+# slow corner stays balanced at the fast one
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC) $report_dir/sdc_read_cts_balance.log
 proc slow_arrival {iterm clock} {
@@ -481,7 +482,7 @@ set pad_master sky130_fd_sc_hd__clkbuf_2
 set pad_delay 0.17
 # ahead of a tap or tile a pad takes about 0.2 ns and slows the buffer it drives, so
 # taps and tiles get whole pads only; rounded like the leaves, the first pass put the
-# latest tap 0.14 ns past the target
+# latest tap 0.14 ns past the target and left 0.36 ns of skew on the global routes
 set branch_pad_delay 0.20
 set balance_report [open $report_dir/cts_balance.txt w]
 set pads 0

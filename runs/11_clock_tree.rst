@@ -1,154 +1,151 @@
 Run 11: core_clk tree to a skew and insertion-delay budget
 ==========================================================
 
-Run 07 clocked its 7,039 ``core_clk`` registers between 3.39 and 4.90 ns at
-the slow corner on the extracted wires (1.51 ns of skew, 3.91 ns mean). The
-specification now gives each clock and corner a skew and insertion-delay
-budget (Clocks and modes, Clock tree), ``flow/config.tcl`` holds the figures,
-and the clock report fails above them. This run rebuilt the tree by band and
-column with padded branches and judged it at the tree stage and at global
-routing. It did not go on to detailed routing.
+The specification gives each clock and corner a skew and mean insertion-delay
+budget (Clocks and modes, Clock tree), ``flow/clock_budget.tcl`` holds the
+figures, and the clock report fails above them. Run 07's tree missed them by
+far (1.51 ns of skew and 3.91 ns mean at ss on the extracted wires). This run
+built two trees in turn and judged each on the repaired global routes. The
+second, in which every register hangs on a leaf one cell below the tree,
+meets every budget there. The run did not go on to detailed routing.
 
-The build was the run 07 build. Adding the budgets to ``flow/config.tcl``
-changes the key of every stage, so the stamps of synthesis, floorplan, global
-placement and placement were written again by hand with the new keys. Those
-stages do not read the budgets, and their databases are those of run 07.
+The second tree was built on run 10's placement (the port registers beside
+their pins and the shadow registers below the central channel). Its flow
+files other than ``flow/cts.tcl`` and the clock report are those of run 10, so
+the build of run 10 was taken as it stood and only the tree stage and the
+stages after it ran again. The first tree was built on run 07's placement.
 
-Causes
-------
+First tree
+----------
 
-On run 07's tree the report reads, at the tree stage (``cts.odb``, wires
-estimated from placement)::
+The first tree had a ``clkbuf_16`` trunk through the channels to one tap for
+each band and column, the tree builder's subtrees below the taps and the
+gates, and delay cells ahead of the early branches. At the tree stage it had
+0.479 ns of skew at ss, but the mean insertion delay was 4.108 ns, because a
+gated register sat nine to ten cells from the port at 0.3 to 0.5 ns a stage
+(root, band node, half node, north half node, tap, one or two builder levels,
+the gate, and two or three levels below it). On the global routes the skew
+rose to 1.165 ns. All 204 registers above 4.6 ns were behind the status gate,
+whose builder root net joined two buffers in the north band with 0.452 pF of
+wire. The branches were balanced at ss only, with delay cells whose delay
+does not scale between corners like that of the buffers, so the skew at tt
+and ff was over budget already at the tree stage (0.318 and 0.210 ns).
 
-    clock     corner     pins   min ns  mean ns   max ns  skew ns  ...  slew ns   skew budget  latency budget
-    core_clk  slow       7039    3.402    3.871    4.401    0.999  ...    0.660     0.50 over       3.50 over
-    core_clk  fast       7039    1.262    1.440    1.629    0.367  ...    0.314     0.15 over       1.33 over
+Leaf tree
+---------
 
-Within one clock gate's registers the spread was at most 0.08 ns. The skew
-was between branches: the builder took the 366 gates for macros and hung them
-on a tree of their own across the die, and their arrivals ranged over 1 ns.
-The latest groups were sample store rows of tracks 1 and 3 at 4.40 ns, the
-earliest a configuration gate at 3.40 ns, on paths of 7 to 10 cells.
+``flow/cts.tcl`` now builds the tree itself without the tree builder. Every
+clock gate is copied until each copy drives one compact cluster of at most 8
+registers within 60 um of half perimeter, inside one band and column. The
+copies share the gate's enable. Registers without a gate get a ``clkbuf_8``
+leaf for each 12 within 80 um, and each memory clock pin has a ``clkbuf_8``
+leaf of its own beside the macro edge. Leaves are grouped by 16 within 300 um
+behind a ``clkbuf_16`` tile, tiles by 8 behind a tap, and the taps hang on
+the half nodes of the trunk. The north half nodes stand in the middle band
+beside the middle ones and drive up channels 1 and 3, so every register is
+six cells from the port before padding. Every leaf, tile and tap net stays
+inside one band and column (a probe of the final database found only the
+root and the two north half nodes with loads in two bands, and the memory
+leaves, whose one load is the macro's own pin).
 
-Fix
----
+The first build of this tree had leaves of 10 registers without a span limit
+on ``clkbuf_4``, tiles of 12 and one tap for each band and column, with the
+north half nodes on the middle node. Before padding, registers arrived
+between 2.21 and 3.92 ns at ss, median 3.61 ns. The clock path of the median
+register showed the overloaded stages::
 
-``flow/cts.tcl`` builds a trunk of ``clkbuf_16`` (root beside the port, a
-node in the south and middle bands at the middle channel, half nodes at the
-channels between columns 0 and 1 and between 2 and 3, north half nodes above
-the middle ones), a tap for each band and column, and the builder's subtrees
-below the taps and gates (``-clk_nets``). Gates of 100 registers or more hang
-on the half nodes. Every memory clock pin has its own ``clkbuf_8``. The
-branches are then padded at the slow corner with delay cells up to the first
-pass's latest branch, for ``hclk`` too. ``make grt_clocks`` runs the report
-on the global routes.
+    4    0.504    0.756    0.812    1.181 ^ clktrunk_middle/X (sky130_fd_sc_hd__clkbuf_16)
+   15    0.384    0.580    0.719    2.584 ^ clktap_middle_2/X (sky130_fd_sc_hd__clkbuf_16)
+    9    0.125    0.579    0.728    3.401 ^ clkleaf_55/X (sky130_fd_sc_hd__clkbuf_4)
 
-Tree-only trials on placement estimates came first: with every gate under
-its tap the latest branch arrived at 4.74 ns before padding, 4.53 ns with
-the large gates lifted, and 4.31 ns once the taps handed over to the
-builder's root buffers and 365 gates drove the first level of their
-subtrees themselves. Two full builds followed. The first (A) was that last
-trial, with the north band fed from a node at the middle channel, and it
-chased the latest branch of each pass. At global routing
-its north trunk net had 0.78 pF and 1.12 ns of slew, and a status gate that
-drove its first level without the builder's root buffer had 0.47 pF and
-2.08 ns::
+The span limits, the ``clkbuf_8`` leaves, more taps and the separate north
+half nodes brought the latest register before padding to 3.13 ns and the
+median to about 3.15 ns at ss. The rest of the spread is between the bands
+(the south band is about 0.5 ns nearer the port) and between leaves of one
+tile.
 
-    3    0.278    0.430    0.544    1.265 ^ clktrunk_middle/X (sky130_fd_sc_hd__clkbuf_16)
-    2    0.781    1.121    0.764    1.561 ^ clktrunk_north/X (sky130_fd_sc_hd__clkbuf_16)
-    2    0.467    2.080    1.804    6.227 ^ u_status_cdc.u_held_gate.u_gate/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+The tree is balanced at ss by ``clkbuf_2`` pads, whose delay scales with the
+corner like the tree's. Three ways of padding were built through the second
+global-route repair:
 
-The second (B, this run) feeds the north half nodes up channels 1 and 3,
-fixes the padding target at the first pass and balances ``hclk``. The gate
-bypass of A was limited to gates whose root buffer drives registers only. In
-B no gate qualified, so the step was removed from the script afterwards.
-The committed ``flow/cts.tcl`` was then built again through global routing
-and gave the same balance passes, repair figures and reports as B.
+=========================  ==============  ==============  ==============
+figure                     pads by leaf    pads by level   whole pads at
+                                                           taps and tiles
+=========================  ==============  ==============  ==============
+commit                     e349624         432232f         b169e3b
+pads                       1,725           592             1,542
+core_clk skew ss, tt, ff   0.358, 0.209,   0.356, 0.189,   0.291, 0.166,
+(ns)                       0.136           0.128           0.107
+core_clk mean ss (ns)      3.262           3.288           3.275
+setup ss after the second  not read        +0.047          +0.036
+repair round (ns)
+=========================  ==============  ==============  ==============
+
+Rounded like the leaves, the pads ahead of the taps put the latest tap
+0.14 ns past the target (a pad ahead of a ``clkbuf_16`` takes about 0.2 ns
+on the global routes, not the 0.17 ns assumed). Taps and tiles therefore get
+whole pads of 0.2 ns only, and the leaves take the rest. This needs more
+pads, because most of the spread is between leaves of one tile, but it gives
+the fast corner 43 ps of margin on its 0.15 ns budget against 22 ps.
 
 Results
 -------
 
-Tree stage, wires estimated from placement (``cts_clocks.txt``,
-``cts_repair.txt``):
+On the repaired global routes (``grt_clocks.txt``, ``grt_repair_2.txt``), run
+10's build with the tree of run 07 against the leaf tree on the same
+placement. The first tree's figures are on run 07's placement, after the one
+repair round that it had::
+
+    clock     corner     pins   min ns  mean ns   max ns  skew ns  memory ns  offset ns  slew ns  tree slew
+    core_clk  slow       7039    3.134    3.275    3.425    0.291 3.177-3.375     +0.006    0.215      0.471
+    core_clk  typical    7039    1.765    1.847    1.931    0.166 1.789-1.919     +0.011    0.129      0.303
+    core_clk  fast       7039    1.156    1.207    1.263    0.107 1.172-1.258     +0.011    0.092      0.213
 
 ===========================  ==============  ==============  ==============
-figure                       run 07          A               B (run 11)
+figure                       run 07's tree   first tree      leaf tree
+                             (run 10)        (run 07 place)
 ===========================  ==============  ==============  ==============
-core_clk skew ss, tt, ff     0.999, 0.563,   0.335, 0.222,   0.479, 0.318,
-(ns)                         0.367           0.174           0.210
-core_clk mean ss, tt, ff     3.871, 2.182,   4.557, 2.552,   4.108, 2.325,
-(ns)                         1.440           1.681           1.529
-memory pins ss (ns)          3.912-4.245     4.476-4.682     4.023-4.199
-clock pin slew ss (ns)       0.660           0.203           0.202
-hclk skew ss, ff (ns)        0.235, 0.064    0.432, 0.173    0.079, 0.051
-delay cells added            0               1,213           456
-setup ss after repair (ns)   -0.215          +0.181          +0.136
-hold ss, tt, ff after        +0.432, +0.220, +0.450, +0.236, +0.460, +0.226,
-repair (ns)                  +0.125          +0.117          +0.132
-===========================  ==============  ==============  ==============
-
-Global route (``grt_repair.txt``; no overflow in all three, B after 17
-congestion iterations):
-
-===========================  ==============  ==============  ==============
-figure                       run 07          A               B (run 11)
-===========================  ==============  ==============  ==============
-after global route: setup    -1.033; +0.070, -0.546; -1.467, -0.698; -0.285,
-ss; hold ss, tt, ff (ns)     -0.075, -0.078  -0.812, -0.501  -0.291, -0.241
-after antennas: setup ss;    -0.001; +0.198, -0.086; -0.289, -1.417; +0.096,
-hold ss, tt, ff (ns)         +0.085, +0.041  -0.214, -0.085  -0.017, -0.049
-wire length (um)             2,521,122       2,485,324       2,492,466
-cells                        40,703          not counted     40,933
+core_clk skew ss, tt, ff     2.024, 1.117,   1.165, 0.733,   0.291, 0.166,
+(ns)                         0.708           0.500           0.107
+core_clk mean ss, tt, ff     4.213, 2.382,   4.298, 2.433,   3.275, 1.847,
+(ns)                         1.568           1.595           1.207
+memory pins ss (ns)          3.689-4.399     4.134-4.394     3.177-3.375
+clock pin slew ss, tt (ns)   0.817, 0.556    0.205, 0.130    0.215, 0.129
+worst tree input slew ss     0.816           not read        0.471
+(ns)
+hclk skew ss, tt, ff (ns)    0.229, 0.134,   0.797, 0.512,   0.209, 0.117,
+                             0.093           0.357           0.076
+setup ss after the second    +0.033          not run         +0.036
+repair round (ns)
+hold ss, tt, ff after the    +0.350,         not run         +0.484,
+second round (ns)            +0.054, +0.026                  +0.231, +0.121
+pins over the slew limit     30              not run         13
+wire length (um)             2,481,102       2,492,466       2,413,206
+placed cells                 41,093          40,933          41,021
+clock gates                  370             370             1,430
 ===========================  ==============  ==============  ==============
 
-The report of B on the global routes (``grt_clocks.txt``)::
+Global routing ended with no overflow after 11 congestion iterations in both
+builds on run 10's placement. At the tree stage (wires estimated from
+placement, ``cts_clocks.txt``) the leaf tree has 0.21 ns of skew and 3.13 ns
+mean at ss, and setup after the tree stage's repair is +0.094 ns.
 
-    core_clk  slow       7039    4.111    4.298    5.277    1.165 4.134-4.394     -0.008    0.205     0.50 over       3.50 over
-    core_clk  typical    7039    2.317    2.433    3.051    0.733 2.361-2.520     +0.015    0.130     0.28 over       1.96 over
-    core_clk  fast       7039    1.514    1.595    2.015    0.500 1.548-1.650     +0.011    0.097     0.15 over       1.33 over
-    hclk      slow        353    1.984    2.344    2.781    0.797          -          -    0.150     0.80 met        6.00 met
-
-All 204 registers above 4.6 ns sit behind the status gate
-(``u_status_cdc.u_held_gate``). Its builder root net joins two buffers in
-the north band and carries 0.452 pF of wire on the global routes, about
-2,200 um at the calibrated capacitance. Without that gate's registers the
-latest arrival at ss is 4.630 ns, a spread of 0.52 ns. The worst setup
-path of B at global routing (-1.417 ns) is an AHB read path to
-``ahb_hrdata[2]``, whose repair buffer ``place7243`` drives 0.634 pF at
-4.8 ns of slew. It is a data net routed around the north band, not a clock
-path, but run 07 did not have it.
-
-Why the insertion delay misses
-------------------------------
-
-A gated register is nine to ten cells from the port: root, band node, half
-node (and a north half node), tap, one or two builder levels, the gate, and
-two or three levels below it. At the slow corner a trunk stage takes 0.39 to
-0.54 ns with 0.14 to 0.30 pF on its output, a builder level about 0.3 ns and a gate
-0.35 to 0.46 ns. Measured on the tree just before padding (the committed script stopped
-there, slow corner, wires estimated from placement), the branches' latest
-registers arrive between 2.18 ns (the south band's captures) and 4.15 ns,
-with the median branch at 3.81 ns and nine in ten by 3.92 ns. The latest
-are gates of 16 to 58 registers in the north band (the configuration shadow
-gate, the north control and forward configuration gates) and the middle
-band's post-processor gates, nine cells from the port. The 3.50 ns budget needs
-about two stages fewer on the gated branches, for example gates that drive
-their registers without the builder's root buffer (about 0.3 ns each), which
-the gate bypass tried and which broke the slew limit on the deeper subtrees.
-The budget is not relaxed, and the miss stands in ``signoff/pending``.
+Every register now sits six cells and its pads from the port. On the global
+routes a trunk stage takes 0.5 to 0.7 ns at ss with 0.19 to 0.30 pF on its
+output, a tile 0.46 ns and a leaf 0.24 to 0.38 ns.
 
 Failed or unchecked
 -------------------
 
-- Insertion delay over budget at every corner, and skew over budget at tt
-  and ff at the tree stage and at every corner on the global routes.
-- Setup -1.417 ns and hold -0.049 ns (ff) at global routing after the
-  antenna round. Run 07's tree gave -0.001 ns and +0.041 ns there.
 - Detailed routing, extraction, repair on the extracted routes and sign-off
-  were not run, so the extracted skew, the clock pin slew at tt against
-  150 ps, the port skew and the tree nets against 0.75 ns are unmeasured.
-  On the global routes the worst clock pin slew is 0.130 ns at tt.
-- The branches are balanced at the slow corner only. The spread left at tt
-  and ff was not traced to its branches.
-- ``make clock-report-selftest`` failed the report on a 10 ps skew budget,
-  as it must, on B's tree stage database.
+  were not run, so the extracted skew, the port skew and the clock pin slew
+  on the final layout are unmeasured.
+- The tree input slew is printed by the clock report, not checked against the
+  0.75 ns limit. The report fails only above the skew and insertion budgets.
+- 1,542 pads and 1,068 gate copies are in the tree. The placed cell count is
+  72 below run 10's with the tree of run 07.
+- The enable of a copied gate drives up to 53 gates. ``repair_design`` at the
+  tree stage buffers these nets; their timing after detailed routing is
+  unchecked.
+- ``make clock-report-selftest`` failed the report on a 10 ps skew budget, as
+  it must, on the leaf tree's tree-stage database (432232f).
