@@ -13,7 +13,9 @@ The second tree was built on run 10's placement (the port registers beside
 their pins and the shadow registers below the central channel). Its flow
 files other than ``flow/cts.tcl`` and the clock report are those of run 10, so
 the build of run 10 was taken as it stood and only the tree stage and the
-stages after it ran again. The first tree was built on run 07's placement.
+stages after it ran again. The final build (848fdfb) also has the scan-enable
+tree that ends at two top buffers, which run 10 did not have. The first tree
+was built on run 07's placement.
 
 First tree
 ----------
@@ -42,31 +44,32 @@ leaf for each 12 within 80 um, and each memory clock pin has a ``clkbuf_8``
 leaf of its own beside the macro edge. Leaves are grouped by 16 within 300 um
 behind a ``clkbuf_16`` tile, tiles by 8 behind a tap, and the taps hang on
 the half nodes of the trunk. The north half nodes stand in the middle band
-beside the middle ones and drive up channels 1 and 3, so every register is
-six cells from the port before padding. Every leaf, tile and tap net stays
+beside the middle ones and drive up channels 1 and 3, so every ``core_clk``
+register is six cells from the port before padding. Every leaf, tile and tap net stays
 inside one band and column (a probe of the final database found only the
 root and the two north half nodes with loads in two bands, and the memory
 leaves, whose one load is the macro's own pin).
 
 The first build of this tree had leaves of 10 registers without a span limit
 on ``clkbuf_4``, tiles of 12 and one tap for each band and column, with the
-north half nodes on the middle node. Before padding, registers arrived
-between 2.21 and 3.92 ns at ss, median 3.61 ns. The clock path of the median
-register showed the overloaded stages::
+north half nodes in the north band, so that the middle node's net climbed both
+channels. Before padding, registers arrived between 2.21 and 3.92 ns at ss,
+median 3.61 ns. The clock paths of the median and the latest registers showed
+the overloaded stages::
 
     4    0.504    0.756    0.812    1.181 ^ clktrunk_middle/X (sky130_fd_sc_hd__clkbuf_16)
    15    0.384    0.580    0.719    2.584 ^ clktap_middle_2/X (sky130_fd_sc_hd__clkbuf_16)
     9    0.125    0.579    0.728    3.401 ^ clkleaf_55/X (sky130_fd_sc_hd__clkbuf_4)
 
-The span limits, the ``clkbuf_8`` leaves, more taps and the separate north
-half nodes brought the latest register before padding to 3.13 ns and the
-median to about 3.15 ns at ss. The rest of the spread is between the bands
-(the south band is about 0.5 ns nearer the port) and between leaves of one
+The span limits, the ``clkbuf_8`` leaves, more taps and the north half nodes
+in the middle band brought the latest leaf before padding to 3.13 ns at ss
+(``cts_balance.txt``, first pass). The rest of the spread is between the bands
+(one south band tap of 432232f took five pads) and between the leaves of one
 tile.
 
 The tree is balanced at ss by ``clkbuf_2`` pads, whose delay scales with the
 corner like the tree's. Three ways of padding were built through the second
-global-route repair:
+global-route repair, before the scan-enable change:
 
 =========================  ==============  ==============  ==============
 figure                     pads by leaf    pads by level   whole pads at
@@ -77,7 +80,7 @@ pads                       1,725           592             1,542
 core_clk skew ss, tt, ff   0.358, 0.209,   0.356, 0.189,   0.291, 0.166,
 (ns)                       0.136           0.128           0.107
 core_clk mean ss (ns)      3.262           3.288           3.275
-setup ss after the second  not read        +0.047          +0.036
+setup ss after the second  +0.032          +0.047          +0.036
 repair round (ns)
 =========================  ==============  ==============  ==============
 
@@ -92,47 +95,48 @@ Results
 -------
 
 On the repaired global routes (``grt_clocks.txt``, ``grt_repair_2.txt``), run
-10's build with the tree of run 07 against the leaf tree on the same
-placement. The first tree's figures are on run 07's placement, after the one
-repair round that it had::
+10's build with the tree of run 07 against the final build of the leaf tree on
+the same placement. The first tree's figures are on run 07's placement, after
+the one repair round that it had. The report of the final build::
 
     clock     corner     pins   min ns  mean ns   max ns  skew ns  memory ns  offset ns  slew ns  tree slew
-    core_clk  slow       7039    3.134    3.275    3.425    0.291 3.177-3.375     +0.006    0.215      0.471
-    core_clk  typical    7039    1.765    1.847    1.931    0.166 1.789-1.919     +0.011    0.129      0.303
-    core_clk  fast       7039    1.156    1.207    1.263    0.107 1.172-1.258     +0.011    0.092      0.213
+    core_clk  slow       7039    3.122    3.269    3.416    0.294 3.163-3.356     +0.008    0.215      0.457
+    core_clk  typical    7039    1.757    1.846    1.930    0.173 1.797-1.909     +0.012    0.129      0.294
+    core_clk  fast       7039    1.151    1.207    1.262    0.111 1.178-1.252     +0.012    0.092      0.207
 
 ===========================  ==============  ==============  ==============
 figure                       run 07's tree   first tree      leaf tree
                              (run 10)        (run 07 place)
 ===========================  ==============  ==============  ==============
-core_clk skew ss, tt, ff     2.024, 1.117,   1.165, 0.733,   0.291, 0.166,
-(ns)                         0.708           0.500           0.107
-core_clk mean ss, tt, ff     4.213, 2.382,   4.298, 2.433,   3.275, 1.847,
+core_clk skew ss, tt, ff     2.024, 1.117,   1.165, 0.733,   0.294, 0.173,
+(ns)                         0.708           0.500           0.111
+core_clk mean ss, tt, ff     4.213, 2.382,   4.298, 2.433,   3.269, 1.846,
 (ns)                         1.568           1.595           1.207
-memory pins ss (ns)          3.689-4.399     4.134-4.394     3.177-3.375
+memory pins ss (ns)          3.689-4.399     4.134-4.394     3.163-3.356
 clock pin slew ss, tt (ns)   0.817, 0.556    0.205, 0.130    0.215, 0.129
-worst tree input slew ss     0.816           not read        0.471
+worst tree input slew ss     0.816           not read        0.457
 (ns)
-hclk skew ss, tt, ff (ns)    0.229, 0.134,   0.797, 0.512,   0.209, 0.117,
-                             0.093           0.357           0.076
-setup ss after the second    +0.033          not run         +0.036
+hclk skew ss, tt, ff (ns)    0.229, 0.134,   0.797, 0.512,   0.216, 0.121,
+                             0.093           0.357           0.078
+setup ss after the second    +0.033          not run         +0.051
 repair round (ns)
-hold ss, tt, ff after the    +0.350,         not run         +0.484,
-second round (ns)            +0.054, +0.026                  +0.231, +0.121
-pins over the slew limit     30              not run         13
-wire length (um)             2,481,102       2,492,466       2,413,206
-placed cells                 41,093          40,933          41,021
+hold ss, tt, ff after the    +0.350,         not run         +0.459,
+second round (ns)            +0.054, +0.026                  +0.231, +0.135
+pins over the slew limit     30              not run         16
+wire length (um)             2,481,102       2,492,466       2,432,063
+placed cells                 41,093          40,933          41,048
 clock gates                  370             370             1,430
 ===========================  ==============  ==============  ==============
 
 Global routing ended with no overflow after 11 congestion iterations in both
 builds on run 10's placement. At the tree stage (wires estimated from
-placement, ``cts_clocks.txt``) the leaf tree has 0.21 ns of skew and 3.13 ns
-mean at ss, and setup after the tree stage's repair is +0.094 ns.
+placement, ``cts_clocks.txt``) the leaf tree has 0.200, 0.128 and 0.090 ns of
+skew and 3.117 ns mean at ss, and setup after the tree stage's repair is
++0.094 ns.
 
-Every register now sits six cells and its pads from the port. On the global
-routes a trunk stage takes 0.5 to 0.7 ns at ss with 0.19 to 0.30 pF on its
-output, a tile 0.46 ns and a leaf 0.24 to 0.38 ns.
+Every ``core_clk`` register now sits six cells and its pads from the port. On the global
+routes of 432232f a trunk stage took 0.5 to 0.7 ns at ss with 0.19 to 0.30 pF
+on its output, a tile 0.46 ns and a leaf 0.24 to 0.38 ns.
 
 Failed or unchecked
 -------------------
@@ -142,10 +146,10 @@ Failed or unchecked
   on the final layout are unmeasured.
 - The tree input slew is printed by the clock report, not checked against the
   0.75 ns limit. The report fails only above the skew and insertion budgets.
-- 1,542 pads and 1,068 gate copies are in the tree. The placed cell count is
-  72 below run 10's with the tree of run 07.
-- The enable of a copied gate drives up to 53 gates. ``repair_design`` at the
-  tree stage buffers these nets; their timing after detailed routing is
-  unchecked.
+- 1,542 pads (at most four in a row) and 1,068 gate copies are in the tree.
+  The placed cell count is 45 below run 10's with the tree of run 07.
+- The enable of a copied gate is repaired with the other nets at the tree
+  stage, and one enable net still drives 44 gate copies after it. The enable
+  paths after detailed routing are unchecked.
 - ``make clock-report-selftest`` failed the report on a 10 ps skew budget, as
-  it must, on the leaf tree's tree-stage database (432232f).
+  it must, on the tree-stage database of the final build.
