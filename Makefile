@@ -79,13 +79,24 @@ $(CTS): | $(PLACE)
 	  REPORT_DIR=$(REPORTS) $(OPENROAD) flow/cts.tcl,$(CTS_KEY))
 
 # skew and insertion delay of the tree
-CLOCK_REPORT := scripts/clock_report.tcl flow/corners.tcl flow/config.tcl $(CONSTRAINTS)
+CLOCK_REPORT := scripts/clock_report.tcl flow/clock_budget.tcl flow/corners.tcl flow/config.tcl $(CONSTRAINTS)
 CTS_CLOCKS_KEY := $(call key,$(CLOCK_REPORT),$(CTS_KEY))
 CTS_CLOCKS := $(STAMPS)/cts_clocks.$(CTS_CLOCKS_KEY)
 $(CTS_CLOCKS): | $(CTS)
-	$(call run,cts_clocks,CLOCK_DB=$(FLOW)/cts.odb FUNC_SDC=$(FUNC_SDC) CLOCK_REPORT=$(REPORTS)/cts_clocks.txt \
+	$(call run,cts_clocks,CLOCK_DB=$(FLOW)/cts.odb FUNC_SDC=$(FUNC_SDC) \
+	  CLOCK_REPORT=$(REPORTS)/cts_clocks.txt \
 	  $(OPENROAD) scripts/clock_report.tcl,$(CTS_CLOCKS_KEY))
 cts: $(CTS) $(CTS_CLOCKS)
+
+# the clock report must fail once the core_clk skew budget at the slow corner is 10 ps
+clock-report-selftest: | $(CTS)
+	mkdir -p $(FLOW)/selftest
+	sed '/^  core_clk /s/slow {skew [0-9.]*/slow {skew 0.01/' flow/clock_budget.tcl > $(FLOW)/selftest/clock_budget.tcl
+	grep -q 'core_clk {slow {skew 0.01 ' $(FLOW)/selftest/clock_budget.tcl
+	! CLOCK_BUDGET=$(FLOW)/selftest/clock_budget.tcl CLOCK_DB=$(FLOW)/cts.odb FUNC_SDC=$(FUNC_SDC) \
+	  CLOCK_REPORT=$(FLOW)/selftest/clocks.txt $(OPENROAD) scripts/clock_report.tcl > $(FLOW)/selftest/clocks.log 2>&1
+	grep -q 'clock budget missed: core_clk slow skew' $(FLOW)/selftest/clocks.log
+	@echo "clock report failed on a 10 ps skew budget, as it must"
 
 # global route on met1 to met4, repair and antennas
 GLOBAL_ROUTE_KEY := $(call key,flow/global_route.tcl flow/routing.tcl flow/corners.tcl flow/checks.tcl flow/config.tcl \
@@ -104,6 +115,14 @@ grt_repair: $(GRT_REPAIR)
 $(GRT_REPAIR): | $(GLOBAL_ROUTE)
 	$(call run,grt_repair,GRT_ANTENNA_DB=$(FLOW)/grt_antennas.odb GRT_DB=$(FLOW)/grt.odb FUNC_SDC=$(FUNC_SDC) \
 	  REPORT_DIR=$(REPORTS) $(OPENROAD) flow/grt_repair.tcl,$(GRT_REPAIR_KEY))
+
+# the tree on the repaired global routes
+GRT_CLOCKS_KEY := $(call key,$(CLOCK_REPORT),$(GRT_REPAIR_KEY))
+GRT_CLOCKS := $(STAMPS)/grt_clocks.$(GRT_CLOCKS_KEY)
+grt_clocks: $(GRT_CLOCKS)
+$(GRT_CLOCKS): | $(GRT_REPAIR)
+	$(call run,grt_clocks,CLOCK_DB=$(FLOW)/grt.odb GLOBAL_ROUTES=1 FUNC_SDC=$(FUNC_SDC) \
+	  CLOCK_REPORT=$(REPORTS)/grt_clocks.txt $(OPENROAD) scripts/clock_report.tcl,$(GRT_CLOCKS_KEY))
 
 # detailed route
 DETAIL_ROUTE_KEY := $(call key,flow/detail_route.tcl flow/checks.tcl flow/config.tcl,$(ROUTE_THREADS) $(GRT_REPAIR_KEY))
@@ -178,14 +197,20 @@ $(STAMPS)/spef_%.$(SPEF_KEY): | $(FINISH)
 	  $(OPENROAD) flow/extract.tcl,$(SPEF_KEY))
 
 # slack at both corners and the clock tree on the extracted wires
-ROUTE_REPORT_KEY := $(call key,flow/final_report.tcl $(CLOCK_REPORT),$(SPEF_KEY))
+ROUTE_REPORT_KEY := $(call key,flow/final_report.tcl,$(SPEF_KEY))
 ROUTE_REPORT := $(STAMPS)/route_report.$(ROUTE_REPORT_KEY)
 route_report: $(ROUTE_REPORT)
 $(ROUTE_REPORT): | $(SPEF)
 	$(call run,route_report,FINAL_DB=$(FLOW)/final.odb SPEF_DIR=$(FLOW)/spef FUNC_SDC=$(FUNC_SDC) \
 	  REPORT_DIR=$(REPORTS) $(OPENROAD) flow/final_report.tcl,$(ROUTE_REPORT_KEY))
+
+# the clock report fails above the budgets, so it stands outside the chain to the views
+ROUTE_CLOCKS_KEY := $(call key,$(CLOCK_REPORT),$(SPEF_KEY))
+ROUTE_CLOCKS := $(STAMPS)/route_clocks.$(ROUTE_CLOCKS_KEY)
+route_clocks: $(ROUTE_CLOCKS)
+$(ROUTE_CLOCKS): | $(SPEF)
 	$(call run,route_clocks,CLOCK_DB=$(FLOW)/final.odb SPEF_DIR=$(FLOW)/spef FUNC_SDC=$(FUNC_SDC) \
-	  CLOCK_REPORT=$(REPORTS)/route_clocks.txt $(OPENROAD) scripts/clock_report.tcl,$(ROUTE_REPORT_KEY))
+	  CLOCK_REPORT=$(REPORTS)/route_clocks.txt $(OPENROAD) scripts/clock_report.tcl,$(ROUTE_CLOCKS_KEY))
 
 # hand-off views: netlist, parasitics, abstract, timing models and constraints
 views: $(SPEF) | $(FINISH)
@@ -203,7 +228,7 @@ views: $(SPEF) | $(FINISH)
 	    $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
 
-.PHONY: cts global_route grt_repair detail_route route_repair fill finish gds spef route_report views
+.PHONY: cts clock-report-selftest global_route grt_repair grt_clocks detail_route route_repair fill finish gds spef route_report route_clocks views
 
 # floorplan and scan targets; utilization is a starting figure, so the default is the
 # database before repair

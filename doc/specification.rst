@@ -428,6 +428,68 @@ pins. ``test_mode`` and ``scan_en`` are constant in each mode. ``core_rst_n``
 is asynchronous and is bounded to one ``core_clk`` period into the reset
 synchronizer.
 
+Clock tree
+~~~~~~~~~~
+
+Every register of a clock is the same number of cells from its port. The
+``core_clk`` tree starts at a root buffer beside the port, which feeds a node
+at the middle channel in the south and middle bands. The south node feeds two
+half nodes, at the channels between columns 0 and 1 and between columns 2 and
+3. The middle node feeds four half nodes at the same two channels, two for the
+middle band and two that drive straight up the channels into the north band,
+so no trunk wire runs along the crowded north band and trunk wires cross the
+memory rows only in the channels. Each half node feeds the taps of its two
+columns, each tap up to eight tiles and each tile up to 16 leaves. Trunk
+nodes, taps and tiles are ``clkbuf_16``.
+
+A leaf drives registers directly. Each clock gate is copied until every copy
+drives one cluster of at most 8 registers within 60 um of half perimeter, and
+the copies share the gate's enable, which has a full cycle. Registers without a
+gate are clustered by 12 within 80 um behind a ``clkbuf_8``. Each memory clock
+pin has a ``clkbuf_8`` leaf of its own in the first row outside the macro
+edge. Leaves, tiles and taps are grouped by band and column, so no leaf or
+tile net crosses a memory row or a channel. The ``hclk`` tree has the same
+leaves and tiles below a root buffer beside its port.
+
+A ``core_clk`` register is thus six cells from the port (root, band node, half node, tap,
+tile and leaf) before padding. The tree is balanced at the slow corner with the
+calibrated wire estimate. The latest register of the first pass sets the
+target. Early taps are padded first, then early tiles, then early leaves,
+each by the latest register below it, with ``clkbuf_2`` cells ahead of its
+input. Taps and tiles take whole pads of 0.2 ns only, and the leaves the
+rest. The pads are clock buffers, so their delay scales between corners like
+that of the rest of the tree, and a branch balanced at ss stays balanced at tt
+and ff. A memory pin is balanced to the registers around it like any other
+leaf.
+
+The budgets below hold at every corner on the extracted wires. Skew is the
+spread of the late rising arrival over every clock pin of the clock
+(registers and memories), and insertion delay is the mean arrival at the
+registers, from the clock port.
+
+==========  =======  ===========  ==========================
+clock       corner   skew         mean insertion delay
+==========  =======  ===========  ==========================
+core_clk    ss       0.50 ns      3.50 ns
+core_clk    tt       0.28 ns      1.96 ns
+core_clk    ff       0.15 ns      1.33 ns
+hclk        ss       0.80 ns      6.00 ns
+hclk        tt       0.45 ns      3.36 ns
+hclk        ff       0.15 ns      2.28 ns
+==========  =======  ===========  ==========================
+
+The skew at ss is about 4% of the period (0.50 ns of 11.764 ns for
+``core_clk``, 0.80 ns of 20 ns for ``hclk``). It is the setup slack that the
+tree may take from a path between two registers, and it keeps every port
+register within the sign-off offset of 0.5 ns from the mean arrival. The mean
+insertion delay at ss is at most 30% of the period, because the port budgets
+count from the mean arrival and the chip balances its own tree to it. The tt
+and ff figures scale the ss ones by the delay ratio of ``clkbuf_16`` between
+the corners, 0.56 and 0.38, which is also the ratio of the tree of run 07. At
+ff, where hold is closed, the skew is held to 0.15 ns, the hold margin that
+repair after the tree keeps, in place of the scaled 0.19 ns. The figures are
+set in ``flow/clock_budget.tcl``, and the clock report fails above them.
+
 Sizes and margins
 -----------------
 

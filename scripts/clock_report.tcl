@@ -1,4 +1,9 @@
 source flow/config.tcl
+if {[info exists ::env(CLOCK_BUDGET)]} {
+  source $::env(CLOCK_BUDGET)
+} else {
+  source flow/clock_budget.tcl
+}
 source flow/corners.tcl
 
 suppress_message STA 1140
@@ -27,10 +32,12 @@ foreach port $clock_ports {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set output NULL
-      if {[string match *clkbuf* $master]} {
+      if {[string match *clkbuf* $master] || [string match *clkdlybuf* $master]} {
+        lappend tree_pins($port) "[$inst getName]/A"
         incr buffers
         set output [[$inst findITerm X] getNet]
       } elseif {[string match *sdlclkp* $master]} {
+        lappend tree_pins($port) "[$inst getName]/CLK"
         incr gates
         set output [[$inst findITerm GCLK] getNet]
       }
@@ -52,6 +59,10 @@ if {[info exists ::env(SPEF_DIR)]} {
     read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
   }
   set parasitics "extracted ($::env(SPEF_DIR))"
+} elseif {[info exists ::env(GLOBAL_ROUTES)]} {
+  set_wire_parasitics $corners
+  estimate_parasitics -global_routing
+  set parasitics "estimated from the global routes"
 } else {
   set_wire_parasitics $corners
   estimate_parasitics -placement
@@ -108,27 +119,57 @@ proc stats {values} {
 
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "clock tree of $::env(CLOCK_DB), parasitics $parasitics"
-puts $report "latency is the late rising arrival at each clock pin, skew its spread over the registers"
+puts $report "latency is the late rising arrival at each clock pin, skew its spread over the registers and memories"
+puts $report "slew is the worst at a clock pin, tree slew the worst at an input of a tree buffer or gate"
 puts $report ""
-puts $report [format "%-9s %-8s %6s %8s %8s %8s %8s %10s %10s %8s" clock corner pins \
-  "min ns" "mean ns" "max ns" "skew ns" "memory ns" "offset ns" "slew ns"]
+puts $report [format "%-9s %-8s %6s %8s %8s %8s %8s %10s %10s %8s %10s %13s %15s" clock corner pins \
+  "min ns" "mean ns" "max ns" "skew ns" "memory ns" "offset ns" "slew ns" "tree slew" "skew budget" "latency budget"]
+set missed {}
 foreach port $clock_ports {
   foreach corner $corners {
     if {![info exists latency($port,$corner,register)]} {
       error "$port reaches no register at $corner"
     }
+    if {![dict exists $clock_budget $port $corner skew] || ![dict exists $clock_budget $port $corner latency]} {
+      error "no clock budget for $port at $corner"
+    }
     lassign [stats $latency($port,$corner,register)] low mean high
     set memory_range "-"
     set offset "-"
+    set first $low
+    set last $high
     if {[info exists latency($port,$corner,memory)]} {
       lassign [stats $latency($port,$corner,memory)] memory_low memory_mean memory_high
       set memory_range [format "%.3f-%.3f" $memory_low $memory_high]
       set offset [format "%+.3f" [expr {$memory_mean - $mean}]]
+      set first [expr {min($low, $memory_low)}]
+      set last [expr {max($high, $memory_high)}]
+    }
+    set skew [expr {$last - $first}]
+    set skew_budget [dict get $clock_budget $port $corner skew]
+    set latency_budget [dict get $clock_budget $port $corner latency]
+    set verdicts {}
+    foreach figure {skew mean} budget [list $skew_budget $latency_budget] name {skew latency} {
+      if {[set $figure] > $budget} {
+        lappend verdicts "over"
+        lappend missed [format "%s %s %s %.3f ns over %.2f ns" $port $corner $name [set $figure] $budget]
+      } else {
+        lappend verdicts "met"
+      }
     }
     set worst_slew [tcl::mathfunc::max {*}$slew($port,$corner)]
-    puts $report [format "%-9s %-8s %6d %8.3f %8.3f %8.3f %8.3f %10s %10s %8.3f" $port $corner \
-      [llength $latency($port,$corner,register)] $low $mean $high [expr {$high - $low}] \
-      $memory_range $offset $worst_slew]
+    set tree_slew 0
+    foreach name $tree_pins($port) {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        error "no tree pin $name"
+      }
+      set vertex [lindex [$pin vertices] 0]
+      set tree_slew [expr {max($tree_slew, [sta::Vertex_slew_scenes_string $vertex rise [sta::find_scenes $corner] max 0 4])}]
+    }
+    puts $report [format "%-9s %-8s %6d %8.3f %8.3f %8.3f %8.3f %10s %10s %8.3f %10.3f %8.2f %-4s %10.2f %-4s" $port $corner \
+      [llength $latency($port,$corner,register)] $low $mean $high $skew $memory_range $offset $worst_slew $tree_slew \
+      $skew_budget [lindex $verdicts 0] $latency_budget [lindex $verdicts 1]]
   }
 }
 puts $report ""
@@ -138,3 +179,6 @@ foreach port $clock_ports {
 }
 close $report
 puts "clock report: $register_count clock pins"
+if {$missed ne {}} {
+  error "clock budget missed: [join $missed {; }]"
+}
