@@ -26,9 +26,15 @@ run  change                      stage reached   WNS (ns)  TNS (ns)  hold    ove
      extraction, straps clear    (make signoff)  (sign-    (sign-    (sign-  iter.)    +0                2,612,920
      of memory pins, repair on                   off)      off)      off)
      the extracted routes
-11   core_clk tree by band and   global route    -1.417    not read  -0.049  0 (17     not    40,933     die
-     column, branches padded to                  (grt,               (grt,   iter.)    run               2,612,920
-     the latest at ss                            AHB read)           ff)
+08   rotated memories (R270),    global route    -0.407    not       +0.063  5,094     not    36,044     die
+     four columns, rows in the   (overflow)      (cts)     read      (cts)   (67       run               2,569,414
+     channels (trial)                                                        iter.)
+09   memories turned in track    global route    -0.076    not       -0.048  1,950     not    35,142     die
+     pairs, one band, rows in    (overflow)      (cts)     read      (cts)   (63       run               2,459,947
+     the channels (trial)                                                    iter.)
+11   core_clk tree of leaves,    global route    +0.051    not read  +0.135  0 (11     not    41,048     die
+     tiles and taps by band and  (second                             (grt,   iter.)    run               2,583,784
+     column, padded at ss        repair)                             ff)
 ===  ==========================  ==============  ========  ========  ======  ========  =====  =========  ===========
 
 Cells are placed cells without tap, fill or decap cells (run 07: 1,189 of them
