@@ -298,3 +298,82 @@ column says so.
      - The floorplan check counts the floorplan's cells. The outline stays
        frozen, and the miss stands in ``signoff/pending``.
      - The floorplan check in CI; run 07.
+   * - R10-1
+     - The aspect-ratio miss rested on one analysis, which kept the channels
+       free of rows. Rotated, a macro has its write data on one side edge and
+       its read data on the other, along the block's west-to-east flow, and
+       row-holding channels could give about 1.5 to 1 at 48%.
+     - medium
+     - Two trials from the frozen netlist, judged at global routing: rotated
+       memories in four columns with rows in the channels (run 08), and
+       memories turned in two edge rows with one band (run 09). Neither
+       routed without overflow, so the outline keeps its columns and the
+       aspect ratio stays in ``signoff/pending`` with all three attempts.
+     - Runs 08 and 09 (not adopted).
+   * - R10-2
+     - The frozen outline started at 46.6% by the specification's own
+       measure, because it was derived from a placed cell area, and its die
+       (2,612,920 um2) is over the 2,590,000 um2 goal.
+     - high
+     - The outline is derived again from the frozen netlist by that measure.
+       The middle band is two 6.9 um grid steps shorter: die 2,139.46 by
+       1,207.68 um (2,583,784 um2), 48.2%.
+     - The floorplan check in CI; the die-area goal at sign-off.
+   * - R10-3
+     - At ss ``core_clk`` arrived between 3.39 and 4.90 ns over 7,039 sinks
+       (1.51 ns of skew, 3.9 ns mean insertion delay), with no budget that a
+       report could fail on.
+     - high
+     - Skew and insertion-delay budgets per clock and corner in the
+       specification. The clock report fails above them, and its self-test
+       fails on a 10 ps budget. The tree is built by script from leaves,
+       tiles and taps by band and column, fed by a trunk through the
+       channels and padded with clock buffers at ss.
+     - ``make clock-report-selftest``; run 11; the clock report on the
+       extracted wires of the sign-off run.
+   * - R10-4
+     - The timing-driven placer moved ``sample_valid_q[2]`` 850 um from its
+       pin, which failed port skew (0.946 ns at ss).
+     - high
+     - Every port register takes the free site nearest its pin and is fixed
+       before global placement, with room for its widest drive strength. The
+       floorplan check measures each one's distance from its pin (at most
+       50 um).
+     - ``make check-floorplan-selftest-port`` (a moved register fails the
+       check); port skew at sign-off.
+   * - R10-5
+     - Slew: the configuration crossing's 48 shadow level nets ran along the
+       full north band and detoured (a 540 um net routed 3,000 um, 2.7 ns).
+       The antenna repair at global routing, run last, left 441 pins over the
+       limit. New buffers in the repair stage after detailed routing were
+       sized for nets without wire, since the extracted files held none for
+       them (clkbuf_2 driving up to 1,100 um at 2.3 ns).
+     - high
+     - Shadow registers fixed in the middle band below the central channel; a
+       second repair round at global routing after the antenna repair, in a
+       session of its own; the repair stage estimates new wires from
+       placement and routes the nets that repair created.
+     - Run 10 (global routing and the repair stage); electrical at sign-off.
+   * - R10-6
+     - The repair stage after detailed routing routed about 1,000 nets again
+       and had no antenna round: 76 nets were over the ratio at sign-off.
+     - high
+     - Up to three antenna rounds in that stage: check, diodes only, padded
+       and legalized with every other cell locked, the diodes' nets routed
+       again, check again.
+     - Antenna at sign-off.
+   * - R10-7
+     - The reliability buffer read capture of track 0 hung on a middle-band
+       leaf whose wire ran around the memory row (540.8 ps clock-pin slew at
+       tt against 150 ps).
+     - high
+     - No leaf or tile net of the tree spans two bands; only trunk nets and
+       the memory clock pins' own leaves cross a memory row.
+     - Run 11 (a probe of the tree); clock slew at sign-off.
+   * - R10-8
+     - The README said that the figures rest on a typical-only SRAM view
+       derated by 10%, where they rest on the scaled slow and fast views with
+       that 10% on top.
+     - low
+     - The README states both facts and keeps calling the figures estimates.
+     - Reading the README against the specification's Clocks and modes.
