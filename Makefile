@@ -145,15 +145,15 @@ ROUTE_REPAIR_KEY := $(call key,flow/route_repair.tcl flow/corners.tcl flow/check
 ROUTE_REPAIR := $(STAMPS)/route_repair.$(ROUTE_REPAIR_KEY)
 route_repair: $(ROUTE_REPAIR)
 # a run that stops on a pin without an access point names its cell, and the next of up to
-# three runs routes that cell's nets again too
+# five runs routes that cell's nets again too
 $(ROUTE_REPAIR): | $(ROUTE_SPEF)
 	mkdir -p $(LOGS) $(REPORTS) $(STAMPS) && rm -f $(STAMPS)/route_repair.* $(REPORTS)/repair_blocked_cells.txt
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4 5; do \
 	  ROUTE_DB=$(FLOW)/route.odb SPEF_DIR=$(FLOW)/route_spef REPAIR_DB=$(FLOW)/repair.odb FUNC_SDC=$(FUNC_SDC) \
 	    REPORT_DIR=$(REPORTS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route_repair.tcl \
 	    > $(LOGS)/route_repair.log 2>&1 && break; \
 	  tail -40 $(LOGS)/route_repair.log; \
-	  grep -q 'DRT-1231' $(LOGS)/route_repair.log && [ $$attempt -lt 3 ] || exit 1; \
+	  grep -q 'DRT-1231' $(LOGS)/route_repair.log && [ $$attempt -lt 5 ] || exit 1; \
 	  cp $(LOGS)/route_repair.log $(LOGS)/route_repair_$$attempt.log; \
 	done
 	echo $(ROUTE_REPAIR_KEY) > $(STAMPS)/route_repair.$(ROUTE_REPAIR_KEY)

@@ -115,8 +115,32 @@ foreach net [$block getNets] {
   $copy rename $name
   incr new_nets
 }
+# and of every flip-flop within a site or two of a changed cell in its row: beside such
+# cells the router found reset pins without an access point (DRT-1231) on one cell after
+# another, three runs of the stage in a row (run 12)
+set neighbours {}
+foreach inst $unchanged {
+  if {[regexp {__s?df} [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend row_flops([$box yMin]) [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+foreach inst $changed {
+  set box [$inst getBBox]
+  if {![info exists row_flops([$box yMin])]} {
+    continue
+  }
+  foreach entry $row_flops([$box yMin]) {
+    lassign $entry x1 x2 flop
+    if {$x1 < [$box xMax] + $reach && $x2 > [$box xMin] - $reach} {
+      lappend neighbours $flop
+    }
+  }
+}
+set neighbours [lsort -unique $neighbours]
 set rerouted 0
-foreach inst [concat $changed $blocked_cells] {
+foreach inst [concat $changed $blocked_cells $neighbours] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -127,7 +151,7 @@ foreach inst [concat $changed $blocked_cells] {
 }
 global_route -end_incremental -congestion_report_file $report_dir/repair_congestion.rpt
 global_connect
-puts $report "repair:   [llength $changed] cells added or resized, $new_nets new nets, $rerouted nets routed again"
+puts $report "repair:   [llength $changed] cells added or resized, [llength $neighbours] flip-flops beside them, $new_nets new nets, $rerouted nets routed again"
 
 # a pin without an access point stops the router (DRT-1231); its cell is written down
 # for the next run of the stage, and this one fails. Rerouting that cell's nets in the
