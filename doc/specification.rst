@@ -609,15 +609,17 @@ the globally placed database, which also holds the buffers and sizes that
 timing-driven placement keeps, and started at 46.6% by this measure. Its middle
 band was 13.8 um taller.
 
-The outline is 1.75 to 1, not about 1.5 to 1. The four macro columns fix the
-width, and at that width a 1.5 to 1 core is 1,412.8 um tall. Its bands would
-hold about 1,300,000 um2 of rows, which is 31% utilization and 17% more die
-area in each of the eight copies. A core of 1.5 to 1 at 48%, with the same
-macros, rows and channels, would be about 1,950 by 1,300 um, which cannot hold
-four macros and five channels side by side (2,119 um). Rotating the macros would put their met4 pins on
-their west and east edges, across the met4 direction, and the data flow of
-a column would be lost. The outline therefore keeps 48% and the columns, and
-the aspect ratio is a missed target.
+The outline is 1.77 to 1, not about 1.5 to 1. The four macro columns fix the
+width, and at that width a 1.5 to 1 core with row-free channels would hold
+about 1,300,000 um2 of rows, which is 31% utilization. Two outlines near
+1.5 to 1 at 48% with rows in the channels were built to global routing from
+the frozen netlist. With the macros rotated in four columns (1.57 to 1), the
+routes between the two data edges of each metric store, 397.5 um apart,
+crossed or went around the store and left 5,094 overflow. With the macros
+turned in two rows at the core's north and south edges and one band between
+them (1.525 to 1), the centre channel was over capacity and 1,950 overflow
+remained. Neither was adopted, so the outline keeps its columns, and the
+aspect ratio is a missed target.
 
 The bands' shares come from the cell area of the units placed in them. The
 reliability buffer read captures and the core reset synchronizer are held in

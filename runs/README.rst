@@ -32,11 +32,17 @@ run  change                      stage reached   WNS (ns)  TNS (ns)  hold    ove
 09   memories turned in track    global route    -0.076    not       -0.048  1,950     not    35,142     die
      pairs, one band, rows in    (overflow)      (cts)     read      (cts)   (63       run               2,459,947
      the channels (trial)                                                    iter.)
+10   outline at 48%, fixed port  global route    +0.050    not read  +0.052  0 (1      not    41,093     die
+     and shadow registers,       (second                             (grt,   iter.)    run               2,583,784
+     repair rounds reordered     repair)                             ff)
 11   core_clk tree of leaves,    global route    +0.051    not read  +0.135  0 (11     not    41,048     die
      tiles and taps by band and  (second                             (grt,   iter.)    run               2,583,784
      column, padded at ss        repair)                             ff)
+12   leaf tree, repair stage     sign-off        +0.363    0         +0.111  0 (11     1      41,252     die
+     reroutes flip-flops beside  (make signoff)  (sign-    (sign-    (sign-  iter.)    +0                2,583,784
+     changed cells                               off)      off)      off)
 ===  ==========================  ==============  ========  ========  ======  ========  =====  =========  ===========
 
 Cells are placed cells without tap, fill or decap cells (run 07: 1,189 of them
-antenna diodes). For runs 06 and 07, DRC is the deck's count, and the second
+antenna diodes). For runs 06, 07 and 12, DRC is the deck's count, and the second
 figure the router markers that sign-off's checker found.
