@@ -318,7 +318,7 @@ column says so.
      - The outline is derived again from the frozen netlist by that measure.
        The middle band is two 6.9 um grid steps shorter: die 2,139.46 by
        1,207.68 um (2,583,784 um2), 48.2%.
-     - The floorplan check in CI; the die-area goal at sign-off.
+     - The floorplan check in CI; run 12, the die-area goal at sign-off.
    * - R10-3
      - At ss ``core_clk`` arrived between 3.39 and 4.90 ns over 7,039 sinks
        (1.51 ns of skew, 3.9 ns mean insertion delay), with no budget that a
@@ -329,8 +329,8 @@ column says so.
        fails on a 10 ps budget. The tree is built by script from leaves,
        tiles and taps by band and column, fed by a trunk through the
        channels and padded with clock buffers at ss.
-     - ``make clock-report-selftest``; run 11; the clock report on the
-       extracted wires of the sign-off run.
+     - ``make clock-report-selftest``; run 11; run 12, the clock report on
+       the extracted wires (0.355 ns and 3.132 ns at ss, every budget met).
    * - R10-4
      - The timing-driven placer moved ``sample_valid_q[2]`` 850 um from its
        pin, which failed port skew (0.946 ns at ss).
@@ -340,7 +340,7 @@ column says so.
        floorplan check measures each one's distance from its pin (at most
        50 um).
      - ``make check-floorplan-selftest-port`` (a moved register fails the
-       check); port skew at sign-off.
+       check); run 12, port skew at sign-off (0.158 ns at ss).
    * - R10-5
      - Slew: the configuration crossing's 48 shadow level nets ran along the
        full north band and detoured (a 540 um net routed 3,000 um, 2.7 ns).
@@ -353,7 +353,9 @@ column says so.
        second repair round at global routing after the antenna repair, in a
        session of its own; the repair stage estimates new wires from
        placement and routes the nets that repair created.
-     - Run 10 (global routing and the repair stage); electrical at sign-off.
+     - Run 10 (global routing and the repair stage); run 12, electrical at
+       sign-off: not yet passed, 53 pins at ss remain (scan-enable top nets,
+       a step gate's enable, diode nets), listed in ``signoff/pending``.
    * - R10-6
      - The repair stage after detailed routing routed about 1,000 nets again
        and had no antenna round: 76 nets were over the ratio at sign-off.
@@ -361,7 +363,7 @@ column says so.
      - Up to three antenna rounds in that stage: check, diodes only, padded
        and legalized with every other cell locked, the diodes' nets routed
        again, check again.
-     - Antenna at sign-off.
+     - Run 12, antenna at sign-off (0 nets).
    * - R10-7
      - The reliability buffer read capture of track 0 hung on a middle-band
        leaf whose wire ran around the memory row (540.8 ps clock-pin slew at
@@ -369,7 +371,8 @@ column says so.
      - high
      - No leaf or tile net of the tree spans two bands; only trunk nets and
        the memory clock pins' own leaves cross a memory row.
-     - Run 11 (a probe of the tree); clock slew at sign-off.
+     - Run 11 (a probe of the tree); run 12, clock pin slew at sign-off
+       (116.6 ps at tt).
    * - R10-8
      - The README said that the figures rest on a typical-only SRAM view
        derated by 10%, where they rest on the scaled slow and fast views with
