@@ -11,8 +11,10 @@ stage may run five times) and ``make signoff`` went on in the same build. Every
 stage before the repair stage has the same key on both commits, so the build
 is the one that 06b6dbd makes. A second clean build of 06b6dbd, stopped at
 detailed routing to free the machine, gave a byte-identical global-route
-database. The run ends in SIGNOFF FAIL with one DRC marker and 53 slew pins,
-and both stand in ``signoff/pending``.
+database. The run ends in SIGNOFF FAIL with one DRC marker and 53 slew pins.
+Both were then listed in ``signoff/pending``, and the sign-off command, run
+again on the same build with the pending file of 9617dc7, gave SIGNOFF OPEN
+(27 passed; open: drc, electrical).
 
 Results
 -------
