@@ -230,12 +230,16 @@ proc buffer_loads {block net fanout prefix} {
       }
     }
     set tile [expr {$tile * 2}]
-    set fanout 4
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+
+    # two loads a buffer once a tile spans most of the die: four level-4 buffers across it reached
+    # 0.82 ns of slew at ss (run 12)
+    set fanout [expr {$tile >= 1920 * [$block getDbUnitsPerMicron] ? 2 : 4}]
   }
 
-  # one root buffer beside the port, so the port drives a single short wire
-  if {[llength $loads] > 1} {
+  # a root buffer beside the port, so the port drives a single short wire; with one top buffer
+  # at the die's centre the port reached 0.91 ns of slew at ss (run 12)
+  if {[llength $loads] > 0} {
     set name "${prefix}_root"
     set buffer [odb::dbInst_create $block $master "${name}_buf"]
     set output [odb::dbNet_create $block $name]
@@ -256,7 +260,7 @@ proc buffer_loads {block net fanout prefix} {
 buffer_loads $block [$block findNet scan_en] 32 scan_enable
 global_connect
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_npc_cells
 detailed_placement
 estimate_parasitics -placement
 
