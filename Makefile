@@ -5,6 +5,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 FLOW := build/flow
+CHECKS := flow/checks.tcl flow/npc_padding.tcl
 REPORTS := $(FLOW)/reports
 LOGS := $(FLOW)/logs
 STAMPS := $(FLOW)/stamps
@@ -45,7 +46,7 @@ $(SYNTH): | $(VIEWS)
 	  RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl,$(SYNTH_KEY))
 
 # floorplan, pins and power grid
-FLOORPLAN_KEY := $(call key,flow/floorplan.tcl flow/pins.tcl flow/checks.tcl flow/config.tcl scripts/sram_views.py,$(SYNTH_KEY))
+FLOORPLAN_KEY := $(call key,flow/floorplan.tcl flow/pins.tcl $(CHECKS) flow/config.tcl scripts/sram_views.py,$(SYNTH_KEY))
 FLOORPLAN := $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 floorplan: $(FLOORPLAN)
 $(FLOORPLAN): | $(SYNTH) $(SRAM_VIEWS)
@@ -55,7 +56,7 @@ $(FLOORPLAN): | $(SYNTH) $(SRAM_VIEWS)
 # scan replacement, global placement and scan stitching
 FUNC_SDC := constraints/prml_func.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
-GLOBAL_PLACE_KEY := $(call key,flow/global_place.tcl flow/pins.tcl flow/checks.tcl flow/config.tcl \
+GLOBAL_PLACE_KEY := $(call key,flow/global_place.tcl flow/pins.tcl $(CHECKS) flow/config.tcl \
   $(CONSTRAINTS),$(FLOORPLAN_KEY))
 GLOBAL_PLACE := $(STAMPS)/global_place.$(GLOBAL_PLACE_KEY)
 global_place: $(GLOBAL_PLACE)
@@ -64,7 +65,7 @@ $(GLOBAL_PLACE): | $(FLOORPLAN)
 	  FUNC_SDC=$(FUNC_SDC) REPORT_DIR=$(REPORTS) $(OPENROAD) flow/global_place.tcl,$(GLOBAL_PLACE_KEY))
 
 # repair and detailed placement
-PLACE_KEY := $(call key,flow/place.tcl flow/checks.tcl flow/config.tcl $(CONSTRAINTS),$(GLOBAL_PLACE_KEY))
+PLACE_KEY := $(call key,flow/place.tcl $(CHECKS) flow/config.tcl $(CONSTRAINTS),$(GLOBAL_PLACE_KEY))
 PLACE := $(STAMPS)/place.$(PLACE_KEY)
 place: $(PLACE)
 $(PLACE): | $(GLOBAL_PLACE)
@@ -72,7 +73,7 @@ $(PLACE): | $(GLOBAL_PLACE)
 	  FUNC_SDC=$(FUNC_SDC) REPORT_DIR=$(REPORTS) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/place.tcl,$(PLACE_KEY))
 
 # clock tree and repair at both corners
-CTS_KEY := $(call key,flow/cts.tcl flow/corners.tcl flow/checks.tcl flow/config.tcl $(CONSTRAINTS),$(PLACE_KEY))
+CTS_KEY := $(call key,flow/cts.tcl flow/corners.tcl $(CHECKS) flow/config.tcl $(CONSTRAINTS),$(PLACE_KEY))
 CTS := $(STAMPS)/cts.$(CTS_KEY)
 $(CTS): | $(PLACE)
 	$(call run,cts,PLACE_DB=$(FLOW)/place.odb CTS_DB=$(FLOW)/cts.odb FUNC_SDC=$(FUNC_SDC) \
@@ -99,7 +100,7 @@ clock-report-selftest: | $(CTS)
 	@echo "clock report failed on a 10 ps skew budget, as it must"
 
 # global route on met1 to met4, repair and antennas
-GLOBAL_ROUTE_KEY := $(call key,flow/global_route.tcl flow/routing.tcl flow/corners.tcl flow/checks.tcl flow/config.tcl \
+GLOBAL_ROUTE_KEY := $(call key,flow/global_route.tcl flow/routing.tcl flow/corners.tcl $(CHECKS) flow/config.tcl \
   $(CONSTRAINTS),$(CTS_KEY))
 GLOBAL_ROUTE := $(STAMPS)/global_route.$(GLOBAL_ROUTE_KEY)
 global_route: $(GLOBAL_ROUTE)
@@ -108,7 +109,7 @@ $(GLOBAL_ROUTE): | $(CTS)
 	  REPORT_DIR=$(REPORTS) $(OPENROAD) flow/global_route.tcl,$(GLOBAL_ROUTE_KEY))
 
 # second repair round on the global routes, in a session of its own
-GRT_REPAIR_KEY := $(call key,flow/grt_repair.tcl flow/routing.tcl flow/corners.tcl flow/checks.tcl flow/config.tcl \
+GRT_REPAIR_KEY := $(call key,flow/grt_repair.tcl flow/routing.tcl flow/corners.tcl $(CHECKS) flow/config.tcl \
   $(CONSTRAINTS),$(GLOBAL_ROUTE_KEY))
 GRT_REPAIR := $(STAMPS)/grt_repair.$(GRT_REPAIR_KEY)
 grt_repair: $(GRT_REPAIR)
@@ -125,7 +126,7 @@ $(GRT_CLOCKS): | $(GRT_REPAIR)
 	  CLOCK_REPORT=$(REPORTS)/grt_clocks.txt $(OPENROAD) scripts/clock_report.tcl,$(GRT_CLOCKS_KEY))
 
 # detailed route
-DETAIL_ROUTE_KEY := $(call key,flow/detail_route.tcl flow/checks.tcl flow/config.tcl,$(ROUTE_THREADS) $(GRT_REPAIR_KEY))
+DETAIL_ROUTE_KEY := $(call key,flow/detail_route.tcl $(CHECKS) flow/config.tcl,$(ROUTE_THREADS) $(GRT_REPAIR_KEY))
 DETAIL_ROUTE := $(STAMPS)/detail_route.$(DETAIL_ROUTE_KEY)
 detail_route: $(DETAIL_ROUTE)
 $(DETAIL_ROUTE): | $(GRT_REPAIR)
@@ -139,35 +140,53 @@ $(STAMPS)/route_spef_%.$(ROUTE_SPEF_KEY): | $(DETAIL_ROUTE)
 	$(call run,route_spef_$*,CORNER=$* FINAL_DB=$(FLOW)/route.odb SPEF=$(FLOW)/route_spef/$*.spef \
 	  $(OPENROAD) flow/extract.tcl,$(ROUTE_SPEF_KEY))
 
-# repair on the extracted wires, and the router over what it changed
-ROUTE_REPAIR_KEY := $(call key,flow/route_repair.tcl flow/corners.tcl flow/checks.tcl flow/config.tcl \
-  $(CONSTRAINTS),$(ROUTE_THREADS) $(ROUTE_SPEF_KEY))
+# repair on the extracted wires, and the router over what it changed. A run that stops on a
+# pin without an access point names its cell, and the next of up to five runs routes that
+# cell's nets again too
+REPAIR_SCRIPTS := flow/route_repair.tcl flow/incremental.tcl flow/corners.tcl $(CHECKS) flow/config.tcl $(CONSTRAINTS)
+define repair_round
+	mkdir -p $(LOGS) $(REPORTS) $(STAMPS) && rm -f $(STAMPS)/route_$(1).* $(REPORTS)/$(1)_blocked_cells.txt
+	for attempt in 1 2 3 4 5; do \
+	  REPAIR_NAME=$(1) ROUTE_DB=$(2) SPEF_DIR=$(3) REPAIR_DB=$(4) FUNC_SDC=$(FUNC_SDC) \
+	    REPORT_DIR=$(REPORTS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route_repair.tcl \
+	    > $(LOGS)/route_$(1).log 2>&1 && break; \
+	  tail -40 $(LOGS)/route_$(1).log; \
+	  grep -q 'DRT-1231' $(LOGS)/route_$(1).log && [ $$attempt -lt 5 ] || exit 1; \
+	  cp $(LOGS)/route_$(1).log $(LOGS)/route_$(1)_$$attempt.log; \
+	done
+	echo $(5) > $(STAMPS)/route_$(1).$(5)
+endef
+
+ROUTE_REPAIR_KEY := $(call key,$(REPAIR_SCRIPTS),$(ROUTE_THREADS) $(ROUTE_SPEF_KEY))
 ROUTE_REPAIR := $(STAMPS)/route_repair.$(ROUTE_REPAIR_KEY)
 route_repair: $(ROUTE_REPAIR)
-# a run that stops on a pin without an access point names its cell, and the next of up to
-# five runs routes that cell's nets again too
 $(ROUTE_REPAIR): | $(ROUTE_SPEF)
-	mkdir -p $(LOGS) $(REPORTS) $(STAMPS) && rm -f $(STAMPS)/route_repair.* $(REPORTS)/repair_blocked_cells.txt
-	for attempt in 1 2 3 4 5; do \
-	  ROUTE_DB=$(FLOW)/route.odb SPEF_DIR=$(FLOW)/route_spef REPAIR_DB=$(FLOW)/repair.odb FUNC_SDC=$(FUNC_SDC) \
-	    REPORT_DIR=$(REPORTS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route_repair.tcl \
-	    > $(LOGS)/route_repair.log 2>&1 && break; \
-	  tail -40 $(LOGS)/route_repair.log; \
-	  grep -q 'DRT-1231' $(LOGS)/route_repair.log && [ $$attempt -lt 5 ] || exit 1; \
-	  cp $(LOGS)/route_repair.log $(LOGS)/route_repair_$$attempt.log; \
-	done
-	echo $(ROUTE_REPAIR_KEY) > $(STAMPS)/route_repair.$(ROUTE_REPAIR_KEY)
+	$(call repair_round,repair,$(FLOW)/route.odb,$(FLOW)/route_spef,$(FLOW)/repair.odb,$(ROUTE_REPAIR_KEY))
+
+# a second round on the wires of the first: its new nets were estimated from placement, and
+# routed across the memory rows some came out 40% longer and over the slew limit (run 12)
+REPAIR_SPEF_KEY := $(call key,flow/extract.tcl flow/config.tcl,$(ROUTE_REPAIR_KEY))
+REPAIR_SPEF := $(foreach corner,$(CORNERS),$(STAMPS)/repair_spef_$(corner).$(REPAIR_SPEF_KEY))
+$(STAMPS)/repair_spef_%.$(REPAIR_SPEF_KEY): | $(ROUTE_REPAIR)
+	$(call run,repair_spef_$*,CORNER=$* FINAL_DB=$(FLOW)/repair.odb SPEF=$(FLOW)/repair_spef/$*.spef \
+	  $(OPENROAD) flow/extract.tcl,$(REPAIR_SPEF_KEY))
+
+ROUTE_REPAIR2_KEY := $(call key,$(REPAIR_SCRIPTS),$(ROUTE_THREADS) $(REPAIR_SPEF_KEY))
+ROUTE_REPAIR2 := $(STAMPS)/route_repair2.$(ROUTE_REPAIR2_KEY)
+route_repair2: $(ROUTE_REPAIR2)
+$(ROUTE_REPAIR2): | $(REPAIR_SPEF)
+	$(call repair_round,repair2,$(FLOW)/repair.odb,$(FLOW)/repair_spef,$(FLOW)/repair2.odb,$(ROUTE_REPAIR2_KEY))
 
 # fill
-FILL_KEY := $(call key,flow/fill.tcl flow/checks.tcl flow/config.tcl,$(ROUTE_THREADS) $(ROUTE_REPAIR_KEY))
+FILL_KEY := $(call key,flow/fill.tcl $(CHECKS) flow/config.tcl,$(ROUTE_THREADS) $(ROUTE_REPAIR2_KEY))
 FILL := $(STAMPS)/fill.$(FILL_KEY)
 fill: $(FILL)
-$(FILL): | $(ROUTE_REPAIR)
-	$(call run,fill,ROUTE_DB=$(FLOW)/repair.odb FILL_DB=$(FLOW)/fill.odb REPORT_DIR=$(REPORTS) \
-	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fill.tcl,$(FILL_KEY))
+$(FILL): | $(ROUTE_REPAIR2)
+	$(call run,fill,ROUTE_DB=$(FLOW)/repair2.odb FILL_DB=$(FLOW)/fill.odb DRT_REPORT=$(REPORTS)/repair2_drt_violations.rpt \
+	  REPORT_DIR=$(REPORTS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fill.tcl,$(FILL_KEY))
 
 # final database, def, netlist and picture
-FINISH_KEY := $(call key,flow/finish.tcl flow/checks.tcl flow/config.tcl,$(FILL_KEY))
+FINISH_KEY := $(call key,flow/finish.tcl $(CHECKS) flow/config.tcl,$(FILL_KEY))
 FINISH := $(STAMPS)/finish.$(FINISH_KEY)
 finish: $(FINISH)
 $(FINISH): | $(FILL)
@@ -228,7 +247,7 @@ views: $(SPEF) | $(FINISH)
 	    $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
 
-.PHONY: cts clock-report-selftest global_route grt_repair grt_clocks detail_route route_repair fill finish gds spef route_report route_clocks views
+.PHONY: cts clock-report-selftest global_route grt_repair grt_clocks detail_route route_repair route_repair2 fill finish gds spef route_report route_clocks views
 
 # floorplan and scan targets; utilization is a starting figure, so the default is the
 # database before repair
@@ -273,13 +292,17 @@ signoff: gds route_report views
 clean:
 	rm -rf $(FLOW)
 
-.PHONY: power-sources model cases picture synth floorplan global_place place check-floorplan check-floorplan-selftest check-floorplan-selftest-port ci-flow ci signoff clean
+.PHONY: power-sources npc-padding model cases picture synth floorplan global_place place check-floorplan check-floorplan-selftest check-floorplan-selftest-port ci-flow ci signoff clean
 
 # readme picture, committed; made from the routed database once it exists
 PICTURE_DB ?= $(FLOW)/place.odb
 picture:
 	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=doc/images/prml_layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads 2 flow/picture.tcl
+
+# padding against npc.2 between abutting cells, committed
+npc-padding:
+	$(PYTHON_EXE) scripts/npc_padding.py flow/npc_padding.tcl
 
 # reference model checks and the generated cases
 model:

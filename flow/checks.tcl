@@ -109,3 +109,12 @@ proc clock_source {net} {
   set clock_source_of($net) $source
   return $source
 }
+
+# cells whose npc shapes would break npc.2 against a neighbour keep a site clear on that side
+source flow/npc_padding.tcl
+proc pad_npc_cells {} {
+  global npc_padding
+  foreach {master sides} $npc_padding {
+    set_placement_padding -masters $master -left [lindex $sides 0] -right [lindex $sides 1]
+  }
+}

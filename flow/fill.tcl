@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_npc_cells
 
 # plain fill only; decap cells placed after routing can break spacing to the wires
 set_placement_padding -global -left 0 -right 0
@@ -19,7 +19,7 @@ write_db $::env(FILL_DB)
 check_supply $block
 
 # router markers of the last routing pass and antennas on the final wires
-set file [open $report_dir/repair_drt_violations.rpt]
+set file [open $::env(DRT_REPORT)]
 set markers [regexp -all -line {^violation type:} [read $file]]
 close $file
 set antennas [check_antennas -report_file $report_dir/fill_antennas.txt]

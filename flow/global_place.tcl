@@ -50,7 +50,7 @@ set_wire_parasitics default
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # placement, pins refined between the passes
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_npc_cells
 global_placement -skip_io -density $place_density
 constrain_pins $block
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance

@@ -14,7 +14,7 @@ read_constraints $::env(FUNC_SDC) $report_dir/sdc_read_grt.log
 set_dont_use $dont_use_cells
 set_wire_parasitics $repair_corners
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_npc_cells
 
 source flow/routing.tcl
 

@@ -28,7 +28,7 @@ buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design
 
 # legal placement
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_npc_cells
 detailed_placement
 check_placement -verbose
 global_connect
