@@ -225,8 +225,9 @@ proc slew_violators {file} {
 }
 
 # nets that repair left over the slew limit, because its own estimate of their wires found
-# them within it. A buffer driving one is made the strongest buffer, and any other driver
-# gets the strongest buffer beside it, driving every load
+# them within it. A weaker buffer driving one becomes buf_16. The loads over the limit of a
+# buf_16 net, which its wire's resistance slows, get a buf_16 of their own at their centre,
+# and any other driver gets one beside it that takes every load
 proc mend_slew {block file report} {
   set strongest [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -234,6 +235,9 @@ proc mend_slew {block file report} {
     set sta_pin [get_pins -quiet $pin]
     if {$sta_pin ne {}} {
       set net [sta::sta_to_db_net [get_nets -of_objects $sta_pin]]
+      if {[get_property $sta_pin direction] eq "input"} {
+        lappend slow_loads([$net getName]) $sta_pin
+      }
     } else {
       set net [[$block findBTerm $pin] getNet]
     }
@@ -252,6 +256,7 @@ proc mend_slew {block file report} {
         set driver $iterm
       }
     }
+    set loads {}
     if {$driver eq {}} {
       set pin [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
       set core [$block getCoreArea]
@@ -260,17 +265,36 @@ proc mend_slew {block file report} {
     } else {
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {__(clk)?buf_([0-9]+)$} $master -> clock size] && $size < 16} {
+      set strength 0
+      regexp {__(clk)?buf_([0-9]+)$} $master -> clock strength
+      if {$strength > 0 && $strength < 16} {
         $inst swapMaster $strongest
         puts $report "slew:     $name, driver [$inst getName] from $master to buf_16"
         incr count
         continue
       }
       set location [lmap value [$inst getLocation] {expr {$value / $dbu}}]
+      if {$strength >= 16 && [info exists slow_loads($name)]} {
+        set loads $slow_loads($name)
+        set x 0.0
+        set y 0.0
+        foreach load $loads {
+          set box [[[sta::sta_to_db_pin $load] getInst] getBBox]
+          set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+          set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+        set location [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+      }
     }
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_16 -location $location \
-      -buffer_name slew_buffer_$count
-    puts $report "slew:     $name, buf_16 inserted beside its driver"
+    if {$loads ne {}} {
+      insert_buffer -net [get_nets [$net getName]] -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_16 \
+        -location $location -buffer_name slew_buffer_$count
+      puts $report "slew:     $name, buf_16 inserted at its [llength $loads] loads over the limit"
+    } else {
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_16 -location $location \
+        -buffer_name slew_buffer_$count
+      puts $report "slew:     $name, buf_16 inserted beside its driver"
+    }
     incr count
   }
   return $count
