@@ -164,7 +164,7 @@ $(ROUTE_REPAIR): | $(ROUTE_SPEF)
 	$(call repair_round,repair,$(FLOW)/route.odb,$(FLOW)/route_spef,$(FLOW)/repair.odb,$(ROUTE_REPAIR_KEY))
 
 # a second round on the wires of the first: its new nets were estimated from placement, and
-# routed across the memory rows some came out 40% longer and over the slew limit (run 12)
+# routed across the memory rows some came out longer and over the slew limit (run 12)
 REPAIR_SPEF_KEY := $(call key,flow/extract.tcl flow/config.tcl,$(ROUTE_REPAIR_KEY))
 REPAIR_SPEF := $(foreach corner,$(CORNERS),$(STAMPS)/repair_spef_$(corner).$(REPAIR_SPEF_KEY))
 $(STAMPS)/repair_spef_%.$(REPAIR_SPEF_KEY): | $(ROUTE_REPAIR)

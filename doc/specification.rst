@@ -629,6 +629,33 @@ first, because the register slave and the crossings sit in its middle and
 every configuration and status bus runs along it. It is therefore one global
 routing row taller than its share, at the middle band's expense.
 
+Placement and routing
+---------------------
+
+A few cell pairs break the npc spacing rule (npc.2, 0.27 um) when they abut,
+because their npc shapes step back from the shared edge by less than the
+spacing. ``scripts/npc_padding.py`` abuts every pair of library cells and
+checks the merged shapes. It finds 16 such pairs, which three paddings of one
+site cover: ``and2_0`` on its left, and ``a21boi_0`` and ``conb_1`` on their
+right. Every legalization applies them (``flow/npc_padding.tcl``).
+
+``scan_en`` is constant under case analysis in both modes, so repair never
+buffers it. Its tree is built by script after the clock tree: ``buf_8`` cells
+for groups of 32 loads in 120 um tiles, then ``buf_16`` cells for groups of
+four in tiles twice as wide at each level, and of two once a tile is 1,920 um
+wide. A root buffer beside the port drives the top level.
+
+Repair after detailed routing runs twice, each time on the extracted wires of
+the routes before it. Its new nets are estimated from placement, and the
+router takes those that cross a memory row through a channel, so some came out
+longer than estimated and over the limit in run 12. The second round sees them
+extracted. Nets that repair leaves over the slew limit, because its own
+estimate of their wires finds them within it, are mended directly. A weaker
+buffer that drives one becomes ``buf_16``, the loads over the limit on a
+``buf_16`` net get a ``buf_16`` at their centre, and any other driver gets a
+``buf_16`` beside it. Each round legalizes only new and changed cells, routes
+their nets again, and ends with up to three antenna rounds.
+
 Power
 -----
 
