@@ -79,4 +79,27 @@ handoff-liberty-selftest: $(HANDOFF_OUT)/prml_slow.lib $(HANDOFF_OUT)/prml_typic
 	grep -q '^FAIL ' $(FLOW)/selftest/liberty_corners.txt
 	@echo "liberty corner check failed on a fast model written beside the slow corner, as it must"
 
-.PHONY: handoff handoff-liberty-selftest
+# figures for the integration notes
+HANDOFF_SIGNOFF ?= build/signoff/prml-base
+HANDOFF_RUN ?= $(FLOW)
+$(FLOW)/integration_figures.rst: $(HANDOFF_TIMING) $(HANDOFF_LIBERTY) $(FLOW)/final.odb \
+  $(FLOW)/reports/scan_chains.txt $(HANDOFF_SIGNOFF)/report.json scripts/integration_figures.tcl
+	$(call handoff_run,integration_figures,FINAL_DB=$(FLOW)/final.odb HANDOFF_DIR=$(HANDOFF_OUT) \
+	  SCAN_CHAINS=$(FLOW)/reports/scan_chains.txt SIGNOFF_REPORT=$(HANDOFF_SIGNOFF)/report.json \
+	  RUN_NAME="$(HANDOFF_RUN)" FIGURES=$@ $(HANDOFF_OPENROAD) scripts/integration_figures.tcl)
+integration-figures: $(FLOW)/integration_figures.rst
+
+# the figures must fail once the ir feed points miss one crossing of the grid as built
+integration-figures-selftest: $(HANDOFF_TIMING) $(HANDOFF_LIBERTY)
+	mkdir -p $(FLOW)/selftest $(HANDOFF_LOGS)
+	awk '/^  \["met4", [0-9.]+, 18\.000\],$$/ && !cut {cut = 1; next} {print}' signoff/power_sources.toml \
+	  > $(FLOW)/selftest/power_sources.toml
+	! cmp -s signoff/power_sources.toml $(FLOW)/selftest/power_sources.toml
+	! POWER_SOURCES=$(FLOW)/selftest/power_sources.toml FINAL_DB=$(FLOW)/final.odb HANDOFF_DIR=$(HANDOFF_OUT) \
+	  SCAN_CHAINS=$(FLOW)/reports/scan_chains.txt SIGNOFF_REPORT=$(HANDOFF_SIGNOFF)/report.json RUN_NAME=selftest \
+	  FIGURES=$(FLOW)/selftest/integration_figures.rst $(HANDOFF_OPENROAD) scripts/integration_figures.tcl \
+	  > $(HANDOFF_LOGS)/integration_figures_selftest.log 2>&1
+	grep -q 'crossings on the grid as built, 175 feed points' $(HANDOFF_LOGS)/integration_figures_selftest.log
+	@echo "integration figures failed on a feed point list without one crossing, as it must"
+
+.PHONY: handoff handoff-liberty-selftest integration-figures integration-figures-selftest
