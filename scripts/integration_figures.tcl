@@ -137,7 +137,10 @@ foreach edge {north east south west} {
   foreach group [lsort -real -index 0 $groups] {
     lassign $group first last layer base names
     incr pin_count [llength $names]
-    set span [expr {$first == $last ? [format %.2f $first] : [format "%.2f to %.2f" $first $last]}]
+    set span [format "%.2f to %.2f" $first $last]
+    if {$first == $last} {
+      set span [format %.2f $first]
+    }
     lappend rows [list $edge $layer "``[bus_label $base $names]``" [llength $names] $span]
   }
 }
