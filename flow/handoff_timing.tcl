@@ -31,15 +31,13 @@ foreach clock_name {core_clk hclk} {
   lassign [::clock_arrival::measure $clock_name] name pins means
   set values {}
   dict for {pin corners} $pins {
-    lappend values [dict get $corners $corner]
+    lappend values [sta::time_sta_ui [dict get $corners $corner]]
   }
   if {![llength $values]} {
     error "$clock_name reaches no register"
   }
-  set scale [expr {1e9}]
   puts $report [format "%-9s %6d %8.3f %8.3f %8.3f" $clock_name [llength $values] \
-    [expr {[tcl::mathfunc::min {*}$values] * $scale}] [expr {[dict get $means $corner] * $scale}] \
-    [expr {[tcl::mathfunc::max {*}$values] * $scale}]]
+    [tcl::mathfunc::min {*}$values] [mean_clock_arrival $clock_name] [tcl::mathfunc::max {*}$values]]
 }
 puts $report ""
 
