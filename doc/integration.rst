@@ -352,9 +352,10 @@ ECO revision
 ------------
 
 Two revisions are delivered: the base revision, and the ECO revision with
-both functional ECOs applied to the routed base database. The ECO revision
-uses the two addresses that the base reserves, which read as 0 and ignore
-writes in the base revision.
+both functional ECOs applied to the routed base database. The ECO revision is
+the variant ``eco2``, which applies ECO 2 on top of ``eco1`` (ECO 1 on the
+base). It uses the two addresses that the base reserves, which read as 0 and
+ignore writes in the base revision.
 
 ===========  =================  ======================================================
 offset       name               function in the ECO revision
@@ -374,8 +375,9 @@ models and timing change, and new flip-flops join existing clock leaves and
 scan chains.
 
 The figures of the ECO revision are an open item. They will be written by
-``make handoff integration-figures FLOW=build/eco2/flow`` with its own
-sign-off report, and each then names its run.
+``make handoff integration-figures FLOW=build/eco2/flow``, with
+``HANDOFF_SIGNOFF`` naming the revision's own sign-off folder and
+``HANDOFF_RUN`` its run, and each figure then names that run.
 
 ===================================  ==========  ==============================
 figure                               base        ECO revision
