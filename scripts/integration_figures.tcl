@@ -320,6 +320,11 @@ foreach item [dict get $ir items] {
       [dict get $item text] -> percent limit millivolts where x y]} {
     error "unparsed ir item: [dict get $item text]"
   }
+  set ir_log [file join [file dirname $::env(SIGNOFF_REPORT)] ir $net_name.log]
+  if {![regexp -line {^Worstcase IR drop: ([0-9.e+-]+) V} [read_text $ir_log] -> volts]
+      || abs($volts * 1000 - $millivolts) > 0.01} {
+    error "$ir_log does not give the $millivolts mV of the report"
+  }
   lappend rows [list $net_name [format %.2f $percent] [format %.2f $millivolts] "$limit %" "``$where`` ($x, $y)" [dict get $item status]]
 }
 if {[llength $rows] != 2} {
