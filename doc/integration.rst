@@ -72,6 +72,10 @@ The mode constraints take the mean clock arrival from the sign-off command's
 ``/opt/signoff/sdc.tcl``. The written constraints in ``timing/`` stand alone.
 Each names the register nearest the mean arrival of its own corner as the
 reference pin, and for ``core_clk`` that register differs between corners.
+Read alone on run 12's database, ``timing/func_slow.sdc`` gives the same
+slack as the mode constraints (+0.363 ns setup, +0.413 ns hold). The written
+constraints carry no comments, so the reason for each timing exception is
+found in the mode constraints.
 
 The hand-off timing reports of run 12 give these worst slacks. No path fails,
 so the total negative slack is 0 everywhere.
