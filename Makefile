@@ -231,23 +231,7 @@ $(ROUTE_CLOCKS): | $(SPEF)
 	$(call run,route_clocks,CLOCK_DB=$(FLOW)/final.odb SPEF_DIR=$(FLOW)/spef FUNC_SDC=$(FUNC_SDC) \
 	  CLOCK_REPORT=$(REPORTS)/route_clocks.txt $(OPENROAD) scripts/clock_report.tcl,$(ROUTE_CLOCKS_KEY))
 
-# hand-off views: netlist, parasitics, abstract, timing models and constraints
-views: $(SPEF) | $(FINISH)
-	mkdir -p $(HANDOFF)/model
-	cp $(FLOW)/final.v $(HANDOFF)/prml.v
-	cp constraints/prml_func.sdc constraints/prml_shift.sdc constraints/prml_common.tcl $(HANDOFF)/
-	FINAL_DB=$(FLOW)/final.odb ABSTRACT_LEF=$(HANDOFF)/prml.lef $(OPENROAD) flow/abstract.tcl \
-	  > $(LOGS)/abstract.log 2>&1 || { tail -20 $(LOGS)/abstract.log; exit 1; }
-	cp constraints/prml_func.sdc $(HANDOFF)/model/
-	sed '/set_driving_cell .*core_clk hclk/d' constraints/prml_common.tcl > $(HANDOFF)/model/prml_common.tcl
-	for corner in $(CORNERS); do \
-	  cp $(FLOW)/spef/$$corner.spef $(HANDOFF)/prml_$$corner.spef; \
-	  CORNER=$$corner FINAL_DB=$(FLOW)/final.odb MODEL_SDC=$(HANDOFF)/model/prml_func.sdc \
-	    SPEF=$(FLOW)/spef/$$corner.spef LIBERTY=$(HANDOFF)/prml_$$corner.lib \
-	    $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
-	done
-
-.PHONY: cts clock-report-selftest global_route grt_repair grt_clocks detail_route route_repair route_repair2 fill finish gds spef route_report route_clocks views
+.PHONY: cts clock-report-selftest global_route grt_repair grt_clocks detail_route route_repair route_repair2 fill finish gds spef route_report route_clocks
 
 # floorplan and scan targets; utilization is a starting figure, so the default is the
 # database before repair
@@ -286,7 +270,8 @@ ci:
 
 # the whole sign-off from a clean checkout: layout, hand-off views, the command and the
 # project's own scripts
-signoff: gds route_report views
+signoff: gds route_report
+	$(MAKE) handoff
 	bash scripts/signoff_checks.sh
 
 clean:
@@ -339,3 +324,6 @@ scan-shift-selftest: $(SCAN)/place.v
 	@echo "scan shift failed on chain 3 without its scan-in wire, as it must"
 
 .PHONY: scan-shift scan-shift-place scan-shift-selftest
+
+# hand-off set of a revision
+include mk/handoff.mk
