@@ -207,7 +207,6 @@ $(GDS): | $(FINISH)
 	  FINAL_GDS=$(FLOW)/final.gds $(PYTHON_EXE) flow/gds.py,$(GDS_KEY))
 
 # parasitics, one corner a session
-HANDOFF := $(FLOW)/views_out
 SPEF_KEY := $(call key,flow/extract.tcl flow/config.tcl,$(FINISH_KEY))
 SPEF := $(foreach corner,$(CORNERS),$(STAMPS)/spef_$(corner).$(SPEF_KEY))
 spef: $(SPEF)
