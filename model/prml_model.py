@@ -1,3 +1,6 @@
+import dataclasses
+import itertools
+
 import numpy as np
 
 WINDOW_BITS = 64
@@ -12,6 +15,9 @@ DEFAULT_TARGET = (6, 12, 6)
 DEFAULT_THRESHOLD = 8
 RECURSIONS = ("forward", "acquisition", "backward")
 RULES = ("minimum", "maximum", "swapped")
+CEILING_RESET = 0x3F
+ARBITER_THRESHOLD_RESET = 0xFF
+COMPARES = ("above", "at_or_above")
 
 
 # write side
@@ -191,7 +197,24 @@ def padded_length(received):
     return WINDOW_BITS * (last_window + 2)
 
 
-def decode_groups(results, received, threshold):
+def _exceeds(value, limit, compare):
+    if compare not in COMPARES:
+        raise ValueError(f"unknown compare {compare}")
+    return value > limit if compare == "above" else value >= limit
+
+
+def decode_groups(results, received, threshold, ceiling=None, ceiling_compare="above"):
+    """User words, failed and corrected counts of the detected bits of a record.
+
+    A ceiling of None is the base revision. With a ceiling, a failed group whose least
+    reliable bit has a reliability above it is left as it is: no bit is flipped, it
+    counts as failed and not as corrected, and every byte of it is flagged. The ceiling
+    is the one that the track took when it left idle, so a write during a record is not
+    modelled. The compare "at_or_above" is a faulty ceiling rule for the model's own
+    checks.
+    """
+    if ceiling is not None and not 0 <= ceiling <= RELIABILITY_MAX:
+        raise ValueError(f"ceiling {ceiling} is outside 6 bits")
     groups = -(-received // GROUP_BITS)
     if len(results) < groups * GROUP_BITS:
         raise AssertionError(f"{len(results)} detected bits do not cover {groups} groups")
@@ -203,12 +226,16 @@ def decode_groups(results, received, threshold):
         decisions = [d for d, _ in results[base:base + GROUP_BITS]]
         reliabilities = [r for _, r in results[base:base + GROUP_BITS]]
         partial = base + GROUP_BITS > received
+        stayed_failed = False
 
         if not partial and sum(decisions) & 1:
             weakest = reliabilities.index(min(reliabilities))
-            decisions[weakest] ^= 1
             failed += 1
-            corrected += 1
+            if ceiling is not None and _exceeds(reliabilities[weakest], ceiling, ceiling_compare):
+                stayed_failed = True
+            else:
+                decisions[weakest] ^= 1
+                corrected += 1
 
         for c in range(CODEWORDS_PER_GROUP):
             first = c * CODEWORD_BITS
@@ -220,15 +247,140 @@ def decode_groups(results, received, threshold):
             for bit in bits[1:]:
                 data = (data << 1) | bit
             user = data ^ (SUBSTITUTION_MASK if bits[0] else 0)
-            high = partial or min(weights[0:9]) < threshold
-            low = partial or min([weights[0]] + weights[9:17]) < threshold
+            flagged = partial or stayed_failed
+            high = flagged or min(weights[0:9]) < threshold
+            low = flagged or min([weights[0]] + weights[9:17]) < threshold
             words.append((2 * int(high) + int(low), user))
     return words, failed, corrected
 
 
-def decode_record(samples, levels, threshold, widths=None, rule="minimum", events=None):
+def decode_record(samples, levels, threshold, widths=None, rule="minimum", events=None, ceiling=None,
+                  ceiling_compare="above"):
     """User words (erasure bits, data) of a record of received samples, drained with zero padding."""
     received = len(samples)
     padded = list(samples) + [0] * (padded_length(received) - received)
     results = detect(padded, levels, widths, rule, events)
-    return decode_groups(results, received, threshold)
+    return decode_groups(results, received, threshold, ceiling, ceiling_compare)
+
+
+# output queues, arbiter and link stage
+
+QUEUE_WORDS = 4
+LINK_STAGE_WORDS = 2
+SLOT_WORDS = 18
+BUFFER_SLOTS = 14
+
+
+def above(held, threshold, compare="above"):
+    """Whether a track holding held buffer slots is above the arbiter threshold.
+
+    A threshold of None is the base revision, in which no track is ever above. The
+    occupancy is 18 words for each held slot. The compare "at_or_above" is a faulty
+    rule for the model's own checks.
+    """
+    if threshold is None:
+        return False
+    if not 0 <= threshold <= 0xFF:
+        raise ValueError(f"arbiter threshold {threshold} is outside 8 bits")
+    if not 0 <= held <= BUFFER_SLOTS:
+        raise AssertionError(f"{held} held slots")
+    return _exceeds(SLOT_WORDS * held, threshold, compare)
+
+
+def grant(ready, flags, last):
+    """Track granted in one cycle, or None: the first track with a word whose above flag is
+    set, counting upward from the track after last, and failing that the first track with a
+    word."""
+    tracks = len(ready)
+    order = [(last + 1 + k) % tracks for k in range(tracks)]
+    for t in order:
+        if ready[t] and flags[t]:
+            return t
+    for t in order:
+        if ready[t]:
+            return t
+    return None
+
+
+@dataclasses.dataclass
+class OutputTrack:
+    """Timing of one track as the output side sees it.
+
+    arrivals holds, for each user word in codeword order, the first cycle at which the
+    decoder can put it into the output queue. opens holds the cycle in which each group
+    is opened, and group_words the number of user words of each group. The decoder puts
+    at most one word into the queue every spacing cycles and only into a free place, and
+    a group's slot is released in the cycle in which its last word enters the queue.
+    """
+    arrivals: list
+    opens: list
+    group_words: list
+    spacing: int = 1
+
+
+def link_order(tracks, link_ready, cycles, threshold=None, last=None, compare="above",
+               stage_frees_same_cycle=False):
+    """Track and cycle of every word that the link transfers, cycle by cycle.
+
+    The output side is modelled from the entry of a word into its output queue: the
+    queues of 4 words, the above flags (registers, so the arbiter in cycle n uses the
+    held slots of cycle n - 1), the grant rule, the two-entry link stage, and the
+    transfers, with link_ready(cycle) giving the formatter's ready. The threshold is
+    constant for the run.
+
+    The detector, the post-processor and the decoder's buffer reads are not modelled
+    cycle by cycle. Their timing comes in as OutputTrack, and the held slots only as the
+    opening of each group and the release of its slot when its last word is queued,
+    which stands for the read of word 16. Register writes, resets and drops are not
+    modelled (a drop raises). An order between tracks is therefore only exact where
+    every timing in a range of OutputTrack values gives it, and the committed cases hold
+    no more than that common part. stage_frees_same_cycle lets a grant take the place
+    that a transfer frees in the same cycle, which the design may or may not do.
+    """
+    count = len(tracks)
+    last = count - 1 if last is None else last
+    queues = [0] * count
+    queued = [0] * count
+    previous_entry = [None] * count
+    held = [0] * count
+    flags = [False] * count
+    group_ends = [list(itertools.accumulate(track.group_words)) for track in tracks]
+    stage = []
+    transfers = []
+    for cycle in range(cycles):
+        # transfer, then grant into the link stage
+        room = len(stage) < LINK_STAGE_WORDS
+        if stage and link_ready(cycle):
+            transfers.append((stage.pop(0), cycle))
+            room = room or stage_frees_same_cycle
+        if room:
+            chosen = grant([q > 0 for q in queues], flags, last)
+            if chosen is not None:
+                queues[chosen] -= 1
+                stage.append(chosen)
+                last = chosen
+
+        # decoder into the queue
+        for t, track in enumerate(tracks):
+            index = queued[t]
+            if index >= len(track.arrivals) or queues[t] >= QUEUE_WORDS:
+                continue
+            if track.arrivals[index] > cycle:
+                continue
+            if previous_entry[t] is not None and cycle - previous_entry[t] < track.spacing:
+                continue
+            queues[t] += 1
+            queued[t] += 1
+            previous_entry[t] = cycle
+            if queued[t] in group_ends[t]:
+                held[t] -= 1
+                if held[t] < 0:
+                    raise AssertionError(f"track {t} releases a slot that it does not hold at cycle {cycle}")
+
+        # groups opened, and the flags for the next cycle
+        for t, track in enumerate(tracks):
+            held[t] += track.opens.count(cycle)
+            if held[t] > BUFFER_SLOTS:
+                raise AssertionError(f"track {t} holds {held[t]} slots at cycle {cycle}, a drop")
+        flags = [above(h, threshold, compare) for h in held]
+    return transfers
