@@ -9,11 +9,11 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 import numpy as np
 
 import gen_cases
-from prml_model import (BACKWARD_PAIRS, CODEWORD_BITS, CODEWORDS_PER_GROUP, DEFAULT_TARGET,
-                        DEFAULT_THRESHOLD, FORWARD_PAIRS, GROUP_BITS, RECURSIONS, WINDOW_BITS,
-                        _decide, _select, _step, branch_metrics, channel, codeword_bits,
-                        decode_groups, decode_record, detect, encode, levels_for, padded_length,
-                        transitions)
+from prml_model import (ARBITER_THRESHOLD_RESET, BACKWARD_PAIRS, BUFFER_SLOTS, CEILING_RESET,
+                        CODEWORD_BITS, CODEWORDS_PER_GROUP, DEFAULT_TARGET, DEFAULT_THRESHOLD,
+                        FORWARD_PAIRS, GROUP_BITS, RECURSIONS, WINDOW_BITS, _decide, _select, _step,
+                        above, branch_metrics, channel, codeword_bits, decode_groups, decode_record,
+                        detect, encode, grant, levels_for, padded_length, transitions)
 
 failures = []
 
@@ -139,7 +139,7 @@ def check_write_side(cases, rule):
 
 # committed case files
 
-def check_case_files(cases, rule):
+def check_case_files(cases, rule, ceiling_compare):
     for case in cases:
         folder = gen_cases.CASES / case.name
         problems = []
@@ -152,19 +152,38 @@ def check_case_files(cases, rule):
                 problems.append("config")
             if len(summary) != 4 * gen_cases.TRACKS:
                 problems.append("summary length")
+            ceiling = None
+            if (folder / "eco.hex").exists():
+                eco = read_hex(folder / "eco.hex")
+                if len(eco) != 2 or eco != [case.ceiling, case.arbiter_threshold]:
+                    problems.append("eco")
+                ceiling = eco[0]
+            elif case.ceiling is not None or case.arbiter_threshold is not None:
+                problems.append("no eco.hex")
             for t, record in enumerate(case.records):
                 samples = [signed6(value) for value in read_hex(folder / f"track{t}.samples.hex")]
                 expect = read_hex(folder / f"track{t}.expect.hex")
-                words, failed, corrected = decode_record(samples, levels, threshold, rule=rule)
+                words, failed, corrected = decode_record(samples, levels, threshold, rule=rule,
+                                                         ceiling=ceiling, ceiling_compare=ceiling_compare)
                 if samples != record.samples:
                     problems.append(f"track {t} samples")
                 if [(value >> 16, value & 0xFFFF) for value in expect] != words:
                     problems.append(f"track {t} words")
                 if summary[4 * t:4 * t + 4] != [len(samples), len(words), failed, corrected]:
                     problems.append(f"track {t} summary")
-                modulo = decode_record(samples, levels, threshold, widths={}, rule=rule)
+                modulo = decode_record(samples, levels, threshold, widths={}, rule=rule, ceiling=ceiling,
+                                       ceiling_compare=ceiling_compare)
                 if modulo != (words, failed, corrected):
                     problems.append(f"track {t} 9-bit modulo recursions")
+                if ceiling is None:
+                    reset = decode_record(samples, levels, threshold, rule=rule, ceiling=CEILING_RESET,
+                                          ceiling_compare=ceiling_compare)
+                    if reset != (words, failed, corrected):
+                        problems.append(f"track {t} differs with FLIP_CEILING at {CEILING_RESET}")
+            if (folder / "link.hex").exists() or case.order is not None:
+                link = read_hex(folder / "link.hex")
+                if link[:2] != [gen_cases.ARBITER_STALL, len(link) - 2] or link[2:] != case.order:
+                    problems.append("link")
         except (OSError, ValueError, IndexError) as error:
             problems.append(str(error))
         report(f"case {case.name}", not problems,
@@ -257,21 +276,133 @@ def check_drain(cases, rule):
            + (", " + ", ".join(problems[:5]) if problems else ""))
 
 
+# flip ceiling
+
+def check_ceiling(cases, ceiling_compare):
+    users = [0x1234, 0xFFFF, 0x0000, 0x5555]
+    weak = 40
+    weakest = 8
+    bits = encode(users)
+    results = [(bit ^ (n == weak), weakest if n == weak else 63) for n, bit in enumerate(bits)]
+    wrong = users[2] ^ (1 << (16 - (weak - 2 * CODEWORD_BITS)))
+    corrected = ([(0, users[0]), (0, users[1]), (0, users[2]), (0, users[3])], 1, 1)
+    stayed = ([(3, users[0]), (3, users[1]), (3, wrong), (3, users[3])], 1, 0)
+    expected = {None: corrected, weakest - 1: stayed, weakest: corrected, weakest + 1: corrected,
+                CEILING_RESET: corrected, 0: stayed}
+    outcome = {ceiling: decode_groups(results, GROUP_BITS, 4, ceiling, ceiling_compare) for ceiling in expected}
+    report("flip ceiling", outcome == expected,
+           f"one wrong bit of reliability {weakest} with ceilings "
+           + ", ".join(f"{ceiling}: failed {words[1]} corrected {words[2]} erasures "
+                       f"{''.join(str(e) for e, _ in words[0])}" for ceiling, words in outcome.items()))
+
+    # a partial last group and an even group ignore the ceiling
+    partial = decode_groups(results, GROUP_BITS - 10, 4, 0, ceiling_compare)
+    even = [(bit, 20) for bit in bits]
+    passed = (partial == decode_groups(results, GROUP_BITS - 10, 4)
+              and decode_groups(even, GROUP_BITS, 4, 0, ceiling_compare) == ([(0, u) for u in users], 0, 0))
+    report("flip ceiling scope", passed, "a partial last group and a group of even parity are kept as in the base")
+
+    # the committed records cover the ceiling's neighbours on every track
+    case = next(case for case in cases if case.ceiling == gen_cases.CEILING)
+    problems = []
+    for t, record in enumerate(case.records):
+        received = len(record.samples)
+        found = gen_cases.weakest_of_failed(record, case.levels, received)
+        if not {gen_cases.CEILING - 1, gen_cases.CEILING, gen_cases.CEILING + 1} <= set(found):
+            problems.append(f"track {t} weakest {sorted(found)}")
+        words, failed, corrected = decode_record(record.samples, case.levels, case.threshold,
+                                                 ceiling=gen_cases.CEILING, ceiling_compare=ceiling_compare)
+        base = decode_record(record.samples, case.levels, case.threshold)
+        if (failed, corrected) != (len(found), sum(r <= gen_cases.CEILING for r in found)):
+            problems.append(f"track {t} counts {failed} {corrected}")
+        if failed != base[1] or words == base[0]:
+            problems.append(f"track {t} against the base")
+    report(f"case {case.name} groups", not problems,
+           f"failed groups at reliabilities {gen_cases.CEILING - 1}, {gen_cases.CEILING} and "
+           f"{gen_cases.CEILING + 1} on every track, counts follow the rule"
+           + (", " + ", ".join(problems) if problems else ""))
+
+
+# arbiter threshold
+
+def check_arbiter(cases, arbiter_compare):
+    rules = [
+        (above(0, 0, arbiter_compare), False),
+        (above(1, 0, arbiter_compare), True),
+        (above(1, 17, arbiter_compare), True),
+        (above(1, 18, arbiter_compare), False),
+        (above(BUFFER_SLOTS, 251, arbiter_compare), True),
+        (above(BUFFER_SLOTS, 252, arbiter_compare), False),
+        (any(above(h, ARBITER_THRESHOLD_RESET, arbiter_compare) for h in range(BUFFER_SLOTS + 1)), False),
+        (any(above(h, None, arbiter_compare) for h in range(BUFFER_SLOTS + 1)), False),
+    ]
+    report("arbiter threshold", all(got == want for got, want in rules),
+           "held slots against threshold: " + ", ".join("ok" if got == want else "wrong" for got, want in rules))
+
+    none = [False] * 4
+    grants = [
+        (grant([1, 1, 1, 1], none, 3), 0),
+        (grant([1, 1, 1, 1], none, 1), 2),
+        (grant([1, 0, 0, 1], none, 0), 3),
+        (grant([1, 1, 0, 1], [0, 0, 0, 1], 3), 3),
+        (grant([1, 1, 0, 1], [1, 0, 0, 1], 0), 3),
+        (grant([1, 1, 0, 1], [1, 0, 0, 1], 3), 0),
+        (grant([0, 1, 0, 1], [1, 0, 1, 0], 3), 1),
+        (grant([0, 0, 0, 0], [1, 1, 1, 1], 3), None),
+    ]
+    report("arbiter grant", all(got == want for got, want in grants),
+           "grants " + ", ".join(str(got) for got, _ in grants))
+
+    # the stall scenario: threshold 0 serves the tracks with slots, 255 is the base order
+    problems = []
+    orders = {}
+    for case in cases:
+        if case.order is None:
+            continue
+        order = gen_cases.arbiter_order(case.arbiter_threshold, compare=arbiter_compare)
+        orders[case.arbiter_threshold] = order
+        if order != case.order:
+            problems.append(f"{case.name} order {order}")
+        if gen_cases.arbiter_order(case.arbiter_threshold, last=2, compare=arbiter_compare) != order:
+            problems.append(f"{case.name} with track 2 last")
+        if len(order) < 14:
+            problems.append(f"{case.name} fixes only {len(order)} words")
+    base = gen_cases.arbiter_order(None)
+    if orders.get(ARBITER_THRESHOLD_RESET) != base:
+        problems.append("threshold 255 differs from the base order")
+    fast = set(gen_cases.ARBITER_FAST)
+    if not all(t in fast for t in orders.get(0, [None])):
+        problems.append("a track without slots served at threshold 0")
+    report("arbiter stall", not problems,
+           "orders at 0 and 255 over every timing, 255 the base, 0 only tracks "
+           + " and ".join(map(str, sorted(fast))) + (", " + ", ".join(problems) if problems else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--swap-decision", action="store_true",
                         help="run the checks on a model whose decision sense is inverted, which must fail")
+    parser.add_argument("--break-ceiling", action="store_true",
+                        help="run the checks on a model that keeps a group failed when its weakest "
+                             "reliability equals the ceiling, which must fail")
+    parser.add_argument("--break-threshold", action="store_true",
+                        help="run the checks on a model whose tracks are above when their occupancy "
+                             "equals the arbiter threshold, which must fail")
     arguments = parser.parse_args()
     rule = "swapped" if arguments.swap_decision else "minimum"
+    ceiling_compare = "at_or_above" if arguments.break_ceiling else "above"
+    arbiter_compare = "at_or_above" if arguments.break_threshold else "above"
 
     cases = gen_cases.build_cases()
     check_levels()
     check_review_cases(rule)
     check_error_rate(rule)
     check_write_side(cases, rule)
-    check_case_files(cases, rule)
+    check_case_files(cases, rule, ceiling_compare)
     check_aliasing(cases, rule)
     check_drain(cases, rule)
+    check_ceiling(cases, ceiling_compare)
+    check_arbiter(cases, arbiter_compare)
 
     if failures:
         print(f"MODEL FAIL: {len(failures)} checks failed")
