@@ -654,3 +654,160 @@ chains are stitched by placement: chain 0 holds the ``hclk`` domain and chains
 synchronizer's first stage. Clock gates gate each track's detector when its
 sample is not valid, the sample store by rows, the shadow, held and mirror
 registers, and the output queues.
+
+ECO revisions
+-------------
+
+Two functional changes are made on the routed database of the base revision.
+ECO 1 adds a ceiling on the reliability of the bit that parity correction may
+flip, and ECO 2 lets the arbiter serve first the tracks whose reliability
+buffer holds many words. The revisions are ``base``, ``eco1`` (ECO 1 on the
+base) and ``eco2`` (ECO 2 on ``eco1``), and ``eco2`` is the delivered ECO
+revision. Both registers sit at addresses that read as 0 in the base revision.
+At their reset values both revisions behave exactly as the base, in every
+output word, cycle and count.
+
+=============  ==============  ========  =====  ==================
+offset         name            bits      reset  revisions
+=============  ==============  ========  =====  ==================
+0x008          FLIP_CEILING    [5:0]     63     ``eco1``, ``eco2``
+0x00C          ARB_THRESHOLD   [7:0]     255    ``eco2``
+=============  ==============  ========  =====  ==================
+
+Flip ceiling (ECO 1)
+~~~~~~~~~~~~~~~~~~~~
+
+Each track holds a copy ``C`` of FLIP_CEILING. Reliabilities are unsigned
+6-bit numbers. A failed group is corrected only when the reliability of its
+least reliable bit (the bit chosen as in the base revision, the lower group
+position on a tie) is less than or equal to ``C``. When that reliability is
+greater than ``C``, no bit of the group is flipped and the group stays
+failed:
+
+* it is counted in FAILED and not in CORRECTED,
+* its user words are formed from the decisions as detected, with the
+  substitution undone as usual,
+* both erasure flags of each of its four user words are set, whatever the
+  reliabilities of the bytes.
+
+A group with even parity and the partial last group of a record are treated as
+in the base revision. With ``C`` at 63 no reliability exceeds the ceiling, so
+FAILED and CORRECTED stay equal.
+
+The post-processor compares the closing group's least reliability with ``C``
+when it forms the result word, and records the outcome in bit 16, which in the
+ECO revisions means that the group is not corrected and every byte of it is
+erased.
+
+=========  =====================================================================
+bits       result word field in the ECO revisions
+=========  =====================================================================
+0          group failed (odd parity), unchanged
+16         uncorrected: the partial last group of a record, or a failed group
+           whose least reliability (bits 13:8) is greater than ``C``
+=========  =====================================================================
+
+The decoder is unchanged. It flips the least reliable bit when bit 0 is 1 and
+bit 16 is 0, and sets both erasure flags of every codeword of the group when
+bit 16 is 1. FAILED counts the result words with bit 0 set except those of
+partial last groups, and CORRECTED counts those with bit 0 set and bit 16
+clear.
+
+FLIP_CEILING follows the rule for the levels and the erasure threshold. A
+write starts a configuration transfer, which carries the ceiling in the held
+copy and loads it into a shadow register with the rest. Each track copies the
+shadow in every cycle in which it is idle and keeps its copy while it is armed,
+running or draining. A record is therefore corrected with the ceiling that the
+shadow held in the track's last idle cycle, which includes a ceiling carried by
+the same transfer as the track's enable. A write never changes the correction
+of a record in progress, and it reaches an idle track once the transfer has
+completed (TRACK_STATUS bit 16 reads 0).
+
+The change is a 6-bit register in the register slave, 6 bits in the held copy
+and in the shadow registers, and in each track a 6-bit copy beside the
+threshold copy on its clock gate, a 6-bit compare and one gate on bit 16 in the
+post-processor, and a corrected pulse in place of the failed pulse at the
+increment of the CORRECTED count. The estimate is 130 cells after synthesis.
+
+Arbiter threshold (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 compares the occupancy of each track's reliability buffer with
+ARB_THRESHOLD (``T`` below). The occupancy is counted in whole slots, as the
+decoder sees the buffer:
+
+    ``occupancy = 18 H``, with ``H = (open_sequence - read_sequence) mod 16``
+
+``H`` is the number of held slots, which the post-processor already compares
+with 14 to decide a drop. It rises by one at the end of the cycle in which the
+post-processor opens a kept group (the cycle in which it takes the group's
+first bit) and falls by one at the end of the cycle in which the decoder issues
+the read of the group's last data word (word 16, which is read after the result
+word). A slot counts 18 words for that whole time, so the occupancy is one of
+0, 18, 36 and so on up to 252.
+
+* While a group is written, its slot counts 18 words from its opening, however
+  many of its words have been written.
+* A dropped group holds no slot, so a drop leaves the occupancy unchanged, and
+  the placeholders of dropped groups are never counted.
+* In a drain the same rule applies. The slots of the groups still in the
+  buffer count until the decoder has read them.
+* Words in the decoder's pipeline, the output queue and the link stage are not
+  counted.
+
+A track is above the threshold when its occupancy is greater than ``T``, which
+is the same as ``H`` greater than ``floor(T / 18)``. Values of ``T`` from
+``18k`` to ``18k + 17`` therefore act alike. With ``T`` from 252 to 255 no
+track is ever above, which is the base behaviour, and with ``T`` below 18 a
+track is above whenever it holds a slot.
+
+Each track has an above flag, a register that is loaded in every cycle from the
+comparison of ``H`` and the threshold in the core domain. The flag that the
+arbiter uses in cycle ``n`` is the comparison of the values in cycle ``n - 1``.
+A core reset clears the flags.
+
+In every cycle the arbiter forms the set of tracks that have a word in their
+output queue and whose above flag is set. If that set is not empty, the grant
+goes to the first track of the set, counting upward from the track after the
+last one granted. Otherwise the grant goes to the first track with a word,
+counting the same way, as in the base revision. Both kinds of grant move the
+same last-grant pointer, and each grant takes one word. No grant is made in a
+cycle in which the link stage is not ready, and the set is formed again in
+every cycle, so the grant that follows a link stall uses the flags of its own
+cycle. A draining track is served by the same rule. A track below the
+threshold waits while any track with a word is above it. The latency bound and
+the link stall tolerance are specified with ARB_THRESHOLD at its reset value.
+
+ARB_THRESHOLD takes effect in the arbiter as soon as it arrives, whether any
+track is idle or not. A write starts a configuration transfer like any other
+configuration write. The ``hclk`` side converts the value to the slot limit
+``floor(T / 18)`` (0 to 14) before the held copy, and the shadow register of
+that limit (reset value 14) is what the flags compare. Counting from the
+``hclk`` edge that ends the data phase of the write, with the crossing at rest
+(TRACK_STATUS bit 16 at 0) and synchronizers that settle in one cycle:
+
+==================================================  ============================
+event                                               time
+==================================================  ============================
+held copy taken and request raised                  next ``hclk`` edge
+request seen by the first synchronizer stage        first ``core_clk`` edge after
+                                                    that, edge ``E``
+shadow register loaded                              ``E`` + 2 cycles
+first arbitration that uses the new threshold       the cycle that begins at
+                                                    ``E`` + 3 cycles
+==================================================  ============================
+
+At 50 and 85 MHz that cycle begins at the fifth or sixth ``core_clk`` edge after
+the end of the data phase, depending on the phase of the clocks, and a
+synchronizer stage that resolves late adds one cycle. A write during a transfer
+is taken by the next transfer. The first arbitration that uses it then begins
+at most 10 ``core_clk`` and 6 ``hclk`` cycles after the end of the data phase
+(21 ``core_clk`` edges), plus one cycle of its clock for each synchronizer
+stage that resolves late. Once TRACK_STATUS bit 16 reads 0 after the write,
+every arbitration uses the new threshold.
+
+The change is an 8-bit register in the register slave, the slot limit
+conversion and 4 bits in the held copy and the shadow registers, and in each
+track a 4-bit compare of ``H`` with the limit and the flag register, placed with
+the post-processor. The arbiter gains one priority stage ahead of its round
+robin. The estimate is 120 cells after synthesis.
