@@ -136,3 +136,62 @@ Software sequence for a record
 3. Start the record's samples.
 4. After the last sample, write the ENABLE bit to 0. The track drains and its
    idle bit reads 1 once every word has left.
+
+ECO revisions
+-------------
+
+The revisions ``eco1`` and ``eco2`` give two reserved addresses a register
+each. The ports do not change. Fields not listed read as 0, and both registers
+start a configuration transfer when written, as ENABLE, THRESHOLD and the
+levels do.
+
+===========  ==============  ======  =====  ============  ======================================
+offset       name            access  reset  revisions     fields
+===========  ==============  ======  =====  ============  ======================================
+0x008        FLIP_CEILING    RW      0x3F   eco1, eco2    [5:0] largest reliability that parity
+                                                          correction may flip
+0x00C        ARB_THRESHOLD   RW      0xFF   eco2          [7:0] buffer occupancy in words above
+                                                          which a track is served first
+===========  ==============  ======  =====  ============  ======================================
+
+In ``eco1`` the address 0x00C still reads as 0 and ignores writes. A failed
+group whose least reliable bit has a reliability above FLIP_CEILING is not
+corrected: it counts in FAILED and not in CORRECTED, and every user word of
+it has both erasure bits set. A track takes FLIP_CEILING while it is idle, as
+it takes the levels and THRESHOLD, so it is written in step 1 of the software
+sequence below. In ``eco2`` the arbiter first serves, round
+robin, the tracks with a word whose reliability buffer holds more than
+ARB_THRESHOLD words, counted in slots of 18 words, and otherwise the round
+robin of the base revision applies. The specification gives the rules and
+cycle counts.
+
+At the reset values both revisions deliver the same words, in the same cycles,
+with the same counts as the base revision.
+
+===========================================  ============================================
+case (ECO revisions)                         outcome
+===========================================  ============================================
+FLIP_CEILING written while a track runs      the record in progress keeps the ceiling it
+or drains                                    started with, and the next record uses the
+                                             new one
+FLIP_CEILING written before ENABLE, or       the record uses the new ceiling
+carried by the same transfer
+reliability equal to FLIP_CEILING            the bit is flipped and the group is
+                                             corrected
+ARB_THRESHOLD written in the cycle of a      that grant and the grants until the new
+grant, crossing at rest                      value arrives use the old threshold, and
+                                             from the fifth or sixth core_clk edge after
+                                             the write all use the new one
+ARB_THRESHOLD written during a               taken by the next transfer and used within
+configuration transfer                       21 core_clk edges after the write
+ARB_THRESHOLD written while tracks run,      applied to the running tracks, with no wait
+arm or drain                                 for idle
+two or more tracks above the threshold       round robin among them, from the track after
+with words                                   the last one granted
+a track above the threshold with an empty    no priority, and the others are served as
+output queue                                 in the base revision
+link stage not ready                         no grant, and the first grant after the
+                                             stall uses the occupancy of its own cycle
+a drop while ARB_THRESHOLD is low            the drop rule does not change, and a
+                                             dropped group adds no occupancy
+===========================================  ============================================
