@@ -727,7 +727,15 @@ The change is a 6-bit register in the register slave, 6 bits in the held copy
 and in the shadow registers, and in each track a 6-bit copy beside the
 threshold copy on its clock gate, a 6-bit compare and one gate on bit 16 in the
 post-processor, and a corrected pulse in place of the failed pulse at the
-increment of the CORRECTED count. The estimate is 130 cells after synthesis.
+increment of the CORRECTED count. Synthesis of the patched sources with the
+base script (``make -f Makefile -f mk/eco_rtl.mk eco-synth``) gives 31,669
+cells against the base's 31,503, which is 166 more. The modules that the patch
+changes gain 158 of them (register slave 33, configuration crossing 12, each
+post-processor 13, each track 12 to 17, of which about 8 go to the condition on
+the CORRECTED increment). The other 8 come from unchanged modules that ABC maps
+slightly differently when names elsewhere in the design change. An unused wire
+added to the register slave of the base moved its total by 52 cells in the same
+way.
 
 Arbiter threshold (ECO 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -810,4 +818,11 @@ The change is an 8-bit register in the register slave, the slot limit
 conversion and 4 bits in the held copy and the shadow registers, and in each
 track a 4-bit compare of ``H`` with the limit and the flag register, placed with
 the post-processor. The arbiter gains one priority stage ahead of its round
-robin. The estimate is 120 cells after synthesis.
+robin. Synthesis with the base script gives 31,433 cells, 236 fewer than
+``eco1``, because ABC maps the unchanged detector modules of every track
+differently once names in the top module change (408 cells fewer there). The
+modules that the patch changes gain 100 cells (register slave 24,
+configuration crossing with the slot limit conversion 38, arbiter 33, each
+track 5 to 11, and each post-processor, whose logic does not change, 6 fewer).
+The change itself is therefore about 100 cells, and the synthesized total is
+no measure of it.
