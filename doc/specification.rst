@@ -816,13 +816,13 @@ every arbitration uses the new threshold.
 
 The change is an 8-bit register in the register slave, the slot limit
 conversion and 4 bits in the held copy and the shadow registers, and in each
-track a 4-bit compare of ``H`` with the limit and the flag register, placed with
-the post-processor. The arbiter gains one priority stage ahead of its round
-robin. Synthesis with the base script gives 31,433 cells, 236 fewer than
+track a 4-bit compare of ``H`` with the limit and the flag register, placed
+with the post-processor. The arbiter gains one priority stage ahead of its
+round robin. Synthesis with the base script gives 31,433 cells, 236 fewer than
 ``eco1``, because ABC maps the unchanged detector modules of every track
-differently once names in the top module change (408 cells fewer there). The
-modules that the patch changes gain 100 cells (register slave 24,
+differently once names elsewhere in the design change (408 cells fewer there).
+The modules that the patch changes gain 100 cells (register slave 24,
 configuration crossing with the slot limit conversion 38, arbiter 33, each
 track 5 to 11, and each post-processor, whose logic does not change, 6 fewer).
-The change itself is therefore about 100 cells, and the synthesized total is
-no measure of it.
+The change itself is therefore about 100 cells, and the synthesized total is no
+measure of it.
