@@ -147,7 +147,12 @@ diff -ruN eco1/rtl/prml_config_cdc.sv eco2/rtl/prml_config_cdc.sv
    logic [47:0]           shadow_levels_q;
  
    // hclk side
-@@ -135,6 +140,7 @@
+@@ -131,10 +136,12 @@
+ 
+   // the reset-seen flag is taken from the delayed copy, so that a copy taken in
+   // the cycle of the detection, before the enables are cleared, does not carry it
++  // the arbiter threshold crosses as a count of whole buffer slots, the unit that the arbiter compares
+   always_ff @(posedge held_clk) begin
      held_enable_q     <= enable & ~pending_disable_q;
      held_threshold_q  <= threshold;
      held_ceiling_q    <= ceiling;
@@ -155,7 +160,7 @@ diff -ruN eco1/rtl/prml_config_cdc.sv eco2/rtl/prml_config_cdc.sv
      held_levels_q     <= levels;
      held_reset_seen_q <= ~core_alive_seen_q;
    end
-@@ -186,11 +192,13 @@
+@@ -186,11 +193,13 @@
        shadow_enable_q    <= '0;
        shadow_threshold_q <= THRESHOLD_RESET;
        shadow_ceiling_q   <= CEILING_RESET;
@@ -169,7 +174,7 @@ diff -ruN eco1/rtl/prml_config_cdc.sv eco2/rtl/prml_config_cdc.sv
        shadow_levels_q    <= held_levels_q;
      end
    end
-@@ -198,6 +206,7 @@
+@@ -198,6 +207,7 @@
    assign shadow_enable    = shadow_enable_q;
    assign shadow_threshold = shadow_threshold_q;
    assign shadow_ceiling   = shadow_ceiling_q;
