@@ -316,3 +316,6 @@ scan-shift-selftest: $(SCAN)/place.v
 	@echo "scan shift failed on chain 3 without its scan-in wire, as it must"
 
 .PHONY: scan-shift scan-shift-place scan-shift-selftest
+
+# patched sources of the ECO revisions
+include mk/eco_source.mk
