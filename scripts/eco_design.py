@@ -1,10 +1,11 @@
-"""Writes the design.json of a patched source copy: the base's, with the RTL and the bench taken from the copy."""
+"""Writes the design.json of a patched source copy: the base's, with the RTL and the bench taken from the copy
+and the runs that the revision adds."""
 
 import json
 import sys
 from pathlib import Path
 
-source, output = Path(sys.argv[1]), Path(sys.argv[2])
+source, output, runs = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3:]
 design = json.loads(Path("design.json").read_text())
 
 # files that a patch adds go ahead of the top module's file
@@ -16,4 +17,5 @@ if missing:
     sys.exit(f"{output}: the copy lacks {', '.join(missing)}")
 
 design["bench"]["files"] = [str(source / name) for name in design["bench"]["files"]]
+design["bench"]["plusargs"] += [run for run in runs if run not in design["bench"]["plusargs"]]
 output.write_text(json.dumps(design, indent=2) + "\n")
