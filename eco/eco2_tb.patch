@@ -169,7 +169,7 @@
      // reads in consecutive cycles, and a read, write, read of one address
      ahb_clear();
      ahb_add(0, 1'b1, THRESHOLD, 32'h15);
-@@ -1483,7 +1551,164 @@
+@@ -1483,7 +1551,165 @@
      run_case(1, 100);
    endtask
  
@@ -258,14 +258,15 @@
 +    end
 +    core_wait(1500);
 +
-+    // reset value: the base round robin after the stall
++    // reset value: the base round robin after the two words granted as the stall began, which
++    // may both come from track 0 when the slow tracks had no word then
 +    ready_hold_low = 1;
 +    core_wait(650);
++    order_skip     = 2;
++    order_left     = 14;
 +    ready_hold_low = 0;
-+    order_last     = -1;
-+    order_left     = 16;
 +    core_wait(500);
-+    if (order_left != 0) fail("fewer than 16 words after the stall at the reset threshold");
++    if (order_left != 0 || order_skip != 0) fail("fewer than 16 words after the stall at the reset threshold");
 +
 +    // a threshold written while the tracks run takes effect at once: track 0 alone is above
 +    ready_hold_low = 1;
@@ -334,7 +335,7 @@
      test_ceiling();
    endtask
  
-@@ -1502,6 +1727,12 @@
+@@ -1502,6 +1728,12 @@
      latency_bounded        = 0;
      order_left             = 0;
      order_last             = -1;
