@@ -110,7 +110,7 @@
      // reads in consecutive cycles, and a read, write, read of one address
      ahb_clear();
      ahb_add(0, 1'b1, THRESHOLD, 32'h15);
-@@ -1394,6 +1428,65 @@
+@@ -1394,6 +1428,70 @@
      ahb_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS at the end");
    endtask
  
@@ -148,9 +148,14 @@
 +      feed_record(1, t, case_samples[1][t], 90, 0);
 +    end
 +    core_wait(900);
-+    ahb_write(FLIP_CEILING, {26'h0, case_ceiling[0]});
++    ahb_write(FLIP_CEILING, 32'h0);
 +    wait_feeds(mask);
-+    finish_records(1, mask, "ceiling written while running");
++    write_enable(0);
++    ahb_write(FLIP_CEILING, {26'h0, case_ceiling[0]});
++    wait_idle(mask);
++    core_wait(20);
++    check_all_received("ceiling written while running and draining");
++    check_counts(1, mask, "ceiling written while running and draining");
 +
 +    // the write reached the idle tracks, and a write while armed waits for the next record
 +    program_config(0);
@@ -176,7 +181,7 @@
    task automatic test_unknown();
      fail($sformatf("no test named %s", test_name));
    endtask
-@@ -1474,6 +1567,7 @@
+@@ -1474,6 +1572,7 @@
        "resets":      test_resets();
        "reenable":    test_reenable();
        "ahb":         test_ahb();

@@ -169,7 +169,7 @@
      // reads in consecutive cycles, and a read, write, read of one address
      ahb_clear();
      ahb_add(0, 1'b1, THRESHOLD, 32'h15);
-@@ -1483,7 +1551,165 @@
+@@ -1488,7 +1556,165 @@
      run_case(1, 100);
    endtask
  
@@ -335,7 +335,7 @@
      test_ceiling();
    endtask
  
-@@ -1502,6 +1728,12 @@
+@@ -1507,6 +1733,12 @@
      latency_bounded        = 0;
      order_left             = 0;
      order_last             = -1;
