@@ -326,3 +326,6 @@ scan-shift-selftest: $(SCAN)/place.v
 
 # hand-off set of a revision
 include mk/handoff.mk
+
+# patched sources of the ECO revisions
+include mk/eco_source.mk
