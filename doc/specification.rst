@@ -755,7 +755,7 @@ and in the shadow registers, and in each track a 6-bit copy beside the
 threshold copy on its clock gate, a 6-bit compare and one gate on bit 16 in the
 post-processor, and a corrected pulse in place of the failed pulse at the
 increment of the CORRECTED count. Synthesis of the patched sources with the
-base script (``make -f Makefile -f mk/eco_rtl.mk eco-synth``) gives 31,669
+base script and settings (``flow/synth.tcl``) gives 31,669
 cells against the base's 31,503, which is 166 more. The modules that the patch
 changes gain 158 of them (register slave 33, configuration crossing 12, each
 post-processor 13, each track 12 to 17, of which about 8 go to the condition on
