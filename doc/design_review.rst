@@ -353,9 +353,9 @@ column says so.
        second repair round at global routing after the antenna repair, in a
        session of its own; the repair stage estimates new wires from
        placement and routes the nets that repair created.
-     - Run 10 (global routing and the repair stage); run 12, electrical at
-       sign-off: not yet passed, 53 pins at ss remain (scan-enable top nets,
-       a step gate's enable, diode nets), listed in ``signoff/pending``.
+     - Run 10 (global routing and the repair stage); run 12 (53 pins at ss
+       left, see R13-2 and R13-3); run 13, electrical at sign-off (no pin
+       over the limit).
    * - R10-6
      - The repair stage after detailed routing routed about 1,000 nets again
        and had no antenna round: 76 nets were over the ratio at sign-off.
@@ -380,3 +380,33 @@ column says so.
      - low
      - The README states both facts and keeps calling the figures estimates.
      - Reading the README against the specification's Clocks and modes.
+   * - R13-1
+     - An ``o21ai_0`` abutting an ``and2_0`` on its right left an npc notch
+       narrower than 0.27 um (npc.2, run 12). Only ``conb_1`` was padded.
+     - medium
+     - ``scripts/npc_padding.py`` abuts every pair of library cells and
+       checks the merged npc shapes. Its 16 failing pairs are covered by one
+       site of padding on three cells, applied at every legalization.
+     - Run 13, DRC at sign-off (clean).
+   * - R13-2
+     - The scan-enable tree ended in one top buffer at the die's centre,
+       driven straight from the port (0.906 ns at ss), and a level-5 buffer
+       drove four loads across the die (0.817 ns). Repair never buffers
+       ``scan_en``, which is constant under case analysis.
+     - medium
+     - A root buffer beside the port in every case, and two loads per buffer
+       once a tile spans 1,920 um.
+     - Run 13, electrical at sign-off.
+   * - R13-3
+     - Nets that repair created after detailed routing were estimated from
+       placement, and some that crossed a memory row came out over the slew
+       limit once routed (a step gate's enable to its 24 copies at 0.883 ns,
+       diode nets at 0.754 ns). Repair's own estimate of such a net then found
+       nothing to mend.
+     - high
+     - A second repair round on the extracted wires of the first, and a last
+       step for nets that repair leaves over the limit: a weaker buffer
+       becomes ``buf_16``, the far loads of a ``buf_16`` net get their own
+       ``buf_16``, other drivers get one beside them.
+     - Run 13: 99 pins over the limit after routing, 12 after the first
+       round, none at sign-off.
