@@ -7,7 +7,8 @@ against the requirements. Each finding below was shown with a concrete case.
 The table gives the case, its severity, the fix now in the specification, and
 the test or run that covers it. A run named ``test=NAME`` is a run of the
 top-level testbench. Where the covering test has not passed yet, the last
-column says so.
+column says so. Rows R11 come from the same kind of review of the ECO
+revisions' plan, read against the requirements alone.
 
 .. list-table::
    :header-rows: 1
@@ -410,3 +411,97 @@ column says so.
        ``buf_16``, other drivers get one beside them.
      - Run 13: 99 pins over the limit after routing, 12 after the first
        round, none at sign-off.
+   * - R11-1
+     - New flip-flops must join existing clock leaves, but a leaf of the base
+       tree drives at most 8 registers within 60 um, so the ECO registers (6
+       ceiling bits per track, 10 held and shadow bits) do not fit the leaves'
+       cluster rule.
+     - high
+     - New flip-flops join the nearest leaf of their clock and take it over 8
+       registers. The cluster size is a rule of the base tree's construction,
+       not a limit of the leaf; the clock report's budgets and sign-off's clock
+       pin slew judge the result.
+     - The clock report and sign-off on each ECO database (not yet run).
+   * - R11-2
+     - The plan's cell figures are net deltas of a full synthesis, which remaps
+       unchanged modules (408 cells in ECO 2's detectors), so a patch that took
+       the resynthesized netlist would exceed 250 cells.
+     - medium
+     - The patch generator compares each register's fan-in cone by its function
+       on random patterns and reuses every base gate whose function matches,
+       through its routed instance. Only the changed cones are built. The
+       routed figures (cells added, moved, removed, resized) come from sign-
+       off's frozen check.
+     - The ECO runs' frozen figures and goals (not yet run).
+   * - R11-3
+     - ECO 2 counts occupancy in whole slots of 18 words from a group's
+       opening, where the requirement says words held: at a threshold of 40 a
+       track holding 33 words counts 54 and is served first.
+     - medium
+     - None. The slot count is what the output side sees of the buffer, and it
+       needs no counter per track. The specification and the register table
+       state the granularity and that values 18k to 18k + 17 act alike.
+     - Specification, ECO revisions; ``test=eco`` (thresholds 0 and 255).
+   * - R11-4
+     - At thresholds 18 to 53, a draining track holding one slot waits behind
+       tracks holding more, and if their decoders emit words two cycles apart
+       its first codeword could leave after 347 cycles, over the 340-cycle
+       bound.
+     - medium
+     - None in the RTL. The latency bound and the link stall tolerance are
+       specified and tested with ARB_THRESHOLD at its reset value, where the
+       arbiter is the base's. A threshold below 252 trades the latency of the
+       tracks below it for the drain of the tracks above it, which is the
+       purpose of the register.
+     - The sustained workload on eco2 at the reset value (333 cycles).
+   * - R11-5
+     - Priority grants move the shared last-grant pointer, so among the tracks
+       below the threshold the order follows the track number (track 3's first
+       word in cycle 10 instead of 4 in the reviewer's case).
+     - medium
+     - None. One pointer is kept: after a priority grant the round robin
+       continues from the track last granted, as the base's does after any
+       grant, and at the reset value no priority grant is made.
+     - ``test=eco`` (grant order after a stall at threshold 150).
+   * - R11-6
+     - TRACK_STATUS bit 16 reading 0 after a write does not prove that the
+       transfer carrying the write has completed (a read in the next cycle, or
+       after an hclk reset).
+     - medium
+     - The specification and interface state what the bit shows and when a read
+       of it proves arrival.
+     - Specification and interface, ECO revisions.
+   * - R11-7
+     - The interface's edge counts for ARB_THRESHOLD leave out synchronizer
+       stages that resolve late.
+     - low
+     - The allowance is stated with the counts.
+     - Interface, ECO revisions.
+   * - R11-8
+     - The interface and the specification disagree on which cycle's occupancy
+       the first grant after a link stall uses.
+     - low
+     - Both say the flags of its own cycle, which hold the comparison of the
+       cycle before.
+     - Interface, ECO revisions.
+   * - R11-9
+     - "Exactly as the base at reset values" fails once a register is written,
+       even with its reset value, because the write starts a configuration
+       transfer.
+     - low
+     - The statement is limited to registers never written, and the two reads
+       that differ are listed.
+     - Specification, ECO revisions.
+   * - R11-10
+     - The cycle at which the held-slot count falls is not defined for the
+       decoder's bypass of the closing group's result or for a partial last
+       group.
+     - low
+     - The release rule is stated for every case from the RTL.
+     - Specification, ECO revisions.
+   * - R11-11
+     - The ECO 2 cell figures do not add up (72 cells of other unchanged
+       modules are not mentioned).
+     - low
+     - The figures are given in full.
+     - Specification, ECO revisions.
