@@ -41,8 +41,12 @@ run  change                      stage reached   WNS (ns)  TNS (ns)  hold    ove
 12   leaf tree, repair stage     sign-off        +0.363    0         +0.111  0 (11     1      41,252     die
      reroutes flip-flops beside  (make signoff)  (sign-    (sign-    (sign-  iter.)    +0                2,583,784
      changed cells                               off)      off)      off)
+13   npc padding, scan-enable    sign-off        +0.106    0         +0.122  0 (12     0      41,257     die
+     root at the port, second    (make signoff,  (sign-    (sign-    (sign-  iter.)    +0                2,583,784
+     repair round on extracted   PASS)           off)      off)      off)
+     wires
 ===  ==========================  ==============  ========  ========  ======  ========  =====  =========  ===========
 
 Cells are placed cells without tap, fill or decap cells (run 07: 1,189 of them
-antenna diodes). For runs 06, 07 and 12, DRC is the deck's count, and the second
+antenna diodes). For runs 06, 07, 12 and 13, DRC is the deck's count, and the second
 figure the router markers that sign-off's checker found.
