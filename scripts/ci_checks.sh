@@ -20,9 +20,10 @@ step() {
 
 # signoff prints SIGNOFF FAIL with exit 1; a partial run exits 0
 signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/prml.toml "$@" -j 4 --out "$out" | tee "$out.log"
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "$config" "$@" -j 4 --out "$out" | tee "$out.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && grep -q '^SIGNOFF PARTIAL\|^SIGNOFF PASS\|^SIGNOFF OPEN' "$out.log"
 }
@@ -32,9 +33,14 @@ step model python3 model/check_model.py
 step cases python3 model/gen_cases.py --check
 step views make sram-views
 step flow make ci-flow
-step function signoff_step build/signoff-ci-function --only lock,design,bench,coverage,mutants
+step function signoff_step signoff/prml.toml build/signoff-ci-function --only lock,design,bench,coverage,mutants
 step xcheck sh scripts/xcheck.sh
-step early signoff_step build/signoff-ci-early --early build/flow/global_place.odb
+step early signoff_step signoff/prml.toml build/signoff-ci-early --early build/flow/global_place.odb
+
+# the ECO revisions' patched sources and their testbench; eco2 is the delivered revision
+step eco-sources make eco1-source eco2-source
+step eco1-function signoff_step signoff/prml_eco1.toml build/signoff-ci-eco1 --only design,bench
+step eco2-function signoff_step signoff/prml_eco2.toml build/signoff-ci-eco2 --only design,bench,coverage,mutants
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
