@@ -94,7 +94,7 @@ offset       name            access  reset        fields
 0x014        LEVELS_HI       RW      0x180C0034   [5:0] L4, [13:8] L5, [21:16] L6, [29:24] L7
 0x018        IRQ_STATUS      W1C     0x0          [NUM_TRACKS-1:0] overflow, [8] core reset
 0x01C        IRQ_ENABLE      RW      0x0          same bits as IRQ_STATUS
-0x020        TRACK_STATUS    RO      0x0          [NUM_TRACKS-1:0] armed, [NUM_TRACKS+7:8] idle,
+0x020        TRACK_STATUS    RO      0x10000      [NUM_TRACKS-1:0] armed, [NUM_TRACKS+7:8] idle,
                                                   [16] configuration transfer in progress
 0x040+16t    FAILED          RO      0x0          [15:0] groups of track t that failed parity
 0x044+16t    CORRECTED       RO      0x0          [15:0] groups of track t that were corrected
@@ -104,9 +104,13 @@ offset       name            access  reset        fields
 Levels are 6-bit two's complement. Level ``Lp`` is the ideal sample of the
 pattern ``p = 4 b[n] + 2 b[n-1] + b[n-2]``.
 
-TRACK_STATUS and the counts are mirrors of the core. They read 0 after an
-``hclk`` reset until the first transfer from the core, which follows within
-about 1 us.
+The armed and idle bits and the counts are mirrors of the core. They read 0
+after an ``hclk`` reset until the first transfer from the core, which follows
+within about 1 us. TRACK_STATUS bit 16 is not a mirror. It reads 1 from the end
+of the data phase of a configuration write (ENABLE, THRESHOLD, the levels, and
+the ECO registers below) until the core has loaded that write and the
+handshake is back at rest, and from an ``hclk`` reset until the core has loaded
+the default configuration.
 
 Requests that meet
 ------------------
@@ -120,6 +124,17 @@ reads in consecutive cycles                  each returns its own address's valu
 write of 1 to an IRQ_STATUS bit in the       the bit stays set
 cycle that hardware sets it
 configuration write during a transfer        taken by the next transfer
+two configuration writes in consecutive      the first is taken by a transfer that
+cycles, crossing at rest                     starts at once, the second by the
+                                             next transfer
+configuration write, then read of            bit 16 reads 1
+TRACK_STATUS in the next cycle
+read of TRACK_STATUS after an ``hclk``       bit 16 reads 1 until the default
+reset                                        configuration is loaded, armed and
+                                             idle read 0 until the first mirror
+                                             transfer
+``hclk`` reset during a configuration        the core loads that transfer's values
+transfer                                     whole or not at all, then the defaults
 ENABLE bit written 0 then 1 before the       the core sees the track disabled, then
 first transfer ends                          enabled
 count read while it counts                   a value the count had within the last 1 us
@@ -143,7 +158,7 @@ ECO revisions
 The revisions ``eco1`` and ``eco2`` give two reserved addresses a register
 each. The ports do not change. Fields not listed read as 0, and both registers
 start a configuration transfer when written, as ENABLE, THRESHOLD and the
-levels do.
+levels do, even when the value written is the reset value.
 
 ===========  ==============  ======  =====  ============  ======================================
 offset       name            access  reset  revisions     fields
@@ -154,7 +169,8 @@ offset       name            access  reset  revisions     fields
                                                           which a track is served first
 ===========  ==============  ======  =====  ============  ======================================
 
-In ``eco1`` the address 0x00C still reads as 0 and ignores writes. A failed
+In ``eco1`` the address 0x00C still reads as 0, ignores writes and starts no
+transfer. A failed
 group whose least reliable bit has a reliability above FLIP_CEILING is not
 corrected: it counts in FAILED and not in CORRECTED, and every user word of
 it has both erasure bits set. A track takes FLIP_CEILING while it is idle, as
@@ -165,8 +181,12 @@ ARB_THRESHOLD words, counted in slots of 18 words, and otherwise the round
 robin of the base revision applies. The specification gives the rules and
 cycle counts.
 
-At the reset values both revisions deliver the same words, in the same cycles,
-with the same counts as the base revision.
+As long as FLIP_CEILING and ARB_THRESHOLD are not written, both revisions
+deliver the same words, in the same cycles, with the same counts as the base
+revision, and differ from it only in the reads of 0x008 (0x3F) and, in
+``eco2``, 0x00C (0xFF). A configuration write that follows a write to either
+register within a round trip is taken by the next transfer, later than in the
+base.
 
 ===========================================  ============================================
 case (ECO revisions)                         outcome
@@ -181,9 +201,13 @@ reliability equal to FLIP_CEILING            the bit is flipped and the group is
 ARB_THRESHOLD written in the cycle of a      that grant and the grants until the new
 grant, crossing at rest                      value arrives use the old threshold, and
                                              from the fifth or sixth core_clk edge after
-                                             the write all use the new one
-ARB_THRESHOLD written during a               taken by the next transfer and used within
-configuration transfer                       21 core_clk edges after the write
+                                             the write all use the new one (by the
+                                             seventh when the request synchronizer
+                                             resolves late)
+ARB_THRESHOLD written during a               taken by the next transfer and used from
+configuration transfer                       the 21st core_clk edge after the write at
+                                             the latest (27th when synchronizers
+                                             resolve late)
 ARB_THRESHOLD written while tracks run,      applied to the running tracks, with no wait
 arm or drain                                 for idle
 two or more tracks above the threshold       round robin among them, from the track after
@@ -191,7 +215,8 @@ with words                                   the last one granted
 a track above the threshold with an empty    no priority, and the others are served as
 output queue                                 in the base revision
 link stage not ready                         no grant, and the first grant after the
-                                             stall uses the occupancy of its own cycle
+                                             stall uses the above flags of its own
+                                             cycle (occupancy of the cycle before)
 a drop while ARB_THRESHOLD is low            the drop rule does not change, and a
                                              dropped group adds no occupancy
 ===========================================  ============================================

@@ -205,18 +205,44 @@ bits       result word field
 Kept groups take the slots in circular order. A group is opened when its
 first bit is produced. If all 14 slots are then held, the group is dropped
 whole: none of its words are written, the track's dropped count rises, and its
-overflow status is set. A slot is held from the opening of its group until the
-decoder has read the group. Dropped groups are delivered as four placeholder
+overflow status is set. A slot is held from the end of the cycle in which its
+group opens until the end of the cycle in which the decoder issues the read of
+the group's word 16. A group that opens in that same cycle while all 14 slots
+are held is dropped. Dropped groups are delivered as four placeholder
 words each (data 0, both erasure flags set) in their original position, so
 the formatter can count words across an overflow. The count of dropped groups
 before each kept group is stored in its result word, and dropped groups at the
 end of a record are delivered when the track drains.
 
-The decoder reads each group's words in order of position and never reads a
-word before it has been written. It may read the words of a group before the
-group's result is known, and takes the result of the group currently closing
-directly from the post-processor, so that the first codeword of a group that
-starts at position 0 leaves within the latency bound.
+The decoder takes each group in this order: data words 0 to 4, the result,
+then data words 5 to 16. It issues at most one read per cycle and never reads a
+word before it has been written. Word 0 waits until words 0 to 4 are written,
+which for a group that starts at window position 44 or below is when word 0 is
+written, and otherwise when word 16 is written. When the decoder is waiting for
+the result in the cycle in which the post-processor writes the result word, it
+takes the result directly from the post-processor, so that the first codeword
+of a group that starts at position 0 leaves within the latency bound.
+Otherwise it reads word 17 after word 4. A group that starts at position 48 or
+above always has its word 17 read.
+
+The last word of each codeword (words 4, 8, 12 and 16) is issued only after
+the previous codeword has left the decoder. A codeword leaves in the first
+cycle in which its last word has come back from the buffer (5 cycles after that
+word's read is issued), the result is known, the placeholders ahead of it have
+been queued and its output queue has room. All 17 data words of a partial last
+group are read, and its codewords that hold only padding are discarded. With
+room in the output queue and no placeholders, the schedule counted from the
+cycle ``r`` in which the post-processor writes the result word is:
+
+=============================================  ======================  ======================
+event                                          result taken directly   word 17 read
+=============================================  ======================  ======================
+codewords 0, 1, 2 and 3 written to the queue   ``r`` + 1, 9, 15, 21    ``r`` + 10, 16, 22, 28
+read of word 16 issued                         ``r`` + 16              ``r`` + 23
+=============================================  ======================  ======================
+
+A full output queue delays these cycles, and the decoder then reads word 17 of
+groups whose result it did not wait for.
 
 Output queue, arbiter and link
 ------------------------------
@@ -224,11 +250,19 @@ Output queue, arbiter and link
 Each track has an output queue of four user words. The arbiter grants one word
 per cycle to the link stage, round robin: the track that is granted is the
 first track with a word, counting upward from the track after the last one
-granted (track 0 after reset). The link stage is a two-entry skid buffer whose
+granted. A core reset sets the last-grant pointer to track ``NUM_TRACKS`` - 1,
+so the first search starts at track 0, and the pointer moves only when the link
+stage takes the granted word. The link stage is a two-entry skid buffer whose
 output register drives ``link_valid``, ``link_data``, ``link_erasure`` and
 ``link_track``. A word is transferred at a rising edge of ``core_clk`` at which
 ``link_valid`` and ``link_ready`` are both high. ``link_ready`` reaches only the
 enables of the skid buffer's registers.
+
+The link stage is ready, and the arbiter grants, in every cycle in which the
+skid entry is empty. The entry fills at an edge at which ``link_valid`` is
+high, ``link_ready`` is low and a word is granted, and it empties at the next
+edge at which ``link_ready`` is high. No grant is made from the edge at which
+the entry fills until that edge.
 
 The words of one track leave in codeword order. The order between tracks is
 only that of the round robin.
@@ -275,8 +309,20 @@ from the held copy in one cycle and raises its acknowledge. The ``hclk`` side
 synchronizes the acknowledge, lowers the request, and the ``core_clk`` side
 lowers its acknowledge. The held copy does not change while the request is up
 or the acknowledge is still seen high. A write during a transfer is taken by
-the next transfer. A round trip takes about 5 ``hclk`` and 5 ``core_clk``
-cycles.
+the next transfer. The held copy of a transfer that starts from rest is taken
+at the ``hclk`` edge after the data phase of the write, so a second
+configuration write in the next cycle, whose data phase ends at that edge, is
+also taken by the next transfer. A round trip takes about 5 ``hclk`` and 5
+``core_clk`` cycles.
+
+TRACK_STATUS bit 16 is read from the ``hclk`` side and is not a mirror. It is
+the OR of a pending-write flag, the request and the synchronized acknowledge.
+It becomes 1 at the ``hclk`` edge that ends the data phase of a configuration
+write, or at which the ``hclk`` side sees a core reset, and it falls only when
+a transfer taken after that edge has completed and the acknowledge is seen low.
+A read in the cycle after a configuration write therefore returns 1, and a
+read that returns 0 shows that every configuration write completed before it
+has been loaded into the shadow registers.
 
 Writing 0 to a track's enable bit sets its pending-disable bit. The enable
 sent in the next transfer is forced to 0, and the bit is cleared when that
@@ -314,7 +360,12 @@ An ``hclk`` reset alone returns every register to its default, which disables
 every track (they drain), clears the interrupt status and mirrors, and sends
 the default configuration once the handshake has returned to rest. The
 acknowledge synchronizer of the ``hclk`` side resets to the busy state, so a
-new transfer waits until the core side has lowered its acknowledge.
+new transfer waits until the core side has lowered its acknowledge. The
+pending-write flag resets to 1, so TRACK_STATUS bit 16 reads 1 from the reset
+until the default configuration has been loaded. The held copy has no reset.
+When ``hresetn`` cuts a transfer short, the core loads that transfer's held
+copy whole or not at all, depending on whether its synchronizer saw the
+request, and then the default configuration.
 
 Both handshakes are four-phase with level signals, so each returns to rest
 after a reset of either side without a lost or doubled transfer.
@@ -690,9 +741,17 @@ ECO 1 adds a ceiling on the reliability of the bit that parity correction may
 flip, and ECO 2 lets the arbiter serve first the tracks whose reliability
 buffer holds many words. The revisions are ``base``, ``eco1`` (ECO 1 on the
 base) and ``eco2`` (ECO 2 on ``eco1``), and ``eco2`` is the delivered ECO
-revision. Both registers sit at addresses that read as 0 in the base revision.
-At their reset values both revisions behave exactly as the base, in every
-output word, cycle and count.
+revision. Both registers sit at addresses that read as 0 and ignore writes in
+the base revision.
+
+As long as FLIP_CEILING and ARB_THRESHOLD are not written, both revisions
+behave exactly as the base, in every output word, cycle and count. Only two
+reads differ: 0x008 reads 0x3F in both revisions, and 0x00C reads 0xFF in
+``eco2``. A write to FLIP_CEILING, or to ARB_THRESHOLD in ``eco2``, starts a
+configuration transfer even when it writes the reset value, so a configuration
+write that follows it within a round trip reaches the core one transfer later
+than in the base. In ``eco1`` the address 0x00C reads 0, and a write to it is
+ignored and starts no transfer.
 
 =============  ==============  ========  =====  ==================
 offset         name            bits      reset  revisions
@@ -736,9 +795,14 @@ bits       result word field in the ECO revisions
 
 The decoder is unchanged. It flips the least reliable bit when bit 0 is 1 and
 bit 16 is 0, and sets both erasure flags of every codeword of the group when
-bit 16 is 1. FAILED counts the result words with bit 0 set except those of
-partial last groups, and CORRECTED counts those with bit 0 set and bit 16
-clear.
+bit 16 is 1. The bit travels with the rest of the result, also when the
+decoder takes the result directly from the post-processor, so codeword 0 of an
+uncorrected group is erased and leaves in the same cycle as in the base. FAILED
+counts the result words with bit 0 set except those of partial last groups,
+which it tells apart by the track's partial-group signal and not by bit 16.
+CORRECTED counts the result words with bit 0 set and bit 16 clear. Both counts
+rise at the end of the cycle in which the post-processor writes the result
+word, and the mirrors take both from one status transfer.
 
 FLIP_CEILING follows the rule for the levels and the erasure threshold. A
 write starts a configuration transfer, which carries the ceiling in the held
@@ -747,22 +811,21 @@ shadow in every cycle in which it is idle and keeps its copy while it is armed,
 running or draining. A record is therefore corrected with the ceiling that the
 shadow held in the track's last idle cycle, which includes a ceiling carried by
 the same transfer as the track's enable. A write never changes the correction
-of a record in progress, and it reaches an idle track once the transfer has
-completed (TRACK_STATUS bit 16 reads 0).
+of a record in progress, and it has reached every idle track once TRACK_STATUS
+bit 16 reads 0.
+
+A core reset sets the ceiling shadow to 63. The track copies have no reset of
+their own, but every track is idle during a core reset and copies the shadow at
+each ``core_clk`` edge, so the copies hold 63 from the first edge of the reset.
+The ``hclk`` side then sends the register's value again, as it does for the
+other configuration registers.
 
 The change is a 6-bit register in the register slave, 6 bits in the held copy
 and in the shadow registers, and in each track a 6-bit copy beside the
 threshold copy on its clock gate, a 6-bit compare and one gate on bit 16 in the
 post-processor, and a corrected pulse in place of the failed pulse at the
-increment of the CORRECTED count. Synthesis of the patched sources with the
-base script and settings (``flow/synth.tcl``) gives 31,669
-cells against the base's 31,503, which is 166 more. The modules that the patch
-changes gain 158 of them (register slave 33, configuration crossing 12, each
-post-processor 13, each track 12 to 17, of which about 8 go to the condition on
-the CORRECTED increment). The other 8 come from unchanged modules that ABC maps
-slightly differently when names elsewhere in the design change. An unused wire
-added to the register slave of the base moved its total by 52 cells in the same
-way.
+increment of the CORRECTED count. Its synthesis figures are given below with
+those of ECO 2.
 
 Arbiter threshold (ECO 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -777,9 +840,13 @@ decoder sees the buffer:
 with 14 to decide a drop. It rises by one at the end of the cycle in which the
 post-processor opens a kept group (the cycle in which it takes the group's
 first bit) and falls by one at the end of the cycle in which the decoder issues
-the read of the group's last data word (word 16, which is read after the result
-word). A slot counts 18 words for that whole time, so the occupancy is one of
-0, 18, 36 and so on up to 252.
+the read of the group's word 16, its last read of the group. That read comes
+after the result is known, 16 cycles after the cycle in which the result word
+is written when the decoder takes the result directly and 23 cycles after it
+when the decoder reads word 17, at the earliest (see Reliability buffer). A
+partial last group is read whole and releases its slot in the same way. A slot
+counts 18 words for that whole time, so the occupancy is one of 0, 18, 36 and
+so on up to 252.
 
 * While a group is written, its slot counts 18 words from its opening, however
   many of its words have been written.
@@ -799,7 +866,7 @@ track is above whenever it holds a slot.
 Each track has an above flag, a register that is loaded in every cycle from the
 comparison of ``H`` and the threshold in the core domain. The flag that the
 arbiter uses in cycle ``n`` is the comparison of the values in cycle ``n - 1``.
-A core reset clears the flags.
+A core reset clears the flags and sets the slot limit shadow to 14.
 
 In every cycle the arbiter forms the set of tracks that have a word in their
 output queue and whose above flag is set. If that set is not empty, the grant
@@ -809,7 +876,8 @@ counting the same way, as in the base revision. Both kinds of grant move the
 same last-grant pointer, and each grant takes one word. No grant is made in a
 cycle in which the link stage is not ready, and the set is formed again in
 every cycle, so the grant that follows a link stall uses the flags of its own
-cycle. A draining track is served by the same rule. A track below the
+cycle, which compare the occupancy of the cycle before. A draining track is
+served by the same rule. A track below the
 threshold waits while any track with a word is above it. The latency bound and
 the link stall tolerance are specified with ARB_THRESHOLD at its reset value.
 
@@ -833,23 +901,53 @@ first arbitration that uses the new threshold       the cycle that begins at
 ==================================================  ============================
 
 At 50 and 85 MHz that cycle begins at the fifth or sixth ``core_clk`` edge after
-the end of the data phase, depending on the phase of the clocks, and a
-synchronizer stage that resolves late adds one cycle. A write during a transfer
-is taken by the next transfer. The first arbitration that uses it then begins
-at most 10 ``core_clk`` and 6 ``hclk`` cycles after the end of the data phase
-(21 ``core_clk`` edges), plus one cycle of its clock for each synchronizer
-stage that resolves late. Once TRACK_STATUS bit 16 reads 0 after the write,
-every arbitration uses the new threshold.
+the end of the data phase, depending on the phase of the clocks. A synchronizer
+stage that resolves late adds one cycle of its clock. Only the request
+synchronizer lies on this path, so the cycle begins by the seventh edge. A
+write during a transfer, including a write in the cycle after the write that
+started it, is taken by the next transfer. The first arbitration that uses it
+then begins at most 10 ``core_clk`` and 6 ``hclk`` cycles after the end of the
+data phase (by the 21st ``core_clk`` edge). That path crosses five synchronizers,
+three on ``core_clk`` and two on ``hclk``, so late resolution adds at most 3
+``core_clk`` and 2 ``hclk`` cycles (by the 27th edge). Once TRACK_STATUS bit
+16 reads 0 after the write, every arbitration uses the new threshold.
 
 The change is an 8-bit register in the register slave, the slot limit
 conversion and 4 bits in the held copy and the shadow registers, and in each
 track a 4-bit compare of ``H`` with the limit and the flag register, placed
 with the post-processor. The arbiter gains one priority stage ahead of its
-round robin. Synthesis with the base script gives 31,433 cells, 236 fewer than
-``eco1``, because ABC maps the unchanged detector modules of every track
-differently once names elsewhere in the design change (408 cells fewer there).
-The modules that the patch changes gain 100 cells (register slave 24,
-configuration crossing with the slot limit conversion 38, arbiter 33, each
-track 5 to 11, and each post-processor, whose logic does not change, 6 fewer).
-The change itself is therefore about 100 cells, and the synthesized total is no
-measure of it.
+round robin. With ``NUM_TRACKS`` at 3 the rules are the same over tracks 0 to
+2.
+
+Synthesis figures
+~~~~~~~~~~~~~~~~~
+
+Synthesis of the patched sources with the base script and settings
+(``flow/synth.tcl``, 4 tracks) gives 31,503 cells for the base, 31,669 for
+``eco1`` and 31,433 for ``eco2``, without the eight SRAM instances. Cells are
+counted by the module path in their names.
+
+====================================  ===========  ============  ============
+modules (tracks counted together)     patched in   ``eco1`` -    ``eco2`` -
+                                                   base          ``eco1``
+====================================  ===========  ============  ============
+register slave                        both         +33           +24
+configuration crossing                both         +12           +38
+arbiter                               ECO 2        -12           +33
+track logic outside its submodules    both         +61           +29
+post-processors                       both         +52           -24
+decoders                              neither      -28           +8
+detectors                             neither      +48           -344
+total                                                +166          -236
+====================================  ===========  ============  ============
+
+The patched modules gain 158 cells in ``eco1`` (each track 12 to 17, of which
+about 8 go to the condition on the CORRECTED increment) and 100 in ``eco2``
+(each track 5 to 11). The post-processors lose 24 in ``eco2`` although their
+logic does not change. ABC maps unchanged logic differently when names
+elsewhere in the design change, which moves the other modules by 8 cells in
+``eco1`` and by -336 in ``eco2``. In ``eco2`` the acquisition and backward
+recursions and their branch metrics lose 140 cells a track and the forward
+recursion, its branch metrics and the rest of the detector gain 54. An unused
+wire added to the register slave of the base moved its total by 52 cells in
+the same way. The synthesized totals are therefore no measure of the changes.
