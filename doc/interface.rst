@@ -115,33 +115,38 @@ the default configuration.
 Requests that meet
 ------------------
 
-===========================================  ============================================
-case                                         outcome
-===========================================  ============================================
-write, then read of the same register in     the read returns the written value
-the next cycle
-reads in consecutive cycles                  each returns its own address's value
-write of 1 to an IRQ_STATUS bit in the       the bit stays set
-cycle that hardware sets it
-configuration write during a transfer        taken by the next transfer
-two configuration writes in consecutive      the first is taken by a transfer that
-cycles, crossing at rest                     starts at once, the second by the
-                                             next transfer
-configuration write, then read of            bit 16 reads 1
-TRACK_STATUS in the next cycle
-read of TRACK_STATUS after an ``hclk``       bit 16 reads 1 until the default
-reset                                        configuration is loaded, armed and
-                                             idle read 0 until the first mirror
-                                             transfer
-``hclk`` reset during a configuration        the core loads that transfer's values
-transfer                                     whole or not at all, then the defaults
-ENABLE bit written 0 then 1 before the       the core sees the track disabled, then
-first transfer ends                          enabled
-count read while it counts                   a value the count had within the last 1 us
-two tracks with words for the link           round robin, as above
-buffer read and write in one cycle           never to one address, by the schedule
-enable written while the track drains        applied when the track is idle
-===========================================  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - outcome
+   * - write, then read of the same register in the next cycle
+     - the read returns the written value
+   * - reads in consecutive cycles
+     - each returns its own address's value
+   * - write of 1 to an IRQ_STATUS bit in the cycle that hardware sets it
+     - the bit stays set
+   * - configuration write during a transfer
+     - taken by the next transfer
+   * - two configuration writes in consecutive cycles, crossing at rest
+     - the first is taken by a transfer that starts at once, the second by the next transfer
+   * - configuration write, then read of TRACK_STATUS in the next cycle
+     - bit 16 reads 1
+   * - read of TRACK_STATUS after an ``hclk`` reset
+     - bit 16 reads 1 until the default configuration is loaded, armed and idle read 0 until the first mirror transfer
+   * - ``hclk`` reset during a configuration transfer
+     - the core loads that transfer's values whole or not at all, then the defaults
+   * - ENABLE bit written 0 then 1 before the first transfer ends
+     - the core sees the track disabled, then enabled
+   * - count read while it counts
+     - a value the count had within the last 1 us
+   * - two tracks with words for the link
+     - round robin, as above
+   * - buffer read and write in one cycle
+     - never to one address, by the schedule
+   * - enable written while the track drains
+     - applied when the track is idle
 
 Software sequence for a record
 ------------------------------
@@ -188,35 +193,29 @@ revision, and differ from it only in the reads of 0x008 (0x3F) and, in
 register within a round trip is taken by the next transfer, later than in the
 base.
 
-===========================================  ============================================
-case (ECO revisions)                         outcome
-===========================================  ============================================
-FLIP_CEILING written while a track runs      the record in progress keeps the ceiling it
-or drains                                    started with, and the next record uses the
-                                             new one
-FLIP_CEILING written before ENABLE, or       the record uses the new ceiling
-carried by the same transfer
-reliability equal to FLIP_CEILING            the bit is flipped and the group is
-                                             corrected
-ARB_THRESHOLD written in the cycle of a      that grant and the grants until the new
-grant, crossing at rest                      value arrives use the old threshold, and
-                                             from the fifth or sixth core_clk edge after
-                                             the write all use the new one (by the
-                                             seventh when the request synchronizer
-                                             resolves late)
-ARB_THRESHOLD written during a               taken by the next transfer and used from
-configuration transfer                       the 21st core_clk edge after the write at
-                                             the latest (27th when synchronizers
-                                             resolve late)
-ARB_THRESHOLD written while tracks run,      applied to the running tracks, with no wait
-arm or drain                                 for idle
-two or more tracks above the threshold       round robin among them, from the track after
-with words                                   the last one granted
-a track above the threshold with an empty    no priority, and the others are served as
-output queue                                 in the base revision
-link stage not ready                         no grant, and the first grant after the
-                                             stall uses the above flags of its own
-                                             cycle (occupancy of the cycle before)
-a drop while ARB_THRESHOLD is low            the drop rule does not change, and a
-                                             dropped group adds no occupancy
-===========================================  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case (ECO revisions)
+     - outcome
+   * - FLIP_CEILING written while a track runs or drains
+     - the record in progress keeps the ceiling it started with, and the next record uses the new one
+   * - FLIP_CEILING written before ENABLE, or carried by the same transfer
+     - the record uses the new ceiling
+   * - reliability equal to FLIP_CEILING
+     - the bit is flipped and the group is corrected
+   * - ARB_THRESHOLD written in the cycle of a grant, crossing at rest
+     - that grant and the grants until the new value arrives use the old threshold, and from the fifth or sixth core_clk edge after the write all use the new one (by the seventh when the request synchronizer resolves late)
+   * - ARB_THRESHOLD written during a configuration transfer
+     - taken by the next transfer and used from the 21st core_clk edge after the write at the latest (27th when synchronizers resolve late)
+   * - ARB_THRESHOLD written while tracks run, arm or drain
+     - applied to the running tracks, with no wait for idle
+   * - two or more tracks above the threshold with words
+     - round robin among them, from the track after the last one granted
+   * - a track above the threshold with an empty output queue
+     - no priority, and the others are served as in the base revision
+   * - link stage not ready
+     - no grant, and the first grant after the stall uses the above flags of its own cycle (occupancy of the cycle before)
+   * - a drop while ARB_THRESHOLD is low
+     - the drop rule does not change, and a dropped group adds no occupancy
