@@ -117,12 +117,12 @@ Clock insertion delay in ns (run 12):
 ============  ======  =========  =====  =====  =====  ==============
 clock         corner  registers  min    mean   max    model
 ============  ======  =========  =====  =====  =====  ==============
-``core_clk``  ss      7039       2.806  2.982  3.144  2.546 to 3.086
-``core_clk``  tt      7039       1.595  1.676  1.761  1.454 to 1.731
-``core_clk``  ff      7039       1.051  1.101  1.156  0.981 to 1.136
-``hclk``      ss      353        1.163  1.234  1.359  1.058 to 1.300
-``hclk``      tt      353        0.637  0.681  0.746  0.600 to 0.715
-``hclk``      ff      353        0.420  0.451  0.492  0.401 to 0.472
+``core_clk``  ss      7039       2.811  2.970  3.158  2.531 to 3.101
+``core_clk``  tt      7039       1.580  1.668  1.768  1.443 to 1.737
+``core_clk``  ff      7039       1.037  1.093  1.155  0.972 to 1.135
+``hclk``      ss      353        1.160  1.230  1.351  1.054 to 1.292
+``hclk``      tt      353        0.633  0.678  0.741  0.596 to 0.710
+``hclk``      ff      353        0.418  0.449  0.488  0.398 to 0.469
 ============  ======  =========  =====  =====  =====  ==============
 
 Resets
