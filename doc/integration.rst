@@ -8,10 +8,10 @@ carries eight copies. Ports and registers are described in the interface
 description and the function in the specification. These notes give what the
 chip must provide around each copy and what the hand-off views contain.
 
-The figures below come from run 12's build of the base revision (the routed
-database of commit 06b6dbd). Each table names the run that made it. They are
-written by ``make integration-figures`` from the hand-off views and will be
-refreshed from the final run.
+The figures below come from run 13, the signed-off build of the base
+revision (``make signoff`` from a clean checkout of commit 433340b). Each
+table names the run that made it. They are written by ``make
+integration-figures`` from the hand-off views of that build.
 
 Hand-off views
 --------------
@@ -52,12 +52,13 @@ fast       ff, -40 C, 1.95 V     min
 
 Every model and every timing report is written in an OpenROAD session with
 one corner loaded. With two corners in one session, ``write_timing_model``
-gives the fast model the slow corner's clock-to-output. On run 12's database
-``link_valid`` then reads 4.028 ns in the fast model, against 1.437 ns when the
+gives the fast model the slow corner's clock-to-output. On run 13's database
+``link_valid`` then reads 4.038 ns in the fast model, against 1.439 ns when the
 fast corner is loaded alone. ``make handoff`` therefore fails unless every
 clock-to-output falls from the slow model through the typical one to the fast
-one (58 arcs on run 12), and ``make handoff-liberty-selftest`` shows the check
-failing on a fast model written beside the slow corner.
+one (58 arcs on run 13). On run 13's database the check fails on all 58 arcs
+of a fast model written beside the slow corner, which is the test that ``make
+handoff-liberty-selftest`` runs.
 
 The models are written from a copy of the ``func`` constraints without the
 driving cell on ``core_clk`` and ``hclk``, because ``write_timing_model``
@@ -72,27 +73,27 @@ The mode constraints take the mean clock arrival from the sign-off command's
 ``/opt/signoff/sdc.tcl``. The written constraints in ``timing/`` stand alone.
 Each names the register nearest the mean arrival of its own corner as the
 reference pin, and for ``core_clk`` that register differs between corners.
-Read alone on run 12's database, ``timing/func_slow.sdc`` gives the same
-slack as the mode constraints (+0.363 ns setup, +0.413 ns hold). The written
+Read alone on run 13's database, ``timing/func_slow.sdc`` gives the same
+slack as the mode constraints (+0.106 ns setup, +0.442 ns hold). The written
 constraints carry no comments, so the reason for each timing exception is
 found in the mode constraints.
 
-The hand-off timing reports of run 12 give these worst slacks. No path fails,
+The hand-off timing reports of run 13 give these worst slacks. No path fails,
 so the total negative slack is 0 everywhere.
 
 =====  ======  =========  ========  =========================  ===================
 mode   corner  setup ns   hold ns   pins over the slew limit   pins over capacitance
 =====  ======  =========  ========  =========================  ===================
-func   ss      +0.363     +0.413    53                         0
-func   tt      +3.345     +0.208    0                          0
-func   ff      +4.109     +0.111    0                          0
-shift  ss      +6.851     +0.413    53                         0
-shift  tt      +9.049     +0.208    0                          0
-shift  ff      +10.008    +0.111    0                          0
+func   ss      +0.106     +0.442    0                          0
+func   tt      +3.384     +0.202    0                          0
+func   ff      +4.127     +0.122    0                          0
+shift  ss      +6.903     +0.442    0                          0
+shift  tt      +9.064     +0.202    0                          0
+shift  ff      +10.016    +0.122    0                          0
 =====  ======  =========  ========  =========================  ===================
 
-The 53 pins over the 0.75 ns slew limit at ss (worst 0.909 ns) are the open
-electrical item of the base revision, listed in ``signoff/pending``.
+No pin is over the slew or capacitance limit in any mode or corner. The worst
+slew is 0.737 ns at ss, against the limit of 0.75 ns.
 
 Clocks
 ------
@@ -109,10 +110,10 @@ budgets apply between them as written. The insertion delay is measured on the
 extracted wires in one session for each corner, midway between the early and
 the late arrival with 5% on-chip variation. The mean is the figure that the
 port budgets count from (at ss it equals sign-off's ``core_clk`` arrival of
-2.982 ns). The models state their own minimum and maximum clock tree path,
+2.970 ns). The models state their own minimum and maximum clock tree path,
 which the chip's timing tool reads.
 
-Clock insertion delay in ns (run 12):
+Clock insertion delay in ns (run 13):
 
 ============  ======  =========  =====  =====  =====  ==============
 clock         corner  registers  min    mean   max    model
@@ -144,7 +145,7 @@ Both resets are active low. When both are asserted together, the longer
 minimum applies. ``hresetn`` has no synchronizer in the block, so that a
 transfer in the first cycle after its release is taken, as AHB requires. A
 release that is not synchronous to ``hclk`` is outside the block's timing. In
-run 12's slow model ``hresetn`` needs 4.414 ns of setup and 0.407 ns of hold
+run 13's slow model ``hresetn`` needs 4.434 ns of setup and 0.391 ns of hold
 at the ``hclk`` port.
 
 A core reset clears every track enable and sets the core-reset interrupt
@@ -161,7 +162,7 @@ in x on the north and south edges and in y on the west and east edges. The
 abstract obstructs li1 to met4 over the whole outline, so the chip routes over
 the block on met5 only, clear of the straps below.
 
-Pins by edge and layer (run 12, 166 signal pins):
+Pins by edge and layer (run 13, 166 signal pins):
 
 =====  =====  =====================  ====  ==================
 edge   layer  port                   pins  position um
@@ -220,7 +221,7 @@ AHB-Lite outputs, ``irq``            hclk                        0.0, 9.0      2
 ``core_rst_n``                                 max delay 11.764                buf_4
 ===================================  ========  ================  ============  ============
 
-In run 12 the budgets count from ``gen_track[0].u_track.backward_levels[19]$_DFF_P_/CLK``
+In run 13 the budgets count from ``gen_track[0].u_track.backward_levels[19]$_DFF_P_/CLK``
 for ``core_clk`` and from ``u_status_cdc.mirror_armed_q[3]$_DFF_PN0_/CLK`` for
 ``hclk`` (slow session of either mode).
 
@@ -232,32 +233,32 @@ neighbour's register that is balanced with the block's registers changes its
 output only after the block's clock has arrived, so it meets that hold by its
 own clock-to-output.
 
-Port timing of the models in ns (run 12):
+Port timing of the models in ns (run 13):
 
 =====================  ========  ========  =======  =======  =========  =========
 ports                  clock     setup ss  hold ss  hold ff  output ss  output ff
 =====================  ========  ========  =======  =======  =========  =========
-``ahb_haddr[11:0]``    hclk      1.010     -0.284   -0.046
-``ahb_hrdata[31:0]``   hclk                                  7.741      1.692
-``ahb_hready``         hclk      1.291     -0.744   -0.176
-``ahb_hsel``           hclk      1.277     -0.752   -0.182
-``ahb_htrans[1:0]``    hclk      1.207     -0.693   -0.164
-``ahb_hwdata[31:0]``   hclk      1.709     -0.197   -0.045
-``ahb_hwrite``         hclk      2.495     -1.849   -0.562
-``hresetn``            hclk      4.414     0.407    0.097
-``irq``                hclk                                  2.234      0.759
-``link_data[15:0]``    core_clk                              4.240      1.445
-``link_erasure[1:0]``  core_clk                              4.191      1.473
-``link_ready``         core_clk  1.089     0.813    0.399
-``link_track[1:0]``    core_clk                              4.164      1.447
-``link_valid``         core_clk                              4.116      1.462
-``sample_data[23:0]``  core_clk  -1.021    1.563    0.634
-``sample_valid[3:0]``  core_clk  -0.842    1.461    0.597
-``scan_in[0]``         hclk      0.513     -0.237   -0.090
-``scan_in[7:1]``       core_clk  -0.669    2.134    0.794
-``scan_out[0]``        hclk                                  3.611      1.249
-``scan_out[7:1]``      core_clk                              5.265      1.651
-``core_rst_n``         core_clk  -3.026
+``ahb_haddr[11:0]``    hclk      1.002     -0.274   -0.044
+``ahb_hrdata[31:0]``   hclk                                  7.898      1.689
+``ahb_hready``         hclk      1.345     -0.802   -0.195
+``ahb_hsel``           hclk      1.325     -0.804   -0.199
+``ahb_htrans[1:0]``    hclk      1.242     -0.724   -0.174
+``ahb_hwdata[31:0]``   hclk      1.725     -0.199   -0.046
+``ahb_hwrite``         hclk      2.534     -1.887   -0.574
+``hresetn``            hclk      4.434     0.391    0.091
+``irq``                hclk                                  2.194      0.747
+``link_data[15:0]``    core_clk                              4.272      1.445
+``link_erasure[1:0]``  core_clk                              4.200      1.475
+``link_ready``         core_clk  1.081     0.834    0.404
+``link_track[1:0]``    core_clk                              4.173      1.450
+``link_valid``         core_clk                              4.126      1.463
+``sample_data[23:0]``  core_clk  -1.045    1.571    0.632
+``sample_valid[3:0]``  core_clk  -0.850    1.469    0.594
+``scan_in[0]``         hclk      0.680     -0.398   -0.183
+``scan_in[7:1]``       core_clk  -0.589    2.085    0.774
+``scan_out[0]``        hclk                                  3.486      1.211
+``scan_out[7:1]``      core_clk                              5.268      1.660
+``core_rst_n``         core_clk  -2.998
 =====================  ========  ========  =======  =======  =========  =========
 
 ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_haddr[1:0]`` and
@@ -276,7 +277,7 @@ every met4 strap of their net that they cross. The pairs are 160 um apart,
 within the 180 um that the specification allows, and every band has at least
 one. The SRAMs have no met5 obstruction, so the straps may pass over them.
 
-Met5 straps and the met4 straps that each crosses (run 12):
+Met5 straps and the met4 straps that each crosses (run 13):
 
 ====  =========  =========  ======================  ===========  ===========
 pair  VPWR y um  VGND y um  over                    VPWR straps  VGND straps
@@ -291,7 +292,7 @@ pair  VPWR y um  VGND y um  over                    VPWR straps  VGND straps
 7     1138.00    1146.00    north band              44           44
 ====  =========  =========  ======================  ===========  ===========
 
-Bands and macro rows as built (run 12):
+Bands and macro rows as built (run 13):
 
 ======================  ==================  ===========  ===========
 region                  y um                VPWR straps  VGND straps
@@ -313,7 +314,7 @@ The block's static IR drop is computed with ideal supplies at exactly these
 crossings, 176 on ``VPWR`` and 168 on ``VGND``, with the 116.2 mW of the
 sustained workload at tt and each SRAM counted at 4 mW.
 
-Static IR drop (run 12, sign-off):
+Static IR drop (run 13, sign-off):
 
 ====  ======  =======  ==============================================  =================
 rail  drop %  drop mV  worst at                                        position um
@@ -337,7 +338,7 @@ so no chain crosses a clock and none needs a lockup latch. The SRAM chip
 selects are held inactive while ``scan_en`` is 1. Every scan port is on the
 south edge (see Pins).
 
-Scan chains as stitched (run 12):
+Scan chains as stitched (run 13):
 
 =====  ===============  ================  ========  ==========
 chain  scan in          scan out          clock     flip-flops
@@ -378,21 +379,21 @@ met5 crossings therefore stay as above. The netlist, layout, parasitics,
 models and timing change, and new flip-flops join existing clock leaves and
 scan chains.
 
-The figures of the ECO revision are an open item. They will be written by
+The figures of the ECO revision are still open. They will be written by
 ``make handoff integration-figures FLOW=build/eco2/flow``, with
 ``HANDOFF_SIGNOFF`` naming the revision's own sign-off folder and
 ``HANDOFF_RUN`` its run, and each figure then names that run.
 
-===================================  ==========  ==============================
+===================================  ==========  ================================
 figure                               base        ECO revision
-===================================  ==========  ==============================
-register fields and reset values     reserved    open, from the interface
+===================================  ==========  ================================
+register fields and reset values     reserved    still open, from the interface
                                                  description of the revision
-clock insertion delay                run 12      open
-port timing of the models            run 12      open
-setup and hold by mode and corner    run 12      open
-static IR drop                       run 12      open
-scan chain lengths                   run 12      open
-pins, abstract, met5 crossings       run 12      expected unchanged, to be
-                                                 confirmed from the ECO build
-===================================  ==========  ==============================
+clock insertion delay                run 13      still open
+port timing of the models            run 13      still open
+setup and hold by mode and corner    run 13      still open
+static IR drop                       run 13      still open
+scan chain lengths                   run 13      still open
+pins, abstract, met5 crossings       run 13      expected unchanged, still open
+                                                 until the ECO build confirms it
+===================================  ==========  ================================
