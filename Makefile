@@ -339,3 +339,6 @@ scan-shift-selftest: $(SCAN)/place.v
 	@echo "scan shift failed on chain 3 without its scan-in wire, as it must"
 
 .PHONY: scan-shift scan-shift-place scan-shift-selftest
+
+# ECO revisions and other additions
+-include $(wildcard mk/*.mk)

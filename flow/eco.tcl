@@ -1,0 +1,813 @@
+source flow/config.tcl
+source flow/checks.tcl
+source flow/corners.tcl
+source flow/incremental.tcl
+
+suppress_message STA 1140
+set repair_corners {slow typical fast}
+read_corners $repair_corners
+read_db $::env(BASE_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set eco $::env(ECO_NAME)
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set prefix $report_dir/$eco
+
+if {![grt::have_routes]} {
+  error "the database holds no global routes"
+}
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC) $report_dir/sdc_read_$eco.log
+set_dont_use $dont_use_cells
+set_wire_parasitics $repair_corners
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+pad_npc_cells
+
+# cells, places and nets before the change
+record_design $block
+foreach inst [$block getInsts] {
+  set location_before([$inst getName]) [$inst getLocation]
+}
+set report [open $report_dir/$eco.txt w]
+
+# nets whose pins change lose their wires before routing
+set touched_nets {}
+proc connect_pin {iterm net} {
+  global touched_nets
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend touched_nets [$old getName]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend touched_nets [$net getName]
+}
+
+proc find_cell {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "the patch names $name, which is not in the database"
+  }
+  return $inst
+}
+
+proc output_net {block inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] has no pin $pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# ties are resolved once the new cells have their places
+set tie_loads {}
+proc source_net {block source iterm} {
+  global tie_loads
+  lassign $source kind name pin
+  switch $kind {
+    port {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "the patch names port $name, which is not in the database"
+      }
+      return [$bterm getNet]
+    }
+    cell {
+      return [output_net $block [find_cell $block $name] $pin]
+    }
+    tie {
+      lappend tie_loads [list $iterm $name]
+      return ""
+    }
+  }
+  error "unknown source $source"
+}
+
+# patch
+source $::env(PATCH)
+set new_cells {}
+foreach entry $patch_cells {
+  lassign $entry name master_name
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
+    error "cannot create $name of $master_name"
+  }
+  lappend new_cells [odb::dbInst_create $block $master $name]
+}
+
+# new flip-flops are scan flip-flops from the start
+set new_flops {}
+foreach entry $patch_registers {
+  lassign $entry name master_name clock
+  if {![regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} $master_name -> function]} {
+    error "register $name of $master_name has no scan twin"
+  }
+  set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s$function]
+  if {$twin eq "NULL" || [$block findInst $name] ne "NULL"} {
+    error "cannot create register $name of sky130_fd_sc_hd__s$function"
+  }
+  set inst [odb::dbInst_create $block $twin $name]
+  lappend new_cells $inst
+  lappend new_flops $inst $clock
+}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      output_net $block $inst [[$iterm getMTerm] getName]
+    }
+  }
+}
+
+foreach entry $patch_connections {
+  lassign $entry name pin source
+  set iterm [[find_cell $block $name] findITerm $pin]
+  set net [source_net $block $source $iterm]
+  if {$net ne ""} {
+    connect_pin $iterm $net
+  }
+}
+
+# a changed input behind a hold buffer keeps the buffer: the buffer's input is moved instead
+proc hold_entry {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} {
+      return $iterm
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {__dly} [[$driver getMaster] getName]]} {
+      return $iterm
+    }
+    set iterm [$driver findITerm A]
+  }
+}
+set reconnected 0
+foreach entry $patch_reconnections {
+  lassign $entry name pin source
+  set iterm [hold_entry [[find_cell $block $name] findITerm $pin]]
+  set net [source_net $block $source $iterm]
+  if {$net ne ""} {
+    connect_pin $iterm $net
+  }
+  incr reconnected
+}
+
+# an output port is driven through its buffers, and the first of them is moved
+foreach entry $patch_ports {
+  lassign $entry port source
+  set iterm ""
+  set net [[$block findBTerm $port] getNet]
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {__(clk)?(buf|dly)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set iterm [$driver findITerm A]
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
+      break
+    }
+  }
+  if {$iterm eq ""} {
+    error "port $port has no buffer to reconnect"
+  }
+  connect_pin $iterm [source_net $block $source $iterm]
+}
+puts $report "patch:    [llength $patch_cells] gates and [expr {[llength $new_flops] / 2}] flip-flops created,\
+  [llength $patch_connections] pins connected, $reconnected old pins and [llength $patch_ports] ports reconnected"
+
+# dead cells and the buffers that fed only them
+proc loaded {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]] > 0} {
+        return 1
+      }
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set candidates {}
+foreach name $patch_dead {
+  lappend candidates [find_cell $block $name]
+  set listed_dead($name) 1
+}
+foreach name [lsort -unique $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend candidates [$iterm getInst]
+    }
+  }
+}
+set removed {}
+set holes {}
+while {$candidates ne {}} {
+  set next {}
+  foreach inst [lsort -unique $candidates] {
+    if {[catch {$inst getName} name] || [info exists gone($name)]} {
+      continue
+    }
+    set buffer [regexp {__(clk)?(buf|dly|inv)} [[$inst getMaster] getName]]
+    if {![info exists listed_dead($name)] && !$buffer} {
+      continue
+    }
+    if {[loaded $inst]} {
+      continue
+    }
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $net
+      } else {
+        lappend inputs $net
+      }
+    }
+    set gone($name) 1
+    lappend removed $name
+    set box [$inst getBBox]
+    lappend holes [list [$box yMin] [$box xMin] [$box xMax]]
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    foreach net $inputs {
+      lappend touched_nets [$net getName]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend next [$iterm getInst]
+        }
+      }
+    }
+  }
+  set candidates $next
+}
+foreach name $patch_dead {
+  if {![info exists gone($name)]} {
+    error "dead cell $name still has loads"
+  }
+}
+set removed_count [llength $removed]
+puts $report "dead:     $removed_count cells removed, [llength $patch_dead] of them listed by the patch"
+
+# the base database predates the npc padding, so its own abutments can fail the padding check;
+# the check fails here only on a cell that this change placed
+proc check_new_placement {log} {
+  global is_new
+  utl::teeFileBegin $log
+  set failed [catch {check_placement -verbose} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    return 0
+  }
+  set channel [open $log]
+  set lines [split [read $channel] \n]
+  close $channel
+  set old_cells 0
+  foreach line $lines {
+    if {[regexp {^ (\S+)$} $line -> name]} {
+      if {[info exists is_new($name)]} {
+        error "new cell $name fails check_placement ($message)"
+      }
+      incr old_cells
+    } elseif {[regexp {DPL-00(11|12|13|14|15|16|17|18|19)} $line] && ![string match "*Padding check*" $line]} {
+      error "check_placement: $line"
+    }
+  }
+  return $old_cells
+}
+
+# places
+# each new cell goes to the centre of the placed cells it connects to, and a cell joined only
+# to new cells to the centre of those, by a few rounds of averaging
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+foreach inst $new_cells {
+  set is_new([$inst getName]) 1
+}
+proc neighbours {inst} {
+  set result {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set pins [$net getITerms]
+    # wide nets (resets, configuration buses) say little about where a cell belongs
+    if {[llength $pins] > 24} {
+      continue
+    }
+    foreach other $pins {
+      if {[$other getInst] ne $inst} {
+        lappend result [$other getInst]
+      }
+    }
+  }
+  return $result
+}
+foreach inst $new_cells {
+  set links([$inst getName]) [neighbours $inst]
+}
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $new_cells {
+    set x 0
+    set y 0
+    set count 0
+    foreach other $links([$inst getName]) {
+      set other_name [$other getName]
+      if {[info exists is_new($other_name)]} {
+        if {![info exists target($other_name)]} {
+          continue
+        }
+        lassign $target($other_name) ox oy
+      } else {
+        lassign [centre $other] ox oy
+      }
+      set x [expr {$x + $ox}]
+      set y [expr {$y + $oy}]
+      incr count
+    }
+    if {$count > 0} {
+      set target([$inst getName]) [list [expr {$x / $count}] [expr {$y / $count}]]
+    }
+  }
+}
+foreach inst $new_cells {
+  if {![info exists target([$inst getName])]} {
+    error "new cell [$inst getName] connects to nothing placed"
+  }
+}
+
+# flip-flops by clock leaf and scan chain
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^sky130_fd_sc_hd__sdf} [[$inst getMaster] getName]] && ![info exists is_new([$inst getName])]} {
+    lappend flops $inst
+  }
+}
+proc scan_next {net} {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend result [list flop $inst]
+    } elseif {[regexp {__(clk)?(buf|dly)} $master]} {
+      lappend result {*}[scan_next [[$inst findITerm X] getNet]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend result [list port [$bterm getName]]
+    }
+  }
+  return $result
+}
+proc trace_chains {block} {
+  global scan_chain_count chain_of chain_length
+  array unset chain_of
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    while {1} {
+      set next [scan_next $net]
+      if {[llength $next] != 1} {
+        error "scan chain $chain forks or ends after $length flip-flops, at [$net getName]: $next"
+      }
+      lassign [lindex $next 0] kind item
+      if {$kind eq "port"} {
+        if {$item ne "scan_out\[$chain\]"} {
+          error "scan chain $chain ends at $item"
+        }
+        break
+      }
+      set chain_of([$item getName]) $chain
+      incr length
+      set net [[$item findITerm Q] getNet]
+    }
+    set chain_length($chain) $length
+  }
+}
+trace_chains $block
+set lengths_before {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  lappend lengths_before $chain_length($chain)
+}
+
+# the leaf of a new flip-flop is that of the nearest register on the same clock: a copy of its
+# clock gate, or an ungated leaf of its port
+proc clock_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc on_clock {inst clock} {
+  lassign $clock kind name
+  set driver [clock_driver $inst]
+  if {$driver eq ""} {
+    return 0
+  }
+  set driver_name [$driver getName]
+  if {$kind eq "cell"} {
+    if {$driver_name eq $name} {
+      return 1
+    }
+    set length [string length $name]
+    return [expr {[string range $driver_name 0 $length] eq "${name}_" && [string is digit -strict [string range $driver_name [expr {$length + 1}] end]]}]
+  }
+  if {[string match *sdlclkp* [[$driver getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[clock_source [[$inst findITerm CLK] getNet]] eq $name}]
+}
+set scan_enable_net ""
+set stitched 0
+foreach {inst clock} $new_flops {
+  lassign $target([$inst getName]) tx ty
+  set nearest {}
+  foreach flop $flops {
+    if {[on_clock $flop $clock]} {
+      lassign [centre $flop] fx fy
+      lappend nearest [list [expr {abs($fx - $tx) + abs($fy - $ty)}] $flop]
+    }
+  }
+  if {$nearest eq {}} {
+    error "no register on clock $clock for [$inst getName]"
+  }
+  set nearest [lsort -integer -index 0 $nearest]
+  set leaf [lindex $nearest 0 1]
+  connect_pin [$inst findITerm CLK] [[$leaf findITerm CLK] getNet]
+
+  # the chain with the fewest flip-flops among those passing close by; a second stage of a
+  # synchronizer keeps its first stage just ahead of it
+  set reach [expr {[lindex $nearest 0 0] * 2 + round(30 * $dbu)}]
+  set best ""
+  foreach entry $nearest {
+    lassign $entry distance flop
+    if {$distance > $reach} {
+      break
+    }
+    if {[string match {*second_q*} [$flop getName]] || ![info exists chain_of([$flop getName])]} {
+      continue
+    }
+    set chain $chain_of([$flop getName])
+    if {$best eq "" || $chain_length($chain) < $chain_length([lindex $best 1])} {
+      set best [list $flop $chain]
+    }
+  }
+  if {$best eq ""} {
+    error "no scan chain beside [$inst getName]"
+  }
+  lassign $best flop chain
+  set scan_in [[$flop findITerm SCD] getNet]
+  connect_pin [$inst findITerm SCD] $scan_in
+  connect_pin [$flop findITerm SCD] [[$inst findITerm Q] getNet]
+  connect_pin [$inst findITerm SCE] [[$flop findITerm SCE] getNet]
+  set chain_of([$inst getName]) $chain
+  incr chain_length($chain)
+  incr stitched
+}
+trace_chains $block
+set lengths_after {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  lappend lengths_after $chain_length($chain)
+}
+puts $report "scan:     $stitched flip-flops stitched; chain lengths [join $lengths_before { }] before,\
+  [join $lengths_after { }] after"
+
+# free sites
+# the filled database has no free site, so each new cell takes the place of abutting fill cells
+# of its width, with fill left on both sides so that it abuts no routed cell. A longer span
+# keeps its first fill cell, made smaller in place. The sites of removed cells serve too,
+# without fill beside them, since the removed cell abutted the same neighbours
+set fill_sizes {8 4 2 1}
+foreach size $fill_sizes {
+  set fill_master($size) [[ord::get_db] findMaster sky130_fd_sc_hd__fill_$size]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach row [$block getRows] {
+  set row_orient([[$row getBBox] yMin]) [$row getOrient]
+}
+foreach inst [$block getInsts] {
+  if {[string match *__fill_* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend fill_rows([$box yMin]) [list [$box xMin] [$box xMax] $inst]
+  }
+}
+foreach hole $holes {
+  lassign $hole y x1 x2
+  lappend fill_rows($y) [list $x1 $x2 ""]
+}
+foreach y [array names fill_rows] {
+  set fill_rows($y) [lsort -integer -index 0 $fill_rows($y)]
+}
+set fill_removed 0
+set fill_resized 0
+set fill_added 0
+proc fill_pieces {sites} {
+  global fill_sizes
+  set pieces {}
+  foreach size $fill_sizes {
+    while {$sites >= $size} {
+      lappend pieces $size
+      set sites [expr {$sites - $size}]
+    }
+  }
+  return $pieces
+}
+proc take_fill {block inst tx ty} {
+  global fill_rows row_orient site_width row_height dbu fill_master fill_removed fill_resized fill_added eco
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  foreach radius {20 40 80 160 320} {
+    set reach [expr {round($radius * $dbu)}]
+    foreach y [array names fill_rows] {
+      set dy [expr {abs($y + $row_height / 2 - $ty)}]
+      if {$dy > $reach} {
+        continue
+      }
+      set fills $fill_rows($y)
+      set count [llength $fills]
+      for {set first 0} {$first < $count} {incr first} {
+        lassign [lindex $fills $first] x1 x2
+        if {abs($x1 - $tx) > $reach} {
+          continue
+        }
+        set end $x1
+        set holes 0
+        for {set last $first} {$last < $count} {incr last} {
+          lassign [lindex $fills $last] lx1 lx2 fill
+          if {$lx1 != $end} {
+            break
+          }
+          set end $lx2
+          if {$fill eq ""} {
+            incr holes
+          }
+          if {$end - $x1 < $width} {
+            continue
+          }
+          set leftover [expr {($end - $x1 - $width) / $site_width}]
+          set first_fill [lindex $fills $first 2]
+          set keeps_first [expr {$leftover > 0 && $first_fill ne ""}]
+          if {!$holes} {
+            set left_fill [expr {$first > 0 && [lindex $fills [expr {$first - 1}] 1] == $x1}]
+            set right_fill [expr {$last < $count - 1 && [lindex $fills [expr {$last + 1}] 0] == $end}]
+            if {!($keeps_first || $left_fill) || !$right_fill} {
+              break
+            }
+          }
+          set added [llength [fill_pieces $leftover]]
+          if {$keeps_first} {
+            incr added -1
+          }
+          set x [expr {$end - $width}]
+          set cost [expr {$dy + abs($x + $width / 2 - $tx) + $added * round(40 * $dbu) - $holes * round(20 * $dbu)}]
+          if {$best eq {} || $cost < [lindex $best 0]} {
+            set best [list $cost $y $first $last $x $leftover $keeps_first]
+          }
+          break
+        }
+      }
+    }
+    if {$best ne {}} {
+      break
+    }
+  }
+  if {$best eq {}} {
+    error "no free span for [$inst getName] within 320 um"
+  }
+  lassign $best cost y first last x leftover keeps_first
+  set fills $fill_rows($y)
+  set position [lindex $fills $first 0]
+  set kept {}
+  set pieces [fill_pieces $leftover]
+  if {$keeps_first} {
+    set fill [lindex $fills $first 2]
+    set size [lindex $pieces 0]
+    if {[[$fill getMaster] getName] ne [$fill_master($size) getName]} {
+      $fill swapMaster $fill_master($size)
+      incr fill_resized
+    }
+    set next [expr {$position + $size * $site_width}]
+    lappend kept [list $position $next $fill]
+    set position $next
+    set pieces [lrange $pieces 1 end]
+  }
+  for {set index $first} {$index <= $last} {incr index} {
+    set fill [lindex $fills $index 2]
+    if {$fill ne "" && !($keeps_first && $index == $first)} {
+      odb::dbInst_destroy $fill
+      incr fill_removed
+    }
+  }
+  foreach size $pieces {
+    set piece [odb::dbInst_create $block $fill_master($size) "FILLER_${eco}_[incr fill_added]"]
+    $piece setOrient $row_orient($y)
+    $piece setLocation $position $y
+    $piece setPlacementStatus PLACED
+    set next [expr {$position + $size * $site_width}]
+    lappend kept [list $position $next $piece]
+    set position $next
+  }
+  $inst setOrient $row_orient($y)
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set fill_rows($y) [concat [lrange $fills 0 [expr {$first - 1}]] $kept [lrange $fills [expr {$last + 1}] end]]
+}
+
+# the widest first
+proc by_width {a b} {
+  return [expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}]
+}
+foreach inst [lsort -command by_width $new_cells] {
+  lassign $target([$inst getName]) tx ty
+  take_fill $block $inst $tx $ty
+  set placed_width([$inst getName]) [[$inst getMaster] getWidth]
+}
+
+# ties from the nearest tie cell of the value
+foreach entry $tie_loads {
+  lassign $entry iterm value
+  set pin [expr {$value ? "HI" : "LO"}]
+  lassign [centre [$iterm getInst]] tx ty
+  set best {}
+  foreach inst [$block getInsts] {
+    if {[string match *__conb_* [[$inst getMaster] getName]] && [[$inst findITerm $pin] getNet] ne "NULL"} {
+      lassign [centre $inst] x y
+      set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance [[$inst findITerm $pin] getNet]]
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no tie cell drives $value"
+  }
+  connect_pin $iterm [lindex $best 1]
+}
+global_connect
+set padding_misses [check_new_placement ${prefix}_placement.log]
+puts $report "places:   [llength $new_cells] cells on $fill_removed fill cells and [llength $holes] sites of removed cells,\
+  $fill_resized fill cells made smaller, $fill_added added; $padding_misses base cells fail the padding check"
+
+# timing on the extracted wires, the new nets estimated from placement
+estimate_parasitics -placement
+foreach corner $repair_corners {
+  read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
+}
+proc electrical_misses {} {
+  return "[sta::max_slew_violation_count] over slew, [sta::max_capacitance_violation_count] over capacitance"
+}
+puts $report "patched:  [corner_slacks $repair_corners]; [electrical_misses]"
+
+# repair with every base cell held; the repair cells take fill sites too
+set held {}
+foreach inst [$block getInsts] {
+  if {![info exists is_new([$inst getName])] && ![[$inst getMaster] isFiller]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+# repair_design is left out: it takes up the base's own slew misses and stops on the held cells
+# (RSZ-3006)
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+set repaired {}
+foreach inst [changed_cells $block] {
+  set name [$inst getName]
+  if {[info exists is_new($name)] || [string match *__fill_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lappend repaired $inst
+}
+foreach inst $repaired {
+  lassign [centre $inst] tx ty
+  take_fill $block $inst $tx $ty
+  set is_new([$inst getName]) 1
+  lappend new_cells $inst
+}
+
+# a new cell that repair made wider moves to a span of its new width; its old sites are filled
+# at the fill stage
+set moved_new 0
+foreach inst $new_cells {
+  set name [$inst getName]
+  if {[info exists placed_width($name)] && [[$inst getMaster] getWidth] > $placed_width($name)} {
+    lassign [centre $inst] tx ty
+    take_fill $block $inst $tx $ty
+    incr moved_new
+  }
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+check_new_placement ${prefix}_placement_repair.log
+puts $report "repaired: [corner_slacks $repair_corners]; [electrical_misses]; [llength $repaired] repair cells,\
+  $moved_new new cells made wider and placed again"
+
+# wires of every net whose pins changed, of every net on a new or changed cell, on a flip-flop
+# beside one, and on a cell that an earlier run of this stage found a pin without an access
+# point on (DRT-1231)
+set changed {}
+foreach inst [changed_cells $block] {
+  if {![[$inst getMaster] isFiller]} {
+    lappend changed $inst
+  }
+}
+set blocked [blocked_cells $block ${prefix}_blocked_cells.txt]
+global_route -start_incremental
+set new_nets [renew_new_nets $block]
+set neighbours [row_neighbours $block $changed]
+set rerouted [clear_cell_wires [concat $changed $blocked $neighbours]]
+foreach name [lsort -unique $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
+global_connect
+puts $report "route:    [llength $changed] cells added or changed, [llength $neighbours] flip-flops beside them,\
+  $new_nets new nets, $rerouted nets routed again"
+route_changes ${prefix}_drt.log ${prefix}_drt_violations.rpt ${prefix}_blocked_cells.txt
+
+# antenna diodes take fill sites like the other new cells, since the filled rows leave the
+# legalizer no free site
+rename legalize_cells legalize_in_free_sites
+proc legalize_cells {block cells} {
+  foreach inst $cells {
+    lassign [centre $inst] x y
+    take_fill $block $inst $x $y
+    set is_new([$inst getName]) 1
+  }
+  check_new_placement ${::prefix}_placement_diodes.log
+}
+set antennas [antenna_rounds $block $antenna_rounds $prefix $blocked $report]
+puts $report "antennas: $antennas nets over the ratio at the end"
+
+# change against the base
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master_before($name)]} {
+    incr added
+  } elseif {$master_before($name) ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {$location_before($name) ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set removed_total [expr {[array size master_before] - ([llength [$block getInsts]] - $added)}]
+puts $report "cells:    $added added, $moved moved, $removed_total removed, $resized resized (fill included)"
+close $report
+
+write_db $::env(ECO_DB)
+
+check_supply $block

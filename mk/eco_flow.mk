@@ -1,0 +1,134 @@
+# ECO revisions on the routed database: ECO 1 on the base, ECO 2 on ECO 1. Each has its
+# own folder with the base's layout (build/eco1/flow), so the base's hand-off and report
+# targets serve it with FLOW=build/eco1/flow
+
+ECO_SCRIPTS := flow/eco.tcl flow/incremental.tcl flow/corners.tcl $(CHECKS) flow/config.tcl $(CONSTRAINTS)
+ECO_LIBERTY := $(PDK_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+ECO1_RTL_PATCH ?= eco/eco1_rtl.patch
+ECO2_RTL_PATCH ?= eco/eco2_rtl.patch
+# the routed base; left empty, an existing build/flow/final.odb is taken as it is
+ECO_BASE_STAMP ?= $(FINISH)
+
+eco_run = mkdir -p $(2)/logs $(2)/reports $(2)/stamps && rm -f $(2)/stamps/$(1).* && \
+  { $(3) > $(2)/logs/$(1).log 2>&1 || { tail -40 $(2)/logs/$(1).log; exit 1; }; } && \
+  echo $(4) > $(2)/stamps/$(1).$(4)
+
+# $(1) revision, $(2) folder of the revision before, $(3) its synthesized netlist, $(4) its
+# stamp, $(5) its key, $(6) rtl patch, $(7) source folder of the revision before, $(8) cell
+# names of the revision before, from its own patch
+define eco_revision
+$(1)_FLOW := build/$(1)/flow
+$(1)_STAMPS := build/$(1)/flow/stamps
+$(1)_RTL := $$(patsubst rtl/%,build/$(1)/src/rtl/%,$$(RTL_FILES))
+
+# patched copy of the rtl
+$(1)_SOURCE_KEY := $$(call key,$(6) $$(RTL_FILES),$(5))
+$(1)_SOURCE := $$($(1)_STAMPS)/source.$$($(1)_SOURCE_KEY)
+$$($(1)_SOURCE): | $(4)
+	rm -rf build/$(1)/src && mkdir -p build/$(1)/src $$($(1)_STAMPS)
+	cp -r $(7)/rtl build/$(1)/src/rtl
+	patch -s -d build/$(1)/src -p1 < $(6)
+	echo $$($(1)_SOURCE_KEY) > $$@
+
+# synthesis with the base's script and settings
+$(1)_SYNTH_KEY := $$(call key,flow/synth.tcl flow/config.tcl,$$(NUM_TRACKS) $$($(1)_SOURCE_KEY))
+$(1)_SYNTH := $$($(1)_STAMPS)/synth.$$($(1)_SYNTH_KEY)
+$$($(1)_SYNTH): | $$($(1)_SOURCE) $$(VIEWS)
+	$$(call eco_run,synth,$$($(1)_FLOW),SYNTH_DIR=$$($(1)_FLOW)/synth REPORT_DIR=$$($(1)_FLOW)/reports \
+	  NUM_TRACKS=$$(NUM_TRACKS) RTL_FILES="$$($(1)_RTL)" yosys -c flow/synth.tcl,$$($(1)_SYNTH_KEY))
+
+# netlist patch against the revision before
+$(1)_PATCH_KEY := $$(call key,flow/eco_patch.py,$$($(1)_SYNTH_KEY))
+$(1)_PATCH := $$($(1)_STAMPS)/patch.$$($(1)_PATCH_KEY)
+$$($(1)_PATCH): | $$($(1)_SYNTH)
+	$$(call eco_run,patch,$$($(1)_FLOW),$$(PYTHON_EXE) flow/eco_patch.py --old $(3) \
+	  --new $$($(1)_FLOW)/synth/prml.v --routed $(2)/final.v $(if $(8),--old-names $(8)) \
+	  --liberty $$(ECO_LIBERTY) --prefix $(1) --patch $$($(1)_FLOW)/patch.tcl \
+	  --names $$($(1)_FLOW)/patch_names.tsv --report $$($(1)_FLOW)/reports/patch.txt,$$($(1)_PATCH_KEY))
+
+# the patch on the routed database, repair and the router over what changed; a run that stops
+# on a pin without an access point names its cell, and the next of up to five runs routes that
+# cell's nets again too
+$(1)_ROUTE_KEY := $$(call key,$$(ECO_SCRIPTS),$$(ROUTE_THREADS) $$($(1)_PATCH_KEY))
+$(1)_ROUTE := $$($(1)_STAMPS)/route.$$($(1)_ROUTE_KEY)
+$$($(1)_ROUTE): | $$($(1)_PATCH)
+	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/route.* $$($(1)_FLOW)/reports/$(1)_blocked_cells.txt
+	for attempt in 1 2 3 4 5; do \
+	  ECO_NAME=$(1) BASE_DB=$(2)/final.odb SPEF_DIR=$(2)/spef PATCH=$$($(1)_FLOW)/patch.tcl \
+	    ECO_DB=$$($(1)_FLOW)/route.odb FUNC_SDC=$$(FUNC_SDC) REPORT_DIR=$$($(1)_FLOW)/reports \
+	    openroad -exit -no_init -threads $$(ROUTE_THREADS) flow/eco.tcl > $$($(1)_FLOW)/logs/route.log 2>&1 && break; \
+	  tail -40 $$($(1)_FLOW)/logs/route.log; \
+	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/route.log && [ $$$$attempt -lt 5 ] || exit 1; \
+	  cp $$($(1)_FLOW)/logs/route.log $$($(1)_FLOW)/logs/route_$$$$attempt.log; \
+	done
+	echo $$($(1)_ROUTE_KEY) > $$@
+
+# fill, final database, gds and parasitics as in the base
+$(1)_FILL_KEY := $$(call key,flow/fill.tcl $$(CHECKS) flow/config.tcl,$$($(1)_ROUTE_KEY))
+$(1)_FILL := $$($(1)_STAMPS)/fill.$$($(1)_FILL_KEY)
+$$($(1)_FILL): | $$($(1)_ROUTE)
+	$$(call eco_run,fill,$$($(1)_FLOW),ROUTE_DB=$$($(1)_FLOW)/route.odb FILL_DB=$$($(1)_FLOW)/fill.odb \
+	  DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_drt_violations.rpt REPORT_DIR=$$($(1)_FLOW)/reports \
+	  openroad -exit -no_init -threads $$(ROUTE_THREADS) flow/fill.tcl,$$($(1)_FILL_KEY))
+
+$(1)_FINISH_KEY := $$(call key,flow/finish.tcl $$(CHECKS) flow/config.tcl,$$($(1)_FILL_KEY))
+$(1)_FINISH := $$($(1)_STAMPS)/finish.$$($(1)_FINISH_KEY)
+$$($(1)_FINISH): | $$($(1)_FILL)
+	$$(call eco_run,finish,$$($(1)_FLOW),ROUTE_DB=$$($(1)_FLOW)/fill.odb FLOW_DIR=$$($(1)_FLOW) \
+	  REPORT_DIR=$$($(1)_FLOW)/reports QT_QPA_PLATFORM=offscreen $$(OPENROAD) flow/finish.tcl,$$($(1)_FINISH_KEY))
+
+$(1)_GDS_KEY := $$(call key,flow/gds.py,$$($(1)_FINISH_KEY))
+$(1)_GDS := $$($(1)_STAMPS)/gds.$$($(1)_GDS_KEY)
+$$($(1)_GDS): | $$($(1)_FINISH)
+	$$(call eco_run,gds,$$($(1)_FLOW),KLAYOUT_TECH=$$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  FINAL_DEF=$$($(1)_FLOW)/final.def \
+	  LEF_FILES="$$(PDK_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	  $$(PDK_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $$(FLOW)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef" \
+	  GDS_FILES="$$(PDK_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	  $$(PDK_REF)/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds" \
+	  FINAL_GDS=$$($(1)_FLOW)/final.gds $$(PYTHON_EXE) flow/gds.py,$$($(1)_GDS_KEY))
+
+$(1)_SPEF_KEY := $$(call key,flow/extract.tcl flow/config.tcl,$$($(1)_FINISH_KEY))
+$(1)_SPEF := $$(foreach corner,$$(CORNERS),$$($(1)_STAMPS)/spef_$$(corner).$$($(1)_SPEF_KEY))
+$$($(1)_STAMPS)/spef_%.$$($(1)_SPEF_KEY): | $$($(1)_FINISH)
+	$$(call eco_run,spef_$$*,$$($(1)_FLOW),CORNER=$$* FINAL_DB=$$($(1)_FLOW)/final.odb \
+	  SPEF=$$($(1)_FLOW)/spef/$$*.spef $$(OPENROAD) flow/extract.tcl,$$($(1)_SPEF_KEY))
+
+# slack by corner on the extracted wires, and the whitespace left beside the units
+$(1)_REPORT_KEY := $$(call key,flow/final_report.tcl,$$($(1)_SPEF_KEY))
+$(1)_REPORT := $$($(1)_STAMPS)/report.$$($(1)_REPORT_KEY)
+$$($(1)_REPORT): | $$($(1)_SPEF)
+	$$(call eco_run,report,$$($(1)_FLOW),FINAL_DB=$$($(1)_FLOW)/final.odb SPEF_DIR=$$($(1)_FLOW)/spef \
+	  FUNC_SDC=$$(FUNC_SDC) REPORT_DIR=$$($(1)_FLOW)/reports $$(OPENROAD) flow/final_report.tcl,$$($(1)_REPORT_KEY))
+
+$(1)-synth: $$($(1)_SYNTH)
+$(1)-patch: $$($(1)_PATCH)
+$(1): $$($(1)_GDS) $$($(1)_REPORT)
+.PHONY: $(1) $(1)-synth $(1)-patch
+endef
+
+$(eval $(call eco_revision,eco1,$(FLOW),$(FLOW)/synth/prml.v,$(ECO_BASE_STAMP),$(FINISH_KEY),$(ECO1_RTL_PATCH),.,))
+$(eval $(call eco_revision,eco2,build/eco1/flow,build/eco1/flow/synth/prml.v,$(eco1_FINISH) $(eco1_SPEF),$(eco1_SPEF_KEY),$(ECO2_RTL_PATCH),build/eco1/src,build/eco1/flow/patch_names.tsv))
+
+# the patch generator must fail on a netlist line it cannot read, and on a register that the
+# routed database lacks
+eco-patch-selftest: | $(eco1_SYNTH)
+	mkdir -p build/eco1/selftest
+	sed '0,/^  sky130_fd_sc_hd__nand2_1 /s//  sky130_fd_sc_hd__nand2_1 ( ) /' $(eco1_FLOW)/synth/prml.v \
+	  > build/eco1/selftest/unreadable.v
+	! $(PYTHON_EXE) flow/eco_patch.py --old $(FLOW)/synth/prml.v --new build/eco1/selftest/unreadable.v \
+	  --routed $(FLOW)/final.v --liberty $(ECO_LIBERTY) --prefix eco1 --patch build/eco1/selftest/patch.tcl \
+	  --report build/eco1/selftest/patch.txt > build/eco1/selftest/unreadable.log 2>&1
+	grep -q 'unparsed' build/eco1/selftest/unreadable.log
+	sed 's/track_threshold\[0\]\$$_DFF_P_ /track_threshold_gone /' $(FLOW)/final.v > build/eco1/selftest/routed.v
+	! grep -q 'track_threshold\[0\]\$$_DFF_P_ ' build/eco1/selftest/routed.v
+	! $(PYTHON_EXE) flow/eco_patch.py --old $(FLOW)/synth/prml.v --new $(eco1_FLOW)/synth/prml.v \
+	  --routed build/eco1/selftest/routed.v --liberty $(ECO_LIBERTY) --prefix eco1 \
+	  --patch build/eco1/selftest/patch.tcl --report build/eco1/selftest/patch.txt \
+	  > build/eco1/selftest/missing.log 2>&1
+	grep -qF 'register gen_track[0].u_track.track_threshold[0]$$_DFF_P_ is missing from the routed database' \
+	  build/eco1/selftest/missing.log
+	@echo "eco_patch.py failed on an unreadable line and on a register missing from the routed database, as it must"
+
+.PHONY: eco-patch-selftest
