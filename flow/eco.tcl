@@ -30,6 +30,7 @@ foreach inst [$block getInsts] {
   set location_before([$inst getName]) [$inst getLocation]
 }
 set report [open $report_dir/$eco.txt w]
+fconfigure $report -buffering line
 
 # nets whose pins change lose their wires before routing
 set touched_nets {}

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Netlist patch for an ECO on a routed database.
-
-The patched RTL is synthesized with the base script, and its netlist is compared with the
-synthesized netlist of the revision before it by structural hashing of every fan-in cone.
-Leaves are ports, register outputs, macro outputs and constants, and registers are matched
-by name. Every gate whose cone hash is found in the old netlist is reused through the
-instance of the routed database that carries it.
-"""
+"""Netlist patch that turns the routed database of one revision into the next."""
 
 import argparse
 import random
@@ -287,7 +280,7 @@ class Signatures:
     that wide compares and counters at their limits are exercised too.
     """
 
-    WORDS = 16
+    WORDS = 64
 
     def __init__(self):
         self.width = 64 * self.WORDS
@@ -298,14 +291,15 @@ class Signatures:
         generator = random.Random(key)
         value = 0
         for word in range(self.WORDS):
-            bias = word % 4
+            # ones with a probability of 1/2, then 1 - 2^-n and 2^-n for n of 2 to 4
+            depth = (word % 8) // 2 + 1
             bits = generator.getrandbits(64)
-            if bias == 1:
-                for _ in range(4):
-                    bits |= generator.getrandbits(64)
-            elif bias == 2:
-                for _ in range(4):
-                    bits &= generator.getrandbits(64)
+            if word % 8 > 1:
+                for _ in range(depth):
+                    if word % 2:
+                        bits |= generator.getrandbits(64)
+                    else:
+                        bits &= generator.getrandbits(64)
             value |= bits << (64 * word)
         return value
 
@@ -381,6 +375,34 @@ class Signatures:
                     raise PatchError(f"{name}: pins {missing} of {master} are not connected")
                 memo[net] = eval(code, {"__builtins__": {}}, scope) & self.mask
         return memo
+
+
+def supports(netlist, nets):
+    """Leaves that each net depends on, through gates."""
+    memo = {}
+    for start in nets:
+        stack = [(start, False)]
+        while stack:
+            net, expanded = stack.pop()
+            if net in memo:
+                continue
+            driver = netlist.driver.get(net)
+            if net.startswith("const:") or driver is None:
+                memo[net] = frozenset()
+                continue
+            if driver[0] == "port" or netlist.kind(driver[0]) != "gate":
+                memo[net] = frozenset([net]) if driver[0] == "port" or netlist.kind(driver[0]) != "tie" \
+                    else frozenset()
+                continue
+            master, pins = netlist.cells[driver[0]]
+            inputs = [input_net for input_pin, input_net in pins.items()
+                      if netlist.pin_direction(master, input_pin) != "output"]
+            if not expanded:
+                stack.append((net, True))
+                stack.extend((input_net, False) for input_net in inputs if input_net not in memo)
+                continue
+            memo[net] = frozenset().union(*(memo[input_net] for input_net in inputs))
+    return memo
 
 
 def database_name(name):
@@ -501,6 +523,14 @@ def build_patch(args):
 
     # sinks whose cone changed: inputs of kept registers and macros, and output ports
     sinks = []
+    # a sink that reads a new leaf has changed, even where the patterns never show it (a
+    # register read at one address of 1,024)
+    sink_nets_old = [net for name in old.cells if old.kind(name) in ("register", "macro", "clock gate")
+                     for _, net in inputs_of(old, name)] + list(old.outputs)
+    sink_nets_new = [net for name in new.cells if new.kind(name) in ("register", "macro", "clock gate")
+                     for _, net in inputs_of(new, name)] + list(new.outputs)
+    old_support = supports(old, sink_nets_old)
+    new_support = supports(new, sink_nets_new)
     kept_sink_nets = []
     for kind in ("clock gate", "macro"):
         old_names = {name for name in old.cells if old.kind(name) == kind}
@@ -513,14 +543,15 @@ def build_patch(args):
             continue
         old_pins = old.cells[name][1]
         for pin, net in inputs_of(new, name):
-            if value_of(old_hash, old_pins[pin]) != value_of(new_hash, net):
+            if value_of(old_hash, old_pins[pin]) != value_of(new_hash, net) \
+                    or new_support[net] - old_support[old_pins[pin]]:
                 if pin in ("CLK", "clk0", "clk1"):
                     raise PatchError(f"{name} changes its clock; the tree is frozen")
                 sinks.append((name, pin, net, old_pins[pin]))
             else:
                 kept_sink_nets.append(old_pins[pin])
     for bit in sorted(new.outputs):
-        if old_hash[bit] != new_hash[bit]:
+        if old_hash[bit] != new_hash[bit] or new_support[bit] - old_support[bit]:
             sinks.append((None, bit, bit, bit))
         else:
             kept_sink_nets.append(bit)
@@ -663,53 +694,71 @@ def build_patch(args):
         sources[net] = result
         return result
 
-    # A register whose new input is its old input or its own output, chosen by some signal
-    # (a new enable), keeps its old input logic behind a multiplexer. The select is searched
-    # among every signal of both netlists, on the patterns where the two choices differ.
-    candidates = [(value, "old", net) for net, value in old_hash.items() if old.driver.get(net) is not None] \
-        + [(value, "new", net) for net, value in new_hash.items()]
-    select_cache = []
+    # A sink whose new input chooses between its old input and one other signal (its own
+    # output under a new enable, or a new register read at a new address) keeps its old input
+    # logic behind a multiplexer. The select is searched among the signals of both netlists on
+    # the patterns where the two choices differ.
+    old_all_support = supports(old, list(old_hash))
+    new_all_support = supports(new, list(new_hash))
+    candidates = [(value, "old", net, old_all_support[net]) for net, value in old_hash.items()
+                  if old.driver.get(net) is not None] \
+        + [(value, "new", net, new_all_support[net]) for net, value in new_hash.items()]
 
-    def find_select(required, mask):
-        for value, origin, net in select_cache + candidates:
-            if (value ^ required) & mask == 0:
-                if (value, origin, net) not in select_cache:
-                    select_cache.insert(0, (value, origin, net))
+    # the select of a new register must depend only on leaves of the new input, which keeps a
+    # rare signal of some other unit from matching on the few patterns that tell
+    def find_select(required, mask, allowed):
+        for value, origin, net, support in candidates:
+            if (value ^ required) & mask == 0 and (allowed is None or (support <= allowed and value & mask)):
                 return origin, net
         return None
 
-    def hold_source(name, pin, new_net, old_net):
-        if pin != "D" or old.kind(name) != "register" or "Q" not in old.cells[name][1]:
-            return None
+    new_register_outputs = [new.cells[name][1]["Q"] for name in sorted(new_registers - old_registers)
+                            if "Q" in new.cells[name][1]]
+
+    def select_source(name, pin, new_net, old_net):
         if old_net.startswith("const:") or new_net.startswith("const:"):
             return None
+        old_net = through_buffers(old, old_net)
         new_value = new_hash[new_net]
         old_value = old_hash[old_net]
-        hold_value = old_hash[old.cells[name][1]["Q"]]
-        differ = old_value ^ hold_value
-        if (new_value ^ old_value) & ~differ & signatures.mask:
-            return None
-        found = find_select(~(new_value ^ old_value) & signatures.mask, differ)
-        if found is None:
-            return None
-        origin, select_net = found
-        cost = 0 if origin == "old" else needed_cells(select_net)
-        if 1 + cost >= needed_cells(new_net):
-            return None
-        if origin == "old":
-            used_old_nets.append(select_net)
-            select = routed_source(select_net)
-        else:
-            select = source_of(select_net)
-        used_old_nets.extend([old_net, old.cells[name][1]["Q"]])
-        cell = extra_cell("hold", CELL_PREFIX + "mux2_1", {
-            "A0": ("cell", name, "Q"), "A1": routed_source(old_net), "S": select})
-        return ("cell", cell, "X")
+        differ = new_value ^ old_value
+        allowed = new_all_support[new_net]
+        choices = []
+        if name is not None and pin == "D" and old.kind(name) == "register" and "Q" in old.cells[name][1]:
+            choices.append(("hold", old_hash[old.cells[name][1]["Q"]], None, old.cells[name][1]["Q"]))
+        for net in new_register_outputs:
+            if net in allowed:
+                choices.append(("select", new_hash[net], net, None))
+        for label, value, new_choice, old_choice in choices:
+            if differ & (value ^ new_value):
+                continue
+            found = find_select(differ, differ | (value ^ old_value), allowed if label == "select" else None)
+            if found is None:
+                continue
+            origin, select_net = found
+            cost = 0 if origin == "old" else needed_cells(select_net)
+            if 1 + cost >= needed_cells(new_net):
+                continue
+            if origin == "old":
+                used_old_nets.append(select_net)
+                select = routed_source(select_net)
+            else:
+                select = source_of(select_net)
+            used_old_nets.append(old_net)
+            if old_choice is not None:
+                used_old_nets.append(old_choice)
+                choice = ("cell", name, "Q")
+            else:
+                choice = source_of(new_choice)
+            cell = extra_cell(label, CELL_PREFIX + "mux2_1", {
+                "A0": routed_source(old_net), "A1": choice, "S": select})
+            return ("cell", cell, "X")
+        return None
 
     reconnect = []
     ports = []
     for name, pin, new_net, old_net in sinks:
-        source = hold_source(name, pin, new_net, old_net) if name is not None else None
+        source = select_source(name, pin, new_net, old_net)
         if source is None:
             source = source_of(new_net)
         if name is None:
