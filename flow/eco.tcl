@@ -343,8 +343,64 @@ proc neighbours {inst} {
 foreach inst $new_cells {
   set links([$inst getName]) [neighbours $inst]
 }
+
+# a new flip-flop goes among the registers of its own unit on the same clock (a new copy of a
+# threshold beside the old one), so that it stays in their band and on their leaves
+proc clock_key {inst} {
+  set driver [clock_driver $inst]
+  if {$driver eq ""} {
+    return ""
+  }
+  set name [$driver getName]
+  if {[string match *sdlclkp* [[$driver getMaster] getName]]} {
+    regsub {_[0-9]+$} $name {} name
+    return $name
+  }
+  return [clock_source [[$inst findITerm CLK] getNet]]
+}
+proc clock_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^sky130_fd_sc_hd__sdf} [[$inst getMaster] getName]] && ![info exists is_new([$inst getName])]} {
+    set unit [join [lrange [split [$inst getName] .] 0 end-1] .]
+    lappend unit_registers($unit,[clock_key $inst]) $inst
+  }
+}
+set fixed_targets {}
+foreach {inst clock} $new_flops {
+  lassign $clock kind name
+  set key $name
+  set unit [join [lrange [split [$inst getName] .] 0 end-1] .]
+  if {![info exists unit_registers($unit,$key)]} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach other $unit_registers($unit,$key) {
+    lassign [centre $other] ox oy
+    set x [expr {$x + $ox}]
+    set y [expr {$y + $oy}]
+  }
+  set count [llength $unit_registers($unit,$key)]
+  set target([$inst getName]) [list [expr {$x / $count}] [expr {$y / $count}]]
+  set fixed_target([$inst getName]) 1
+}
+
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $new_cells {
+    if {[info exists fixed_target([$inst getName])]} {
+      continue
+    }
     set x 0
     set y 0
     set count 0
@@ -434,15 +490,6 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
 # the leaf of a new flip-flop is that of the nearest register on the same clock: a copy of its
 # clock gate, or an ungated leaf of its port
-proc clock_driver {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
 proc on_clock {inst clock} {
   lassign $clock kind name
   set driver [clock_driver $inst]
@@ -777,18 +824,58 @@ puts $report "route:    [llength $changed] cells added or changed, [llength $nei
   $new_nets new nets, $rerouted nets routed again"
 route_changes ${prefix}_drt.log ${prefix}_drt_violations.rpt ${prefix}_blocked_cells.txt
 
-# antenna diodes take fill sites like the other new cells, since the filled rows leave the
-# legalizer no free site
-rename legalize_cells legalize_in_free_sites
-proc legalize_cells {block cells} {
-  foreach inst $cells {
-    lassign [centre $inst] x y
-    take_fill $block $inst $x $y
-    set is_new([$inst getName]) 1
+# antennas on the new routes. repair_antennas legalizes its diodes itself and stops where the
+# rows are filled (DPL-0036), so each net over the ratio gets one diode beside the pin that
+# the checker names, on a fill site like the other new cells
+proc antenna_diodes {block file} {
+  global antenna_diode is_new new_cells
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set master [[ord::get_db] findMaster $antenna_diode]
+  set nets {}
+  set net ""
+  foreach line $lines {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      set net [$block findNet $net_name]
+      set placed 0
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> cell pin] && $net ne "" && $net ne "NULL" && !$placed} {
+      set inst [$block findInst $cell]
+      if {$inst eq "NULL"} {
+        error "$file names $cell, which is not in the design"
+      }
+      set diode [odb::dbInst_create $block $master "ANTENNA_${::eco}_[llength $new_cells]"]
+      [$diode findITerm DIODE] connect $net
+      lassign [centre $inst] x y
+      take_fill $block $diode $x $y
+      set is_new([$diode getName]) 1
+      lappend new_cells $diode
+      lappend nets $net
+      set placed 1
+    }
   }
-  check_new_placement ${::prefix}_placement_diodes.log
+  return [lsort -unique $nets]
 }
-set antennas [antenna_rounds $block $antenna_rounds $prefix $blocked $report]
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set violations [check_antennas -report_file ${prefix}_antennas_$round.txt]
+  puts $report "antennas: round $round, $violations nets over the ratio"
+  if {$violations == 0} {
+    break
+  }
+  global_route -start_incremental
+  set diode_nets [antenna_diodes $block ${prefix}_antennas_$round.txt]
+  foreach net $diode_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  clear_cell_wires $blocked
+  global_route -end_incremental
+  global_connect
+  puts $report "antennas: round $round, diodes on [llength $diode_nets] nets"
+  route_changes ${prefix}_drt_antennas_$round.log ${prefix}_drt_violations.rpt ${prefix}_blocked_cells.txt
+}
+set antennas [check_antennas -report_file ${prefix}_antennas_final.txt]
 puts $report "antennas: $antennas nets over the ratio at the end"
 
 # change against the base

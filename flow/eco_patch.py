@@ -563,7 +563,9 @@ def build_patch(args):
     used = set(new_hash.values())
     pairs = {}
     paired_old = set()
-    work = [(new_net, old_net) for _, _, new_net, old_net in sinks]
+    # pairing stays off: an old gate with other loads whose function only the patterns judged
+    # unused changed those loads too (an AHB write multiplexer put on the read path)
+    work = []
     while work:
         new_net, old_net = work.pop()
         if new_net.startswith("const:") or old_net.startswith("const:"):
@@ -656,8 +658,10 @@ def build_patch(args):
             return result
         # a signal that reads constant under every pattern is built from its cone, since a rare
         # event (a wide compare) cannot be told from a tie
-        if value in old_by_hash and value not in (0, signatures.mask):
-            old_net = old_by_hash[value][0][1]
+        old_matches = [old_net for _, old_net in old_by_hash.get(value, [])
+                       if old_all_support[old_net] == new_all_support[net]]
+        if old_matches and value not in (0, signatures.mask):
+            old_net = old_matches[0]
             result = routed_source(old_net)
             used_old_nets.append(old_net)
             driver = new.driver.get(net)
@@ -667,8 +671,10 @@ def build_patch(args):
             return result
         # the complement of an old signal takes one inverter
         inverse = ~value & signatures.mask
-        if inverse in old_by_hash and value not in (0, signatures.mask) and needed_cells(net) > 1:
-            old_net = old_by_hash[inverse][0][1]
+        inverse_matches = [old_net for _, old_net in old_by_hash.get(inverse, [])
+                           if old_all_support[old_net] == new_all_support[net]]
+        if inverse_matches and value not in (0, signatures.mask) and needed_cells(net) > 1:
+            old_net = inverse_matches[0]
             used_old_nets.append(old_net)
             name = extra_cell("inverter", CELL_PREFIX + "inv_1", {"A": routed_source(old_net)})
             result = ("cell", name, "Y")

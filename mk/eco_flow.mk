@@ -10,6 +10,10 @@ ECO2_RTL_PATCH ?= eco/eco2_rtl.patch
 # the routed base; left empty, an existing build/flow/final.odb is taken as it is
 ECO_BASE_STAMP ?= $(FINISH)
 
+# the detailed router's result depends on its thread count, so the count is fixed
+ECO_THREADS := 4
+ECO_OPENROAD := openroad -exit -no_init -threads $(ECO_THREADS)
+
 eco_run = mkdir -p $(2)/logs $(2)/reports $(2)/stamps && rm -f $(2)/stamps/$(1).* && \
   { $(3) > $(2)/logs/$(1).log 2>&1 || { tail -40 $(2)/logs/$(1).log; exit 1; }; } && \
   echo $(4) > $(2)/stamps/$(1).$(4)
@@ -50,14 +54,14 @@ $$($(1)_PATCH): | $$($(1)_SYNTH)
 # the patch on the routed database, repair and the router over what changed; a run that stops
 # on a pin without an access point names its cell, and the next of up to five runs routes that
 # cell's nets again too
-$(1)_ROUTE_KEY := $$(call key,$$(ECO_SCRIPTS),$$(ROUTE_THREADS) $$($(1)_PATCH_KEY))
+$(1)_ROUTE_KEY := $$(call key,$$(ECO_SCRIPTS),$$(ECO_THREADS) $$($(1)_PATCH_KEY))
 $(1)_ROUTE := $$($(1)_STAMPS)/route.$$($(1)_ROUTE_KEY)
 $$($(1)_ROUTE): | $$($(1)_PATCH)
 	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/route.* $$($(1)_FLOW)/reports/$(1)_blocked_cells.txt
 	for attempt in 1 2 3 4 5; do \
 	  ECO_NAME=$(1) BASE_DB=$(2)/final.odb SPEF_DIR=$(2)/spef PATCH=$$($(1)_FLOW)/patch.tcl \
 	    ECO_DB=$$($(1)_FLOW)/route.odb FUNC_SDC=$$(FUNC_SDC) REPORT_DIR=$$($(1)_FLOW)/reports \
-	    openroad -exit -no_init -threads $$(ROUTE_THREADS) flow/eco.tcl > $$($(1)_FLOW)/logs/route.log 2>&1 && break; \
+	    $$(ECO_OPENROAD) flow/eco.tcl > $$($(1)_FLOW)/logs/route.log 2>&1 && break; \
 	  tail -40 $$($(1)_FLOW)/logs/route.log; \
 	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/route.log && [ $$$$attempt -lt 5 ] || exit 1; \
 	  cp $$($(1)_FLOW)/logs/route.log $$($(1)_FLOW)/logs/route_$$$$attempt.log; \
@@ -70,13 +74,13 @@ $(1)_FILL := $$($(1)_STAMPS)/fill.$$($(1)_FILL_KEY)
 $$($(1)_FILL): | $$($(1)_ROUTE)
 	$$(call eco_run,fill,$$($(1)_FLOW),ROUTE_DB=$$($(1)_FLOW)/route.odb FILL_DB=$$($(1)_FLOW)/fill.odb \
 	  DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_drt_violations.rpt REPORT_DIR=$$($(1)_FLOW)/reports \
-	  openroad -exit -no_init -threads $$(ROUTE_THREADS) flow/fill.tcl,$$($(1)_FILL_KEY))
+	  $$(ECO_OPENROAD) flow/fill.tcl,$$($(1)_FILL_KEY))
 
 $(1)_FINISH_KEY := $$(call key,flow/finish.tcl $$(CHECKS) flow/config.tcl,$$($(1)_FILL_KEY))
 $(1)_FINISH := $$($(1)_STAMPS)/finish.$$($(1)_FINISH_KEY)
 $$($(1)_FINISH): | $$($(1)_FILL)
 	$$(call eco_run,finish,$$($(1)_FLOW),ROUTE_DB=$$($(1)_FLOW)/fill.odb FLOW_DIR=$$($(1)_FLOW) \
-	  REPORT_DIR=$$($(1)_FLOW)/reports QT_QPA_PLATFORM=offscreen $$(OPENROAD) flow/finish.tcl,$$($(1)_FINISH_KEY))
+	  REPORT_DIR=$$($(1)_FLOW)/reports QT_QPA_PLATFORM=offscreen $$(ECO_OPENROAD) flow/finish.tcl,$$($(1)_FINISH_KEY))
 
 $(1)_GDS_KEY := $$(call key,flow/gds.py,$$($(1)_FINISH_KEY))
 $(1)_GDS := $$($(1)_STAMPS)/gds.$$($(1)_GDS_KEY)
@@ -93,14 +97,14 @@ $(1)_SPEF_KEY := $$(call key,flow/extract.tcl flow/config.tcl,$$($(1)_FINISH_KEY
 $(1)_SPEF := $$(foreach corner,$$(CORNERS),$$($(1)_STAMPS)/spef_$$(corner).$$($(1)_SPEF_KEY))
 $$($(1)_STAMPS)/spef_%.$$($(1)_SPEF_KEY): | $$($(1)_FINISH)
 	$$(call eco_run,spef_$$*,$$($(1)_FLOW),CORNER=$$* FINAL_DB=$$($(1)_FLOW)/final.odb \
-	  SPEF=$$($(1)_FLOW)/spef/$$*.spef $$(OPENROAD) flow/extract.tcl,$$($(1)_SPEF_KEY))
+	  SPEF=$$($(1)_FLOW)/spef/$$*.spef $$(ECO_OPENROAD) flow/extract.tcl,$$($(1)_SPEF_KEY))
 
 # slack by corner on the extracted wires, and the whitespace left beside the units
 $(1)_REPORT_KEY := $$(call key,flow/final_report.tcl,$$($(1)_SPEF_KEY))
 $(1)_REPORT := $$($(1)_STAMPS)/report.$$($(1)_REPORT_KEY)
 $$($(1)_REPORT): | $$($(1)_SPEF)
 	$$(call eco_run,report,$$($(1)_FLOW),FINAL_DB=$$($(1)_FLOW)/final.odb SPEF_DIR=$$($(1)_FLOW)/spef \
-	  FUNC_SDC=$$(FUNC_SDC) REPORT_DIR=$$($(1)_FLOW)/reports $$(OPENROAD) flow/final_report.tcl,$$($(1)_REPORT_KEY))
+	  FUNC_SDC=$$(FUNC_SDC) REPORT_DIR=$$($(1)_FLOW)/reports $$(ECO_OPENROAD) flow/final_report.tcl,$$($(1)_REPORT_KEY))
 
 $(1)-synth: $$($(1)_SYNTH)
 $(1)-patch: $$($(1)_PATCH)
