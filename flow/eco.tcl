@@ -153,13 +153,37 @@ proc hold_entry {iterm} {
     set iterm [$driver findITerm A]
   }
 }
+# the copies that the clock tree made of a gate (name_N) follow the gate
+proc gate_copies {block inst pin} {
+  set copies {}
+  set old [[$inst findITerm $pin] getNet]
+  if {$old eq "NULL"} {
+    return {}
+  }
+  set name [$inst getName]
+  set length [string length $name]
+  foreach iterm [$old getITerms] {
+    set other [$iterm getInst]
+    set other_name [$other getName]
+    if {[[$iterm getMTerm] getName] eq $pin && [string range $other_name 0 $length] eq "${name}_"
+        && [string is digit -strict [string range $other_name [expr {$length + 1}] end]]} {
+      lappend copies $iterm
+    }
+  }
+  return $copies
+}
 set reconnected 0
 foreach entry $patch_reconnections {
   lassign $entry name pin source
-  set iterm [hold_entry [[find_cell $block $name] findITerm $pin]]
+  set inst [find_cell $block $name]
+  set copies [gate_copies $block $inst $pin]
+  set iterm [hold_entry [$inst findITerm $pin]]
   set net [source_net $block $source $iterm]
   if {$net ne ""} {
     connect_pin $iterm $net
+    foreach copy $copies {
+      connect_pin $copy $net
+    }
   }
   incr reconnected
 }
@@ -393,6 +417,38 @@ foreach {inst clock} $new_flops {
   }
   set count [llength $unit_registers($unit,$key)]
   set target([$inst getName]) [list [expr {$x / $count}] [expr {$y / $count}]]
+  set fixed_target([$inst getName]) 1
+}
+
+# a multiplexer or inverter put in front of an old sink goes beside that sink: placed at the
+# centre of its connections, the multiplexers of a counter sat between the bands and their
+# nets crossed the memory row through full channels, where the router left shorts (run of
+# the first patch)
+foreach inst $new_cells {
+  if {![regexp "^${eco}_(hold|select|inverter)_" [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal] && ![info exists is_new([[$other getInst] getName])]} {
+          lappend loads [$other getInst]
+        }
+      }
+    }
+  }
+  if {$loads eq {}} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach other $loads {
+    lassign [centre $other] ox oy
+    set x [expr {$x + $ox}]
+    set y [expr {$y + $oy}]
+  }
+  set target([$inst getName]) [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
   set fixed_target([$inst getName]) 1
 }
 
