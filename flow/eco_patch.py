@@ -559,13 +559,13 @@ def build_patch(args):
     # Gates behind a changed sink are paired with the old gates in the same place of its cone,
     # walking back from the sink. A paired old gate is kept and only its changed inputs are
     # reconnected, so logic that merely lies downstream of a change is not built anew. An old
-    # gate is paired only when the new netlist no longer needs its own function.
+    # gate stays paired only while every load it has is a paired gate or a changed sink: with
+    # the patterns alone to judge that its old function was unused, one AHB write multiplexer
+    # was put on the read path and its register lost its input.
     used = set(new_hash.values())
     pairs = {}
     paired_old = set()
-    # pairing stays off: an old gate with other loads whose function only the patterns judged
-    # unused changed those loads too (an AHB write multiplexer put on the read path)
-    work = []
+    work = [(new_net, old_net) for _, _, new_net, old_net in sinks]
     while work:
         new_net, old_net = work.pop()
         if new_net.startswith("const:") or old_net.startswith("const:"):
@@ -599,6 +599,25 @@ def build_patch(args):
         old_pins = old.cells[old_name][1]
         for pin, net in inputs_of(new, new_name):
             work.append((net, old_pins[pin]))
+
+    changed_sinks = {(name, pin) for name, pin, _, _ in sinks if name is not None}
+    changed_ports = {pin for name, pin, _, _ in sinks if name is None}
+    while True:
+        unpaired = []
+        for new_name, (old_name, _) in pairs.items():
+            for _, net in outputs_of(old, old_name):
+                loads = old.loads.get(net, [])
+                ok = all((old.kind(load) == "gate" and load in paired_old) or (load, pin) in changed_sinks
+                         for load, pin in loads)
+                if net in old.outputs and net not in changed_ports:
+                    ok = False
+                if not ok:
+                    unpaired.append(new_name)
+                    break
+        if not unpaired:
+            break
+        for new_name in unpaired:
+            paired_old.discard(pairs.pop(new_name)[0])
 
     created = {}
     reused = set()
