@@ -420,10 +420,8 @@ foreach {inst clock} $new_flops {
   set fixed_target([$inst getName]) 1
 }
 
-# a multiplexer or inverter put in front of an old sink goes beside that sink: placed at the
-# centre of its connections, the multiplexers of a counter sat between the bands and their
-# nets crossed the memory row through full channels, where the router left shorts (run of
-# the first patch)
+# a multiplexer or inverter put in front of an old sink goes beside that sink, since only its
+# select comes from elsewhere
 foreach inst $new_cells {
   if {![regexp "^${eco}_(hold|select|inverter)_" [$inst getName]]} {
     continue
