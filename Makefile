@@ -327,5 +327,6 @@ scan-shift-selftest: $(SCAN)/place.v
 # hand-off set of a revision
 include mk/handoff.mk
 
-# patched sources of the ECO revisions
+# patched sources of the ECO revisions, and the ECO stages on the routed database
 include mk/eco_source.mk
+include mk/eco_flow.mk
