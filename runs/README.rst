@@ -45,8 +45,11 @@ run  change                      stage reached   WNS (ns)  TNS (ns)  hold    ove
      root at the port, second    (make signoff,  (sign-    (sign-    (sign-  iter.)    +0                2,583,784
      repair round on extracted   PASS)           off)      off)      off)
      wires
+14   run 13's flow, pending and  sign-off        +0.106    0         +0.122  0 (12     0      41,257     die
+     record updated              (make signoff,  (sign-    (sign-    (sign-  iter.)    +0                2,583,784
+                                 PASS, no stop)  off)      off)      off)
 ===  ==========================  ==============  ========  ========  ======  ========  =====  =========  ===========
 
 Cells are placed cells without tap, fill or decap cells (run 07: 1,189 of them
-antenna diodes). For runs 06, 07, 12 and 13, DRC is the deck's count, and the second
+antenna diodes). For runs 06, 07 and 12 to 14, DRC is the deck's count, and the second
 figure the router markers that sign-off's checker found.
