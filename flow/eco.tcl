@@ -29,6 +29,18 @@ record_design $block
 foreach inst [$block getInsts] {
   set location_before([$inst getName]) [$inst getLocation]
 }
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
 set report [open $report_dir/$eco.txt w]
 fconfigure $report -buffering line
 
@@ -706,15 +718,17 @@ proc take_fill {block inst tx ty} {
             incr added -1
           }
           set x [expr {$end - $width}]
-          set cost [expr {$dy + abs($x + $width / 2 - $tx) + $added * round(40 * $dbu) - $holes * round(20 * $dbu)}]
+          # every fill piece added counts against the change's cell budget
+          set cost [expr {$dy + abs($x + $width / 2 - $tx) + $added * round(100 * $dbu) - $holes * round(20 * $dbu)}]
           if {$best eq {} || $cost < [lindex $best 0]} {
-            set best [list $cost $y $first $last $x $leftover $keeps_first]
+            set best [list $cost $y $first $last $x $leftover $keeps_first $added]
           }
           break
         }
       }
     }
-    if {$best ne {}} {
+    # a span that needs new fill beside it is taken only if none that needs none lies within 80 um
+    if {$best ne {} && ([lindex $best 7] == 0 || $radius >= 80)} {
       break
     }
   }
@@ -769,6 +783,66 @@ foreach inst [lsort -command by_width $new_cells] {
   take_fill $block $inst $tx $ty
   set placed_width([$inst getName]) [[$inst getMaster] getWidth]
 }
+
+# a new load of an old signal takes the copy of it nearest to its place. The placement
+# buffers carry a long signal across the memory row, so a new load beside its far end
+# would otherwise reopen the routed net at the driver and cross the row a second time
+proc buffered_copies {net depth} {
+  set copies [list $net]
+  if {$depth == 0} {
+    return $copies
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && [llength [$output getBTerms]] == 0} {
+        lappend copies {*}[buffered_copies $output [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $copies
+}
+proc pin_distance {net x y skip} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getName] in $skip} {
+      continue
+    }
+    lassign [centre [$iterm getInst]] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+set copies_taken 0
+foreach inst $new_cells {
+  lassign [centre $inst] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
+        || [[$iterm getMTerm] getName] eq "CLK" || ![info exists pins_before([$net getName])]} {
+      continue
+    }
+    set skip [list [$inst getName]]
+    set best $net
+    set best_distance [pin_distance $net $x $y $skip]
+    foreach copy [lrange [buffered_copies $net 4] 1 end] {
+      set distance [pin_distance $copy $x $y $skip]
+      if {$distance ne "" && ($best_distance eq "" || $distance < $best_distance)} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      connect_pin $iterm $best
+      incr copies_taken
+    }
+  }
+}
+puts $report "copies:   $copies_taken new pins moved to the buffered copy of their signal nearest to them"
 
 # ties from the nearest tie cell of the value
 foreach entry $tie_loads {
@@ -863,19 +937,41 @@ foreach inst [changed_cells $block] {
 set blocked [blocked_cells $block ${prefix}_blocked_cells.txt]
 global_route -start_incremental
 set new_nets [renew_new_nets $block]
-set neighbours [row_neighbours $block $changed]
+# only flip-flops that abut a changed cell: one within a site or two, with fill between,
+# had all its nets routed again, clock leaves, resets and crossing signals among them, and
+# those long nets left the shorts beside the central metric stores
+set neighbours {}
+foreach flop [row_neighbours $block $changed] {
+  set box [$flop getBBox]
+  foreach inst $changed {
+    set other [$inst getBBox]
+    if {[$other yMin] == [$box yMin] && ([$other xMax] == [$box xMin] || [$other xMin] == [$box xMax])} {
+      lappend neighbours $flop
+      break
+    }
+  }
+}
 set rerouted [clear_cell_wires [concat $changed $blocked $neighbours]]
+
+# an old net is routed again only if its pins changed; one that a new pin reached and then
+# left for a nearer copy keeps its wires
+set kept 0
 foreach name [lsort -unique $touched_nets] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
   }
+  if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} {
+    incr kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
 global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
 global_connect
-puts $report "route:    [llength $changed] cells added or changed, [llength $neighbours] flip-flops beside them,\
-  $new_nets new nets, $rerouted nets routed again"
+puts $report "route:    [llength $changed] cells added or changed, [llength $neighbours] flip-flops abutting them,\
+  $new_nets new nets, $rerouted nets routed again, $kept touched nets kept with their pins unchanged"
 route_changes ${prefix}_drt.log ${prefix}_drt_violations.rpt ${prefix}_blocked_cells.txt
 
 # antennas on the new routes. repair_antennas legalizes its diodes itself and stops where the

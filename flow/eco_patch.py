@@ -556,6 +556,111 @@ def build_patch(args):
         else:
             kept_sink_nets.append(bit)
 
+    # A sink whose new input chooses between its old input and one other signal (its own
+    # output under a new enable, or a new register read at a new address) keeps its old input
+    # logic behind a multiplexer. The select is searched among the signals of both netlists on
+    # the patterns where the two choices differ.
+    old_all_support = supports(old, list(old_hash))
+    new_all_support = supports(new, list(new_hash))
+    candidates = [(value, "old", net, old_all_support[net]) for net, value in old_hash.items()
+                  if old.driver.get(net) is not None] \
+        + [(value, "new", net, new_all_support[net]) for net, value in new_hash.items()]
+
+    # the select of a new register must depend only on leaves of the new input, which keeps a
+    # rare signal of some other unit from matching on the few patterns that tell
+    def find_select(required, mask, allowed):
+        for value, origin, net, support in candidates:
+            if origin == "old" and old_cone(net) & paired_old:
+                continue
+            if (value ^ required) & mask == 0 and (allowed is None or (support <= allowed and value & mask)):
+                return origin, net
+        return None
+
+    def old_cone(net):
+        """Gates of the old netlist behind a net, up to registers, macros and ports."""
+        seen = set()
+        stack = [net]
+        while stack:
+            driver = old.driver.get(stack.pop())
+            if driver is None or driver[0] == "port" or driver[0] in seen or old.kind(driver[0]) != "gate":
+                continue
+            seen.add(driver[0])
+            stack.extend(net for _, net in inputs_of(old, driver[0]) if not net.startswith("const:"))
+        return seen
+
+    def cone_cells(nets, limit=256):
+        """Gates of the new netlist behind these nets that the old one has no match for."""
+        seen = set()
+        stack = list(nets)
+        while stack and len(seen) < limit:
+            net = stack.pop()
+            if net.startswith("const:"):
+                continue
+            value = new_hash[net]
+            if value in old_by_hash and value not in (0, signatures.mask):
+                continue
+            driver = new.driver.get(net)
+            if driver is None or driver[0] == "port" or new.kind(driver[0]) != "gate" or driver[0] in seen:
+                continue
+            name = driver[0]
+            if family_of(new.cells[name][0]) in BUFFER_FAMILIES:
+                stack.append(new.cells[name][1]["A"])
+                continue
+            seen.add(name)
+            stack.extend(net for _, net in inputs_of(new, name))
+        return len(seen)
+
+    # A register of several bits that now holds its value under a new condition (a counter
+    # whose increment gains a term) takes one hold multiplexer a bit on a single select, where
+    # that costs fewer cells than the new logic of all its bits. The select must serve every
+    # bit at once, so the bits whose choices differ most often decide it, and it may depend only
+    # on leaves of the new inputs.
+    groups = defaultdict(list)
+    for name, pin, new_net, old_net in sinks:
+        if name is not None and pin == "D" and old.kind(name) == "register" and "Q" in old.cells[name][1] \
+                and not old_net.startswith("const:") and not new_net.startswith("const:"):
+            groups[re.sub(r"\[[0-9]+\]\$[^.]*$", "", name)].append((name, new_net, old_net))
+    hold_plan = {}
+    held_selects = set()
+    paired_old = set()
+    for stem, members in sorted(groups.items()):
+        if len(members) < 2:
+            continue
+        to_hold = 0
+        to_old = 0
+        allowed = set()
+        feasible = True
+        for name, new_net, old_net in members:
+            old_value = old_hash[through_buffers(old, old_net)]
+            new_value = new_hash[new_net]
+            hold_value = old_hash[old.cells[name][1]["Q"]]
+            differ = new_value ^ old_value
+            if differ & (hold_value ^ new_value):
+                feasible = False
+                break
+            to_hold |= differ
+            to_old |= (hold_value ^ old_value) & ~differ
+            allowed |= new_all_support[new_net]
+        if not feasible or to_hold & to_old or not to_hold:
+            continue
+        mask = to_hold | to_old
+        found = find_select(to_hold, mask, allowed)
+        hold_on = 1
+        if found is None:
+            found = find_select(to_old, mask, allowed)
+            hold_on = 0
+        if found is None:
+            continue
+        origin, select_net = found
+        select_cost = 0 if origin == "old" else cone_cells([select_net])
+        if len(members) + select_cost >= cone_cells([new_net for _, new_net, _ in members]):
+            continue
+        for name, _, old_net in members:
+            hold_plan[name] = (origin, select_net, hold_on)
+            held_selects |= old_cone(through_buffers(old, old_net))
+        if origin == "old":
+            held_selects |= old_cone(select_net)
+
     # Gates behind a changed sink are paired with the old gates in the same place of its cone,
     # walking back from the sink. A paired old gate is kept and only its changed inputs are
     # reconnected, so logic that merely lies downstream of a change is not built anew. An old
@@ -564,8 +669,7 @@ def build_patch(args):
     # was put on the read path and its register lost its input.
     used = set(new_hash.values())
     pairs = {}
-    paired_old = set()
-    work = [(new_net, old_net) for _, _, new_net, old_net in sinks]
+    work = [(new_net, old_net) for name, pin, new_net, old_net in sinks if not (name in hold_plan and pin == "D")]
     while work:
         new_net, old_net = work.pop()
         if new_net.startswith("const:") or old_net.startswith("const:"):
@@ -580,7 +684,9 @@ def build_patch(args):
             continue
         new_name, new_pin = new_driver
         old_name, old_pin = old_driver
-        if new_name in pairs or old_name in paired_old:
+        # the old input and the select of a hold multiplexer keep their function, so no gate
+        # of their cones is paired
+        if new_name in pairs or old_name in paired_old or old_name in held_selects:
             continue
         if new.kind(new_name) != "gate" or old.kind(old_name) != "gate":
             continue
@@ -641,9 +747,9 @@ def build_patch(args):
         return name
 
     def needed_cells(net, limit=64):
-        """New cells that source_of would create for a net, up to a limit."""
+        """New cells that source_of would create for a net or a list of nets, up to a limit."""
         seen = set()
-        stack = [net]
+        stack = list(net) if isinstance(net, list) else [net]
         while stack and len(seen) < limit:
             net = stack.pop()
             if net.startswith("const:") or net in sources:
@@ -719,24 +825,6 @@ def build_patch(args):
         sources[net] = result
         return result
 
-    # A sink whose new input chooses between its old input and one other signal (its own
-    # output under a new enable, or a new register read at a new address) keeps its old input
-    # logic behind a multiplexer. The select is searched among the signals of both netlists on
-    # the patterns where the two choices differ.
-    old_all_support = supports(old, list(old_hash))
-    new_all_support = supports(new, list(new_hash))
-    candidates = [(value, "old", net, old_all_support[net]) for net, value in old_hash.items()
-                  if old.driver.get(net) is not None] \
-        + [(value, "new", net, new_all_support[net]) for net, value in new_hash.items()]
-
-    # the select of a new register must depend only on leaves of the new input, which keeps a
-    # rare signal of some other unit from matching on the few patterns that tell
-    def find_select(required, mask, allowed):
-        for value, origin, net, support in candidates:
-            if (value ^ required) & mask == 0 and (allowed is None or (support <= allowed and value & mask)):
-                return origin, net
-        return None
-
     new_register_outputs = [new.cells[name][1]["Q"] for name in sorted(new_registers - old_registers)
                             if "Q" in new.cells[name][1]]
 
@@ -780,10 +868,28 @@ def build_patch(args):
             return ("cell", cell, "X")
         return None
 
+    def hold_source(name, old_net):
+        origin, select_net, hold_on = hold_plan[name]
+        if origin == "old":
+            used_old_nets.append(select_net)
+            select = routed_source(select_net)
+        else:
+            select = source_of(select_net)
+        used_old_nets.append(through_buffers(old, old_net))
+        used_old_nets.append(old.cells[name][1]["Q"])
+        previous = routed_source(through_buffers(old, old_net))
+        held = ("cell", name, "Q")
+        pins = {"A0": previous, "A1": held} if hold_on else {"A0": held, "A1": previous}
+        pins["S"] = select
+        return ("cell", extra_cell("hold", CELL_PREFIX + "mux2_1", pins), "X")
+
     reconnect = []
     ports = []
     for name, pin, new_net, old_net in sinks:
-        source = select_source(name, pin, new_net, old_net)
+        if name in hold_plan and pin == "D":
+            source = hold_source(name, old_net)
+        else:
+            source = select_source(name, pin, new_net, old_net)
         if source is None:
             source = source_of(new_net)
         if name is None:

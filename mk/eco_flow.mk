@@ -11,7 +11,7 @@ ECO2_RTL_PATCH ?= eco/eco2_rtl.patch
 ECO_BASE_STAMP ?= $(FINISH)
 
 # the detailed router's result depends on its thread count, so the count is fixed
-ECO_THREADS := 4
+ECO_THREADS := 6
 ECO_OPENROAD := openroad -exit -no_init -threads $(ECO_THREADS)
 
 eco_run = mkdir -p $(2)/logs $(2)/reports $(2)/stamps && rm -f $(2)/stamps/$(1).* && \
