@@ -102,6 +102,12 @@ proc source_net {block source iterm} {
   error "unknown source $source"
 }
 
+# the global router takes its nets and pins as they stand when the incremental session opens,
+# and routes again only what changes after that. Opened after the patch, it kept the old
+# guides of every old net that the patch gave new pins, and the detailed router laid a hold
+# select of 12 new loads straight across a metric store (218 markers)
+global_route -start_incremental
+
 # patch
 source $::env(PATCH)
 set new_cells {}
@@ -935,7 +941,6 @@ foreach inst [changed_cells $block] {
   }
 }
 set blocked [blocked_cells $block ${prefix}_blocked_cells.txt]
-global_route -start_incremental
 set new_nets [renew_new_nets $block]
 # only flip-flops that abut a changed cell: one within a site or two, with fill between,
 # had all its nets routed again, clock leaves, resets and crossing signals among them, and
