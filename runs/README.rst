@@ -45,8 +45,13 @@ run  change                      stage reached   WNS (ns)  TNS (ns)  hold    ove
      root at the port, second    (make signoff,  (sign-    (sign-    (sign-  iter.)    +0                2,583,784
      repair round on extracted   PASS)           off)      off)      off)
      wires
+14   ECO 1 on run 13: hold       sign-off        +0.080    0         +0.009  not read  18     41,487     die
+     multiplexers on one select  (FAIL, one      (sign-    (sign-    (sign-            +218              2,583,784
+     per counter, buffered       misrouted net)  off)      off)      off,
+     copies for new loads                                            tt)
 ===  ==========================  ==============  ========  ========  ======  ========  =====  =========  ===========
 
 Cells are placed cells without tap, fill or decap cells (run 07: 1,189 of them
 antenna diodes). For runs 06, 07, 12 and 13, DRC is the deck's count, and the second
-figure the router markers that sign-off's checker found.
+figure the router markers that sign-off's checker found. For run 14 the second figure
+is the ECO router's own count.
