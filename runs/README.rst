@@ -48,8 +48,13 @@ run  change                      stage reached   WNS (ns)  TNS (ns)  hold    ove
 14   run 13's flow, pending and  sign-off        +0.106    0         +0.122  0 (12     0      41,257     die
      record updated              (make signoff,  (sign-    (sign-    (sign-  iter.)    +0                2,583,784
                                  PASS, no stop)  off)      off)      off)
+15   ECO 1 on run 13: hold       sign-off        +0.080    0         +0.009  not read  18     41,487     die
+     multiplexers on one select  (FAIL, one      (sign-    (sign-    (sign-            +218              2,583,784
+     per counter, buffered       misrouted net)  off)      off)      off,
+     copies for new loads                                            tt)
 ===  ==========================  ==============  ========  ========  ======  ========  =====  =========  ===========
 
 Cells are placed cells without tap, fill or decap cells (run 07: 1,189 of them
-antenna diodes). For runs 06, 07 and 12 to 14, DRC is the deck's count, and the second
-figure the router markers that sign-off's checker found.
+antenna diodes). For runs 06, 07 and 12 to 15, DRC is the deck's count, and the second
+figure the router markers that sign-off's checker found; for run 15 it is the ECO
+router's own count.
