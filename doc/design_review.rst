@@ -421,7 +421,8 @@ revisions' plan, read against the requirements alone.
        registers. The cluster size is a rule of the base tree's construction,
        not a limit of the leaf; the clock report's budgets and sign-off's clock
        pin slew judge the result.
-     - The clock report and sign-off on each ECO database (not yet run).
+     - Run 15 (ECO 1): not yet passed. The shadow registers' leaf took six
+       new sinks and reached 392 ps of clock pin slew at tt against 150 ps.
    * - R11-2
      - The plan's cell figures are net deltas of a full synthesis, which remaps
        unchanged modules (408 cells in ECO 2's detectors), so a patch that took
@@ -432,7 +433,8 @@ revisions' plan, read against the requirements alone.
        through its routed instance. Only the changed cones are built. The
        routed figures (cells added, moved, removed, resized) come from sign-
        off's frozen check.
-     - The ECO runs' frozen figures and goals (not yet run).
+     - Run 15 (ECO 1): 199 patch cells, 201 added by sign-off's frozen
+       figures, goals passed; ECO 2 not yet run.
    * - R11-3
      - ECO 2 counts occupancy in whole slots of 18 words from a group's
        opening, where the requirement says words held: at a threshold of 40 a
