@@ -267,10 +267,12 @@ ci-flow: | $(GLOBAL_PLACE)
 ci:
 	bash scripts/ci_checks.sh
 
-# the whole sign-off from a clean checkout: layout, hand-off views, the command and the
-# project's own scripts
-signoff: gds route_report
+# the whole sign-off from a clean checkout: the base layout and the two ECO revisions on it,
+# hand-off views of the base and of the delivered ECO revision, the command and the
+# project's own scripts on each revision
+signoff: gds route_report eco1 eco2
 	$(MAKE) handoff
+	$(MAKE) handoff FLOW=build/eco2/flow
 	bash scripts/signoff_checks.sh
 
 clean:
@@ -330,3 +332,12 @@ include mk/handoff.mk
 # patched sources of the ECO revisions, and the ECO stages on the routed database
 include mk/eco_source.mk
 include mk/eco_flow.mk
+
+# worst paths of the reliability buffers' read port, for a revision's run record
+read-paths:
+	FINAL_DB=$(FLOW)/final.odb SPEF_DIR=$(FLOW)/spef FUNC_SDC=$(FUNC_SDC) READ_PATHS=$(FLOW)/reports/read_paths.txt \
+	  openroad -exit -no_init -threads 4 scripts/read_paths.tcl > $(FLOW)/logs/read_paths.log 2>&1 || \
+	  { tail -20 $(FLOW)/logs/read_paths.log; exit 1; }
+	cat $(FLOW)/reports/read_paths.txt
+
+.PHONY: read-paths

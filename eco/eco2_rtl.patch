@@ -82,12 +82,14 @@ diff -ruN eco1/rtl/prml_arbiter.sv eco2/rtl/prml_arbiter.sv
    input  logic [NUM_TRACKS-1:0][17:0] word,
    output logic [NUM_TRACKS-1:0]       word_take,
  
-@@ -18,6 +19,13 @@
+@@ -18,6 +19,15 @@
    logic [1:0] candidate;
    logic       found;
  
 +  logic [NUM_TRACKS-1:0] urgent;
-+  logic [NUM_TRACKS-1:0] eligible;
++  // kept as a net of its own, so that the change joins the old arbiter logic where it
++  // read word_valid
++  (* keep *) logic [NUM_TRACKS-1:0] eligible;
 +
 +  // tracks above the threshold first, then all tracks
 +  assign urgent   = word_valid & above;
@@ -96,7 +98,7 @@ diff -ruN eco1/rtl/prml_arbiter.sv eco2/rtl/prml_arbiter.sv
    // first track with a word, counting upward from the one after the last grant
    always_comb begin
      found       = 1'b0;
-@@ -28,7 +36,7 @@
+@@ -28,7 +38,7 @@
        end else begin
          candidate = 2'(int'(last_q) + offset);
        end

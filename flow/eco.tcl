@@ -4,6 +4,72 @@ source flow/corners.tcl
 source flow/incremental.tcl
 
 suppress_message STA 1140
+
+# extracted wires of the nets that a change left as they were. Each corner's SPEF is copied
+# without the entries of the nets named, and those nets, whose pins changed, get wires
+# estimated from placement: read_spef would otherwise leave their new pins without parasitics.
+# Returns the number of entries dropped from each SPEF
+proc read_base_parasitics {corners spef_dir nets scratch} {
+  file mkdir $scratch
+  foreach name $nets {
+    set drop([string map {\\ {}} $name]) 1
+  }
+  set dropped ""
+  foreach corner $corners {
+    set input [open $spef_dir/$corner.spef]
+    set output [open $scratch/$corner.spef w]
+    set section header
+    set skipping 0
+    set count 0
+    set names 0
+    array unset drop_id
+    while {[gets $input line] >= 0} {
+      if {$section eq "header"} {
+        if {$line eq "*NAME_MAP"} {
+          set section names
+        }
+      } elseif {$section eq "names"} {
+        if {[regexp {^\*([0-9]+) (\S+)$} $line -> id name]} {
+          incr names
+          if {[info exists drop([string map {\\ {}} $name])]} {
+            set drop_id($id) 1
+          }
+        } elseif {$line ne ""} {
+          set section body
+        }
+      }
+      if {$section eq "body" && [regexp {^\*D_NET \*([0-9]+) } $line -> id]} {
+        set skipping [info exists drop_id($id)]
+        incr count $skipping
+      }
+      if {!$skipping} {
+        puts $output $line
+      } elseif {$line eq "*END"} {
+        set skipping 0
+      }
+    }
+    close $input
+    close $output
+    if {$names == 0 || $section ne "body"} {
+      error "$spef_dir/$corner.spef has no name map or no nets"
+    }
+    read_spef -corner $corner $scratch/$corner.spef
+    if {$dropped ne "" && $count != $dropped} {
+      error "the SPEF files of the corners hold different nets: $count dropped at $corner, $dropped before"
+    }
+    set dropped $count
+  }
+  foreach name $nets {
+    set net [sta::find_net $name]
+    if {$net eq "" || $net eq "NULL"} {
+      error "net $name is not in the timing graph"
+    }
+    est::estimate_parasitic_net $net
+  }
+  sta::delays_invalid
+  return $dropped
+}
+
 set repair_corners {slow typical fast}
 read_corners $repair_corners
 read_db $::env(BASE_DB)
@@ -468,33 +534,37 @@ foreach inst $new_cells {
   set fixed_target([$inst getName]) 1
 }
 
-for {set round 0} {$round < 30} {incr round} {
-  foreach inst $new_cells {
-    if {[info exists fixed_target([$inst getName])]} {
-      continue
-    }
-    set x 0
-    set y 0
-    set count 0
-    foreach other $links([$inst getName]) {
-      set other_name [$other getName]
-      if {[info exists is_new($other_name)]} {
-        if {![info exists target($other_name)]} {
-          continue
-        }
-        lassign $target($other_name) ox oy
-      } else {
-        lassign [centre $other] ox oy
+proc average_targets {} {
+  global new_cells fixed_target target links is_new
+  for {set round 0} {$round < 30} {incr round} {
+    foreach inst $new_cells {
+      if {[info exists fixed_target([$inst getName])]} {
+        continue
       }
-      set x [expr {$x + $ox}]
-      set y [expr {$y + $oy}]
-      incr count
-    }
-    if {$count > 0} {
-      set target([$inst getName]) [list [expr {$x / $count}] [expr {$y / $count}]]
+      set x 0
+      set y 0
+      set count 0
+      foreach other $links([$inst getName]) {
+        set other_name [$other getName]
+        if {[info exists is_new($other_name)]} {
+          if {![info exists target($other_name)]} {
+            continue
+          }
+          lassign $target($other_name) ox oy
+        } else {
+          lassign [centre $other] ox oy
+        }
+        set x [expr {$x + $ox}]
+        set y [expr {$y + $oy}]
+        incr count
+      }
+      if {$count > 0} {
+        set target([$inst getName]) [list [expr {$x / $count}] [expr {$y / $count}]]
+      }
     }
   }
 }
+average_targets
 foreach inst $new_cells {
   if {![info exists target([$inst getName])]} {
     error "new cell [$inst getName] connects to nothing placed"
@@ -530,11 +600,12 @@ proc scan_next {net} {
   return $result
 }
 proc trace_chains {block} {
-  global scan_chain_count chain_of chain_length
+  global scan_chain_count chain_of chain_length chain_ends
   array unset chain_of
   for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
+    set chain_ends($chain) {}
     while {1} {
       set next [scan_next $net]
       if {[llength $next] != 1} {
@@ -548,6 +619,11 @@ proc trace_chains {block} {
         break
       }
       set chain_of([$item getName]) $chain
+      if {$length == 0} {
+        set chain_ends($chain) [list [$item getName] [$item getName]]
+      } else {
+        lset chain_ends($chain) 1 [$item getName]
+      }
       incr length
       set net [[$item findITerm Q] getNet]
     }
@@ -560,8 +636,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lappend lengths_before $chain_length($chain)
 }
 
-# the leaf of a new flip-flop is that of the nearest register on the same clock: a copy of its
-# clock gate, or an ungated leaf of its port
+# the leaf of a new flip-flop is that of a register near it on the same clock: a copy of its
+# clock gate, or an ungated leaf of its port. Among the leaves of the registers within reach
+# each new sink costs 60 um, so that new flip-flops of one unit spread over its leaves (six
+# on one leaf took its slew to 392 ps). The flip-flop then goes beside that leaf's sinks,
+# so that the leaf's wire grows little
 proc on_clock {inst clock} {
   lassign $clock kind name
   set driver [clock_driver $inst]
@@ -581,23 +660,59 @@ proc on_clock {inst clock} {
   }
   return [expr {[clock_source [[$inst findITerm CLK] getNet]] eq $name}]
 }
-set scan_enable_net ""
-set stitched 0
-foreach {inst clock} $new_flops {
-  lassign $target([$inst getName]) tx ty
+proc registers_by_distance {flops clock x y} {
   set nearest {}
   foreach flop $flops {
     if {[on_clock $flop $clock]} {
       lassign [centre $flop] fx fy
-      lappend nearest [list [expr {abs($fx - $tx) + abs($fy - $ty)}] $flop]
+      lappend nearest [list [expr {abs($fx - $x) + abs($fy - $y)}] $flop]
     }
   }
+  return [lsort -integer -index 0 $nearest]
+}
+set scan_enable_net ""
+set stitched 0
+set leaf_penalty [expr {round(60 * $dbu)}]
+set leaf_report {}
+foreach {inst clock} $new_flops {
+  lassign $target([$inst getName]) tx ty
+  set nearest [registers_by_distance $flops $clock $tx $ty]
   if {$nearest eq {}} {
     error "no register on clock $clock for [$inst getName]"
   }
-  set nearest [lsort -integer -index 0 $nearest]
-  set leaf [lindex $nearest 0 1]
-  connect_pin [$inst findITerm CLK] [[$leaf findITerm CLK] getNet]
+  set reach [expr {[lindex $nearest 0 0] * 2 + round(60 * $dbu)}]
+  set best {}
+  foreach entry $nearest {
+    lassign $entry distance flop
+    if {$distance > $reach} {
+      break
+    }
+    set leaf [[$flop findITerm CLK] getNet]
+    set added [expr {[info exists new_sinks([$leaf getName])] ? $new_sinks([$leaf getName]) : 0}]
+    set cost [expr {$distance + $added * $leaf_penalty}]
+    if {$best eq {} || $cost < [lindex $best 0]} {
+      set best [list $cost $leaf]
+    }
+  }
+  set leaf [lindex $best 1]
+  connect_pin [$inst findITerm CLK] $leaf
+  incr new_sinks([$leaf getName])
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$leaf getITerms] {
+    set sink [$iterm getInst]
+    if {[$iterm isInputSignal] && ![info exists is_new([$sink getName])]} {
+      lassign [centre $sink] sx sy
+      set x [expr {$x + $sx}]
+      set y [expr {$y + $sy}]
+      incr count
+    }
+  }
+  set target([$inst getName]) [list [expr {$x / $count}] [expr {$y / $count}]]
+  set fixed_target([$inst getName]) 1
+  lassign $target([$inst getName]) tx ty
+  set nearest [registers_by_distance $flops $clock $tx $ty]
 
   # the chain with the fewest flip-flops among those passing close by; a second stage of a
   # synchronizer keeps its first stage just ahead of it
@@ -633,6 +748,19 @@ set lengths_after {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lappend lengths_after $chain_length($chain)
 }
+set leaf_counts {}
+foreach name [lsort [array names new_sinks]] {
+  lappend leaf_counts $new_sinks($name)
+}
+# the chains as the scan shift test reads them, in the placement stage's format
+set chains [open $report_dir/scan_chains.txt w]
+puts $chains [format "%-7s %7s  %-60s %s" chain length first last]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  puts $chains [format "%-7s %7d  %-60s %s" $chain $chain_length($chain) {*}$chain_ends($chain)]
+}
+close $chains
+puts $report "leaves:   [llength $leaf_counts] leaves take the new flip-flops, [join [lsort -integer -decreasing $leaf_counts] { }] each"
+average_targets
 puts $report "scan:     $stitched flip-flops stitched; chain lengths [join $lengths_before { }] before,\
   [join $lengths_after { }] after"
 
@@ -792,7 +920,8 @@ foreach inst [lsort -command by_width $new_cells] {
 
 # a new load of an old signal takes the copy of it nearest to its place. The placement
 # buffers carry a long signal across the memory row, so a new load beside its far end
-# would otherwise reopen the routed net at the driver and cross the row a second time
+# would otherwise reopen the routed net at the driver and cross the row a second time. Only
+# old pins count: the other new loads of the net would always make the driver's copy nearest
 proc buffered_copies {net depth} {
   set copies [list $net]
   if {$depth == 0} {
@@ -809,10 +938,11 @@ proc buffered_copies {net depth} {
   }
   return $copies
 }
-proc pin_distance {net x y skip} {
+proc pin_distance {net x y} {
+  global is_new
   set best ""
   foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getName] in $skip} {
+    if {[info exists is_new([[$iterm getInst] getName])]} {
       continue
     }
     lassign [centre [$iterm getInst]] px py
@@ -832,11 +962,10 @@ foreach inst $new_cells {
         || [[$iterm getMTerm] getName] eq "CLK" || ![info exists pins_before([$net getName])]} {
       continue
     }
-    set skip [list [$inst getName]]
     set best $net
-    set best_distance [pin_distance $net $x $y $skip]
+    set best_distance [pin_distance $net $x $y]
     foreach copy [lrange [buffered_copies $net 4] 1 end] {
-      set distance [pin_distance $copy $x $y $skip]
+      set distance [pin_distance $copy $x $y]
       if {$distance ne "" && ($best_distance eq "" || $distance < $best_distance)} {
         set best $copy
         set best_distance $distance
@@ -875,41 +1004,180 @@ set padding_misses [check_new_placement ${prefix}_placement.log]
 puts $report "places:   [llength $new_cells] cells on $fill_removed fill cells and [llength $holes] sites of removed cells,\
   $fill_resized fill cells made smaller, $fill_added added; $padding_misses base cells fail the padding check"
 
-# timing on the extracted wires, the new nets estimated from placement
-estimate_parasitics -placement
-foreach corner $repair_corners {
-  read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
+# a net of the patch whose farthest load lies over 300 um from its driver gets a buf_8 beside
+# the driver, which then drives every load. Left to repair_design, a weak driver of such a net
+# got a string of buffers along the wire (four buf_6 on one net of 1,000 um), where one strong
+# driver meets the slew limit
+set driver_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set drive_count 0
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lassign [centre $inst] dx dy
+    set reach 0
+    set loads {}
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} {
+        lassign [centre [$other getInst]] lx ly
+        set reach [expr {max($reach, abs($lx - $dx) + abs($ly - $dy))}]
+        lappend loads $other
+      }
+    }
+    if {$reach <= round(300 * $dbu)} {
+      continue
+    }
+    set name "${eco}_drive_[incr drive_count]"
+    set buffer [odb::dbInst_create $block $driver_master $name]
+    set driven [odb::dbNet_create $block $name]
+    foreach load $loads {
+      connect_pin $load $driven
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+    $buffer setLocation [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]
+    $buffer setPlacementStatus PLACED
+  }
 }
+global_connect
+puts $report "drivers:  $drive_count nets of the patch longer than 300 um driven by a buf_8 beside their driver"
+
+# timing on the extracted wires of the base. A net whose pins changed keeps none of them:
+# read_spef left the new pins of such a net, and every new net, without parasitics, so that
+# a 346 fF load went unseen and unrepaired. Their entries are dropped from the SPEF and their
+# wires estimated from placement
+set changed_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net])} {
+    lappend changed_nets $name
+    set is_changed_net($name) 1
+  }
+}
+estimate_parasitics -placement
+set dropped [read_base_parasitics $repair_corners $::env(SPEF_DIR) $changed_nets $report_dir/${eco}_spef]
 proc electrical_misses {} {
   return "[sta::max_slew_violation_count] over slew, [sta::max_capacitance_violation_count] over capacitance"
 }
-puts $report "patched:  [corner_slacks $repair_corners]; [electrical_misses]"
+puts $report "patched:  [corner_slacks $repair_corners]; [electrical_misses]; [llength $changed_nets] nets with\
+  changed pins estimated from placement, $dropped of them dropped from the extracted wires"
 
-# repair with every base cell held; the repair cells take fill sites too
+# repair_design on the changed nets alone: every other net is held, so that the base's own
+# nets stay as extracted. A base cell that drives a changed net may be sized up, and keeps its
+# place where the fill beside it gives the room
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![info exists is_changed_net([$net getName])]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+repair_design
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+puts $report "design:   [corner_slacks $repair_corners]; [electrical_misses]"
+
+# timing repair with every base cell held
 set held {}
 foreach inst [$block getInsts] {
-  if {![info exists is_new([$inst getName])] && ![[$inst getMaster] isFiller]} {
+  if {![info exists is_new([$inst getName])] && [info exists master_before([$inst getName])]
+      && $master_before([$inst getName]) eq [[$inst getMaster] getName] && ![[$inst getMaster] isFiller]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
 }
-# repair_design is left out: it takes up the base's own slew misses and stops on the held cells
-# (RSZ-3006)
-set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+
+# a base cell made wider grows into the fill on its right, or else moves to a span of its
+# new width; a repair cell takes fill sites like the patch's cells
+proc grow_in_place {inst old_width} {
+  global fill_rows site_width fill_master fill_removed fill_added row_orient eco
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set start [expr {[$box xMin] + $old_width}]
+  set need [expr {[$box xMin] + [[$inst getMaster] getWidth]}]
+  if {![info exists fill_rows($y)]} {
+    return 0
+  }
+  set fills $fill_rows($y)
+  set count [llength $fills]
+  set first [lsearch -exact -integer -index 0 $fills $start]
+  if {$first < 0} {
+    return 0
+  }
+  set end $start
+  set last -1
+  for {set index $first} {$index < $count} {incr index} {
+    lassign [lindex $fills $index] x1 x2
+    if {$x1 != $end} {
+      break
+    }
+    set end $x2
+    set last $index
+    if {$end >= $need} {
+      break
+    }
+  }
+  if {$last < 0 || $end < $need} {
+    return 0
+  }
+  set leftover [expr {($end - $need) / $site_width}]
+  # no routed cell may abut the grown cell
+  set next [expr {$last + 1}]
+  if {$leftover == 0 && ($next >= $count || [lindex $fills $next 0] != $end || [lindex $fills $next 2] eq "")} {
+    return 0
+  }
+  for {set index $first} {$index <= $last} {incr index} {
+    set fill [lindex $fills $index 2]
+    if {$fill ne ""} {
+      odb::dbInst_destroy $fill
+      incr fill_removed
+    }
+  }
+  set kept {}
+  set position $need
+  foreach size [fill_pieces $leftover] {
+    set piece [odb::dbInst_create [ord::get_db_block] $fill_master($size) "FILLER_${eco}_[incr fill_added]"]
+    $piece setOrient $row_orient($y)
+    $piece setLocation $position $y
+    $piece setPlacementStatus PLACED
+    set after [expr {$position + $size * $site_width}]
+    lappend kept [list $position $after $piece]
+    set position $after
+  }
+  set fill_rows($y) [concat [lrange $fills 0 [expr {$first - 1}]] $kept [lrange $fills [expr {$last + 1}] end]]
+  return 1
+}
 set repaired {}
+set grown 0
+set base_moved 0
 foreach inst [changed_cells $block] {
   set name [$inst getName]
-  if {[info exists is_new($name)] || [string match *__fill_* [[$inst getMaster] getName]]} {
+  set master [$inst getMaster]
+  if {[info exists is_new($name)] || [$master isFiller]} {
     continue
   }
-  lappend repaired $inst
-}
-foreach inst $repaired {
+  if {[info exists master_before($name)]} {
+    set old_width [[[ord::get_db] findMaster $master_before($name)] getWidth]
+    if {[$master getWidth] <= $old_width || [grow_in_place $inst $old_width]} {
+      incr grown
+      continue
+    }
+    incr base_moved
+  } else {
+    lappend repaired $inst
+  }
   lassign [centre $inst] tx ty
   take_fill $block $inst $tx $ty
-  set is_new([$inst getName]) 1
+  set is_new($name) 1
   lappend new_cells $inst
 }
 
@@ -924,12 +1192,10 @@ foreach inst $new_cells {
     incr moved_new
   }
 }
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
 check_new_placement ${prefix}_placement_repair.log
 puts $report "repaired: [corner_slacks $repair_corners]; [electrical_misses]; [llength $repaired] repair cells,\
-  $moved_new new cells made wider and placed again"
+  $grown base cells sized in place, $base_moved moved to room of their new size, $moved_new new cells made wider\
+  and placed again"
 
 # wires of every net whose pins changed, of every net on a new or changed cell, on a flip-flop
 # beside one, and on a cell that an earlier run of this stage found a pin without an access

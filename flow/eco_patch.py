@@ -2,6 +2,7 @@
 """Netlist patch that turns the routed database of one revision into the next."""
 
 import argparse
+import copy
 import random
 import re
 import sys
@@ -319,8 +320,9 @@ class Signatures:
             self.compiled[key] = (names, compile(body, f"{master}/{pin}", "eval"))
         return self.compiled[key]
 
-    def values(self, netlist):
-        memo = {}
+    def values(self, netlist, fixed=None):
+        """Values of every net; a net in fixed takes the value given, like a leaf."""
+        memo = dict(fixed or {})
 
         def leaf_key(net):
             if net.startswith("const:"):
@@ -377,9 +379,9 @@ class Signatures:
         return memo
 
 
-def supports(netlist, nets):
-    """Leaves that each net depends on, through gates."""
-    memo = {}
+def supports(netlist, nets, fixed=None):
+    """Leaves that each net depends on, through gates; a net in fixed has the leaves given."""
+    memo = dict(fixed or {})
     for start in nets:
         stack = [(start, False)]
         while stack:
@@ -403,6 +405,28 @@ def supports(netlist, nets):
                 continue
             memo[net] = frozenset().union(*(memo[input_net] for input_net in inputs))
     return memo
+
+
+def gate_enable(netlist, name):
+    """Enable of the clock gate that clocks a register directly, or None."""
+    clock = netlist.cells[name][1].get("CLK")
+    driver = netlist.driver.get(clock) if clock else None
+    if driver is None or driver[0] == "port" or netlist.kind(driver[0]) != "clock gate":
+        return None
+    return netlist.cells[driver[0]][1].get("GATE")
+
+
+def netlist_readers(netlist, net, prefix, trail=()):
+    """Functional pins of the cells named under prefix that read a net, directly or through
+    buffers; scan inputs are left alone, since a chain passes through whatever it stitched."""
+    readers = []
+    for cell, pin in netlist.loads.get(net, []):
+        master, pins = netlist.cells[cell]
+        if family_of(master) in BUFFER_FAMILIES and cell not in trail:
+            readers += netlist_readers(netlist, pins["X"], prefix, trail + (cell,))
+        elif cell.startswith(prefix) and pin not in ("SCD", "SCE"):
+            readers.append((cell, pin))
+    return readers
 
 
 def database_name(name):
@@ -450,6 +474,44 @@ def build_patch(args):
     signatures = Signatures()
     old_hash = signatures.values(old)
     new_hash = signatures.values(new)
+
+    # A cut is a kept net of the new netlist that takes the place of an unchanged signal at its
+    # readers in the cut's own module. The old netlist is hashed as if those readers read the
+    # cut net already, so that the old logic beyond them matches the new and stays; the routed
+    # readers are reconnected to the cut net, which is built like any new signal
+    cuts = {}
+    for text in args.cut or []:
+        net, _, standin = text.partition("=")
+        for name in (net, standin):
+            if new.driver.get(name) is None:
+                raise PatchError(f"cut {text}: {name} is not a driven net of the new netlist")
+        cuts[net] = standin
+    cut_support = {}
+    if cuts:
+        old_plain_hash = old_hash
+        old_plain_support = supports(old, list(old_hash))
+        new_plain_support = supports(new, list(cuts) + list(cuts.values()))
+        cut_old = copy.copy(old)
+        cut_old.cells = dict(old.cells)
+        fixed = {}
+        for net, standin in sorted(cuts.items()):
+            matches = sorted((family_of(old.cells[old.driver[old_net][0]][0]) in BUFFER_FAMILIES, old_net)
+                             for old_net, value in old_plain_hash.items()
+                             if value == new_hash[standin] and old.driver.get(old_net) is not None
+                             and old.driver[old_net][0] != "port"
+                             and old_plain_support[old_net] == new_plain_support[standin])
+            if not matches:
+                raise PatchError(f"cut {net}: {standin} has no counterpart in the old netlist")
+            readers = netlist_readers(old, matches[0][1], net.rsplit(".", 1)[0] + ".")
+            if not readers:
+                raise PatchError(f"cut {net}: {matches[0][1]} has no reader in the module of the cut")
+            for cell, pin in readers:
+                master, pins = cut_old.cells[cell]
+                cut_old.cells[cell] = (master, dict(pins, **{pin: f"cut:{net}"}))
+            fixed[f"cut:{net}"] = new_hash[net]
+            cut_support[f"cut:{net}"] = new_plain_support[net]
+        old_hash = signatures.values(cut_old, fixed)
+        old = cut_old
 
     # old nets by hash, root drivers ahead of buffers
     old_by_hash = defaultdict(list)
@@ -500,6 +562,19 @@ def build_patch(args):
             return routed_source(pins["A"], trail + (name,))
         raise PatchError(f"cell {name} of the old netlist is missing from the routed database")
 
+    def maybe_source(net):
+        try:
+            return routed_source(net)
+        except PatchError:
+            return None
+
+    def routed_known(net):
+        return maybe_source(net) is not None
+
+    # signals that some routed cell carries
+    routed_values = {value for value, entries in old_by_hash.items()
+                     if any(routed_known(net) for _, net in entries)}
+
     def value_of(netlist_hash, net):
         if net.startswith("const:"):
             return signatures.constant(net[6:])
@@ -529,7 +604,7 @@ def build_patch(args):
                      for _, net in inputs_of(old, name)] + list(old.outputs)
     sink_nets_new = [net for name in new.cells if new.kind(name) in ("register", "macro", "clock gate")
                      for _, net in inputs_of(new, name)] + list(new.outputs)
-    old_support = supports(old, sink_nets_old)
+    old_support = supports(old, sink_nets_old, cut_support)
     new_support = supports(new, sink_nets_new)
     kept_sink_nets = []
     for kind in ("clock gate", "macro"):
@@ -545,6 +620,15 @@ def build_patch(args):
         for pin, net in inputs_of(new, name):
             if value_of(old_hash, old_pins[pin]) != value_of(new_hash, net) \
                     or new_support[net] - old_support[old_pins[pin]]:
+                # a register behind a clock gate takes D only while the gate is open, and
+                # synthesis may shape D freely while it is shut
+                enables = (gate_enable(old, name), gate_enable(new, name))
+                if pin == "D" and None not in enables \
+                        and value_of(old_hash, enables[0]) == value_of(new_hash, enables[1]) \
+                        and not (value_of(old_hash, old_pins[pin]) ^ value_of(new_hash, net)) \
+                        & value_of(new_hash, enables[1]):
+                    kept_sink_nets.append(old_pins[pin])
+                    continue
                 if pin in ("CLK", "clk0", "clk1"):
                     raise PatchError(f"{name} changes its clock; the tree is frozen")
                 sinks.append((name, pin, net, old_pins[pin]))
@@ -560,10 +644,11 @@ def build_patch(args):
     # output under a new enable, or a new register read at a new address) keeps its old input
     # logic behind a multiplexer. The select is searched among the signals of both netlists on
     # the patterns where the two choices differ.
-    old_all_support = supports(old, list(old_hash))
+    old_all_support = supports(old, list(old_hash), cut_support)
     new_all_support = supports(new, list(new_hash))
+    # an old select must be a signal that the routed database carries
     candidates = [(value, "old", net, old_all_support[net]) for net, value in old_hash.items()
-                  if old.driver.get(net) is not None] \
+                  if old.driver.get(net) is not None and routed_known(net)] \
         + [(value, "new", net, new_all_support[net]) for net, value in new_hash.items()]
 
     # the select of a new register must depend only on leaves of the new input, which keeps a
@@ -597,7 +682,7 @@ def build_patch(args):
             if net.startswith("const:"):
                 continue
             value = new_hash[net]
-            if value in old_by_hash and value not in (0, signatures.mask):
+            if value in routed_values and value not in (0, signatures.mask):
                 continue
             driver = new.driver.get(net)
             if driver is None or driver[0] == "port" or new.kind(driver[0]) != "gate" or driver[0] in seen:
@@ -755,7 +840,7 @@ def build_patch(args):
             if net.startswith("const:") or net in sources:
                 continue
             value = new_hash[net]
-            if value in old_by_hash and value not in (0, signatures.mask):
+            if value in routed_values and value not in (0, signatures.mask):
                 continue
             if new.kind(new.driver[net][0]) == "tie":
                 continue
@@ -784,7 +869,10 @@ def build_patch(args):
         # a signal that reads constant under every pattern is built from its cone, since a rare
         # event (a wide compare) cannot be told from a tie
         old_matches = [old_net for _, old_net in old_by_hash.get(value, [])
-                       if old_all_support[old_net] == new_all_support[net]]
+                       if old_all_support[old_net] == new_all_support[net] and net not in cuts]
+        # an old gate that the routed database does not hold (the revision before built the
+        # signal another way) is built again like a new one
+        old_matches = [old_net for old_net in old_matches if routed_known(old_net)]
         if old_matches and value not in (0, signatures.mask):
             old_net = old_matches[0]
             result = routed_source(old_net)
@@ -797,7 +885,8 @@ def build_patch(args):
         # the complement of an old signal takes one inverter
         inverse = ~value & signatures.mask
         inverse_matches = [old_net for _, old_net in old_by_hash.get(inverse, [])
-                           if old_all_support[old_net] == new_all_support[net]]
+                           if old_all_support[old_net] == new_all_support[net] and routed_known(old_net)
+                           and net not in cuts]
         if inverse_matches and value not in (0, signatures.mask) and needed_cells(net) > 1:
             old_net = inverse_matches[0]
             used_old_nets.append(old_net)
@@ -832,6 +921,8 @@ def build_patch(args):
         if old_net.startswith("const:") or new_net.startswith("const:"):
             return None
         old_net = through_buffers(old, old_net)
+        if not routed_known(old_net):
+            return None
         new_value = new_hash[new_net]
         old_value = old_hash[old_net]
         differ = new_value ^ old_value
@@ -849,6 +940,8 @@ def build_patch(args):
             if found is None:
                 continue
             origin, select_net = found
+            if origin == "old" and not routed_known(select_net):
+                continue
             cost = 0 if origin == "old" else needed_cells(select_net)
             if 1 + cost >= needed_cells(new_net):
                 continue
@@ -870,6 +963,8 @@ def build_patch(args):
 
     def hold_source(name, old_net):
         origin, select_net, hold_on = hold_plan[name]
+        if not routed_known(through_buffers(old, old_net)) or (origin == "old" and not routed_known(select_net)):
+            return None
         if origin == "old":
             used_old_nets.append(select_net)
             select = routed_source(select_net)
@@ -886,26 +981,41 @@ def build_patch(args):
     reconnect = []
     ports = []
     for name, pin, new_net, old_net in sinks:
+        source = None
         if name in hold_plan and pin == "D":
             source = hold_source(name, old_net)
-        else:
+        if source is None:
             source = select_source(name, pin, new_net, old_net)
         if source is None:
             source = source_of(new_net)
         if name is None:
             ports.append((pin, source))
-        elif source != routed_source(old_net):
+        elif source != maybe_source(old_net):
             reconnect.append((name, pin, source))
     for new_name, (old_name, routed_cell) in sorted(pairs.items()):
         old_pins = old.cells[old_name][1]
         for pin, net in inputs_of(new, new_name):
             source = source_of(net)
-            if old_pins[pin].startswith("const:") or source != routed_source(old_pins[pin]):
+            if old_pins[pin].startswith("const:") or source != maybe_source(old_pins[pin]):
                 reconnect.append((routed_cell, pin, source))
             else:
                 kept_sink_nets.append(old_pins[pin])
     for name in sorted(new_registers - old_registers):
         source_of(new.cells[name][1].get("Q", new.cells[name][1].get("Q_N")))
+
+    # the readers of each cut's signal in the cut's module, through buffers, read the cut net
+    cut_readers = 0
+    for net, standin in sorted(cuts.items()):
+        source = source_of(standin)
+        if source[0] != "cell":
+            raise PatchError(f"cut {net}: {standin} is not driven by a routed cell")
+        readers = netlist_readers(routed, routed.cells[source[1]][1][source[2]], net.rsplit(".", 1)[0] + ".")
+        if not readers:
+            raise PatchError(f"cut {net}: {standin} has no routed reader in the module of the cut")
+        target = source_of(net)
+        for cell, pin in readers:
+            reconnect.append((cell, pin, target))
+        cut_readers += len(readers)
 
     # the new cells' inputs, which may call for further new cells
     resolved = set()
@@ -976,6 +1086,7 @@ def build_patch(args):
         "old": old, "new": new, "created": created, "registers": registers,
         "connections": connections, "reconnect": reconnect, "extra": extra_cells, "ports": ports, "dead": dead,
         "reused": reused, "routed_name": routed_name, "sources": sources, "pairs": pairs,
+        "cut_readers": cut_readers,
     }
 
 
@@ -1039,6 +1150,7 @@ def write_patch(patch, args):
         ("pins of new cells connected", len(patch["connections"])),
         ("pins of old cells reconnected", len(patch["reconnect"])),
         ("output ports reconnected", len(patch["ports"])),
+        ("readers moved to a cut", patch["cut_readers"]),
         ("old gates left dead", len(patch["dead"])),
     ]
     with open(args.report, "w") as out:
@@ -1058,6 +1170,8 @@ def main():
     parser.add_argument("--prefix", required=True, help="prefix of new gate names")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--names", help="routed names of the cells of --new")
+    parser.add_argument("--cut", action="append",
+                        help="NET=SIGNAL: kept net of --new that replaces SIGNAL at the readers in its module")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     try:

@@ -11,16 +11,21 @@ ECO2_RTL_PATCH ?= eco/eco2_rtl.patch
 ECO_BASE_STAMP ?= $(FINISH)
 
 # the detailed router's result depends on its thread count, so the count is fixed
-ECO_THREADS := 6
+ECO_THREADS := 12
 ECO_OPENROAD := openroad -exit -no_init -threads $(ECO_THREADS)
 
 eco_run = mkdir -p $(2)/logs $(2)/reports $(2)/stamps && rm -f $(2)/stamps/$(1).* && \
   { $(3) > $(2)/logs/$(1).log 2>&1 || { tail -40 $(2)/logs/$(1).log; exit 1; }; } && \
   echo $(4) > $(2)/stamps/$(1).$(4)
 
+# ECO 2 joins the old arbiter logic where it read each track's word_valid: the kept net
+# eligible takes its place there (flow/eco_patch.py --cut)
+ECO2_CUTS := $(foreach track,$(shell seq 0 $$(($(NUM_TRACKS) - 1))),\
+  --cut 'u_arbiter.eligible[$(track)]=gen_track[$(track)].u_track.u_out_queue.word_valid')
+
 # $(1) revision, $(2) folder of the revision before, $(3) its synthesized netlist, $(4) its
-# stamp, $(5) its key, $(6) rtl patch, $(7) source folder of the revision before, $(8) cell
-# names of the revision before, from its own patch
+# stamp, $(5) its key, $(6) rtl patch, $(7) source folder of the revision before, $(8) routed
+# names of the cells of the revision before, $(9) further options of the patch generator
 define eco_revision
 $(1)_FLOW := build/$(1)/flow
 $(1)_STAMPS := build/$(1)/flow/stamps
@@ -41,12 +46,12 @@ $$($(1)_SYNTH): | $$($(1)_SOURCE) $$(VIEWS)
 	  NUM_TRACKS=$$(NUM_TRACKS) RTL_FILES="$$($(1)_RTL)" yosys -c flow/synth.tcl,$$($(1)_SYNTH_KEY))
 
 # netlist patch against the revision before
-$(1)_PATCH_KEY := $$(call key,flow/eco_patch.py,$$($(1)_SYNTH_KEY))
+$(1)_PATCH_KEY := $$(call key,flow/eco_patch.py,$$($(1)_SYNTH_KEY) $(9))
 $(1)_PATCH := $$($(1)_STAMPS)/patch.$$($(1)_PATCH_KEY)
 $$($(1)_PATCH): | $$($(1)_SYNTH)
 	$$(call eco_run,patch,$$($(1)_FLOW),$$(PYTHON_EXE) flow/eco_patch.py --old $(3) \
 	  --new $$($(1)_FLOW)/synth/prml.v --routed $(2)/final.v $(if $(8),--old-names $(8)) \
-	  --liberty $$(ECO_LIBERTY) --prefix $(1) --patch $$($(1)_FLOW)/patch.tcl \
+	  --liberty $$(ECO_LIBERTY) --prefix $(1) $(9) --patch $$($(1)_FLOW)/patch.tcl \
 	  --names $$($(1)_FLOW)/patch_names.tsv --report $$($(1)_FLOW)/reports/patch.txt,$$($(1)_PATCH_KEY))
 
 # the patch on the routed database, repair and the router over what changed; a run that stops
@@ -104,6 +109,14 @@ $$($(1)_REPORT): | $$($(1)_SPEF)
 	$$(call eco_run,report,$$($(1)_FLOW),FINAL_DB=$$($(1)_FLOW)/final.odb SPEF_DIR=$$($(1)_FLOW)/spef \
 	  FUNC_SDC=$$(FUNC_SDC) REPORT_DIR=$$($(1)_FLOW)/reports $$(ECO_OPENROAD) flow/final_report.tcl,$$($(1)_REPORT_KEY))
 
+# routed cell of every output of the synthesized netlist, for the revision after this one
+$(1)_NAMES_KEY := $$(call key,flow/eco_names.py flow/eco_patch.py,$$($(1)_FINISH_KEY))
+$(1)_NAMES := $$($(1)_STAMPS)/names.$$($(1)_NAMES_KEY)
+$$($(1)_NAMES): | $$($(1)_FINISH)
+	$$(call eco_run,names,$$($(1)_FLOW),PYTHONPATH=flow $$(PYTHON_EXE) flow/eco_names.py \
+	  --new $$($(1)_FLOW)/synth/prml.v --routed $$($(1)_FLOW)/final.v --names $$($(1)_FLOW)/patch_names.tsv \
+	  --liberty $$(ECO_LIBERTY) --out $$($(1)_FLOW)/routed_names.tsv,$$($(1)_NAMES_KEY))
+
 $(1)-synth: $$($(1)_SYNTH)
 $(1)-patch: $$($(1)_PATCH)
 $(1): $$($(1)_GDS) $$($(1)_REPORT)
@@ -111,10 +124,10 @@ $(1): $$($(1)_GDS) $$($(1)_REPORT)
 endef
 
 $(eval $(call eco_revision,eco1,$(FLOW),$(FLOW)/synth/prml.v,$(ECO_BASE_STAMP),$(FINISH_KEY),$(ECO1_RTL_PATCH),.,))
-$(eval $(call eco_revision,eco2,build/eco1/flow,build/eco1/flow/synth/prml.v,$(eco1_FINISH) $(eco1_SPEF),$(eco1_SPEF_KEY),$(ECO2_RTL_PATCH),build/eco1/src,build/eco1/flow/patch_names.tsv))
+$(eval $(call eco_revision,eco2,build/eco1/flow,build/eco1/flow/synth/prml.v,$(eco1_FINISH) $(eco1_SPEF) $(eco1_NAMES),$(eco1_SPEF_KEY) $(eco1_NAMES_KEY),$(ECO2_RTL_PATCH),build/eco1/src,build/eco1/flow/routed_names.tsv,$(ECO2_CUTS)))
 
-# the patch generator must fail on a netlist line it cannot read, and on a register that the
-# routed database lacks
+# the patch generator must fail on a netlist line it cannot read, on a register that the
+# routed database lacks and on a cut that names no net
 eco-patch-selftest: | $(eco1_SYNTH)
 	mkdir -p build/eco1/selftest
 	sed '0,/^  sky130_fd_sc_hd__nand2_1 /s//  sky130_fd_sc_hd__nand2_1 ( ) /' $(eco1_FLOW)/synth/prml.v \
@@ -131,6 +144,12 @@ eco-patch-selftest: | $(eco1_SYNTH)
 	  > build/eco1/selftest/missing.log 2>&1
 	grep -qF 'register gen_track[0].u_track.track_threshold[0]$$_DFF_P_ is missing from the routed database' \
 	  build/eco1/selftest/missing.log
-	@echo "eco_patch.py failed on an unreadable line and on a register missing from the routed database, as it must"
+	! $(PYTHON_EXE) flow/eco_patch.py --old $(FLOW)/synth/prml.v --new $(eco1_FLOW)/synth/prml.v \
+	  --routed $(FLOW)/final.v --liberty $(ECO_LIBERTY) --prefix eco1 \
+	  --cut 'u_arbiter.no_such_net=gen_track[0].u_track.u_out_queue.word_valid' \
+	  --patch build/eco1/selftest/patch.tcl --report build/eco1/selftest/patch.txt > build/eco1/selftest/cut.log 2>&1
+	grep -qF 'cut u_arbiter.no_such_net=gen_track[0].u_track.u_out_queue.word_valid: u_arbiter.no_such_net is not a driven net' \
+	  build/eco1/selftest/cut.log
+	@echo "eco_patch.py failed on an unreadable line, on a register missing from the routed database and on a cut net that does not exist, as it must"
 
 .PHONY: eco-patch-selftest
