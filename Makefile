@@ -269,10 +269,11 @@ ci:
 
 # the whole sign-off from a clean checkout: the base layout and the two ECO revisions on it,
 # hand-off views of the base and of the delivered ECO revision, the command and the
-# project's own scripts on each revision
-signoff: gds route_report eco1 eco2
+# project's own scripts on each revision. A revision that does not build leaves its steps
+# failed in the tally, and the others are still judged
+signoff: gds route_report eco1
 	$(MAKE) handoff
-	$(MAKE) handoff FLOW=build/eco2/flow
+	-$(MAKE) eco2 && $(MAKE) handoff FLOW=build/eco2/flow
 	bash scripts/signoff_checks.sh
 
 clean:

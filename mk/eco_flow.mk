@@ -12,6 +12,7 @@ ECO_BASE_STAMP ?= $(FINISH)
 
 # the detailed router's result depends on its thread count, so the count is fixed
 ECO_THREADS := 12
+ECO_ANTENNA_ROUNDS := 4
 ECO_OPENROAD := openroad -exit -no_init -threads $(ECO_THREADS)
 
 eco_run = mkdir -p $(2)/logs $(2)/reports $(2)/stamps && rm -f $(2)/stamps/$(1).* && \
@@ -25,7 +26,8 @@ ECO2_CUTS := $(foreach track,$(shell seq 0 $$(($(NUM_TRACKS) - 1))),\
 
 # $(1) revision, $(2) folder of the revision before, $(3) its synthesized netlist, $(4) its
 # stamp, $(5) its key, $(6) rtl patch, $(7) source folder of the revision before, $(8) routed
-# names of the cells of the revision before, $(9) further options of the patch generator
+# names of the cells of the revision before, $(9) further options of the patch generator,
+# $(10) the patches whose new flip-flops the repair round may move
 define eco_revision
 $(1)_FLOW := build/$(1)/flow
 $(1)_STAMPS := build/$(1)/flow/stamps
@@ -71,12 +73,57 @@ $$($(1)_ROUTE): | $$($(1)_PATCH)
 	done
 	echo $$($(1)_ROUTE_KEY) > $$@
 
+# antennas left by the stage's own rounds, repaired with the fill taken out
+$(1)_ANTENNA_KEY := $$(call key,flow/eco_antenna.tcl flow/incremental.tcl $$(CHECKS) flow/config.tcl,$$(ECO_ANTENNA_ROUNDS) $$($(1)_ROUTE_KEY))
+$(1)_ANTENNA := $$($(1)_STAMPS)/antenna.$$($(1)_ANTENNA_KEY)
+$$($(1)_ANTENNA): | $$($(1)_ROUTE)
+	$$(call eco_run,antenna,$$($(1)_FLOW),ECO_NAME=$(1) ROUTE_DB=$$($(1)_FLOW)/route.odb \
+	  ANTENNA_DB=$$($(1)_FLOW)/antenna.odb ANTENNA_ROUNDS=$$(ECO_ANTENNA_ROUNDS) REPORT_DIR=$$($(1)_FLOW)/reports \
+	  ROUTE_DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_drt_violations.rpt $$(ECO_OPENROAD) flow/eco_antenna.tcl,$$($(1)_ANTENNA_KEY))
+
+# a repair round on the extracted wires of the routed change, which also mends net names,
+# port loads and the clock leaves of the new flip-flops of the patches named; without
+# patches named, the antenna stage goes straight to the fill
+ifneq ($(10),)
+$(1)_ANTENNA_SPEF_KEY := $$(call key,flow/extract.tcl flow/config.tcl,$$($(1)_ANTENNA_KEY))
+$(1)_ANTENNA_SPEF := $$(foreach corner,$$(CORNERS),$$($(1)_STAMPS)/antenna_spef_$$(corner).$$($(1)_ANTENNA_SPEF_KEY))
+$$($(1)_STAMPS)/antenna_spef_%.$$($(1)_ANTENNA_SPEF_KEY): | $$($(1)_ANTENNA)
+	$$(call eco_run,antenna_spef_$$*,$$($(1)_FLOW),CORNER=$$* FINAL_DB=$$($(1)_FLOW)/antenna.odb \
+	  SPEF=$$($(1)_FLOW)/antenna_spef/$$*.spef $$(ECO_OPENROAD) flow/extract.tcl,$$($(1)_ANTENNA_SPEF_KEY))
+
+$(1)_REPAIR_KEY := $$(call key,flow/eco_repair.tcl flow/incremental.tcl flow/corners.tcl $$(CHECKS) flow/config.tcl \
+  $$(CONSTRAINTS),$$(ECO_ANTENNA_ROUNDS) $(10) $$($(1)_ANTENNA_SPEF_KEY))
+$(1)_REPAIR := $$($(1)_STAMPS)/repair.$$($(1)_REPAIR_KEY)
+# as in the ECO stage, a run that stops on a pin without an access point names its cell,
+# and the next of up to five runs routes that cell's nets again too
+$$($(1)_REPAIR): | $$($(1)_ANTENNA_SPEF)
+	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/repair.* $$($(1)_FLOW)/reports/$(1)_repair_blocked_cells.txt
+	for attempt in 1 2 3 4 5; do \
+	  ECO_NAME=$(1) ANTENNA_DB=$$($(1)_FLOW)/antenna.odb SPEF_DIR=$$($(1)_FLOW)/antenna_spef PATCH="$(10)" \
+	    REPAIR_DB=$$($(1)_FLOW)/repair.odb FUNC_SDC=$$(FUNC_SDC) ANTENNA_ROUNDS=$$(ECO_ANTENNA_ROUNDS) \
+	    REPORT_DIR=$$($(1)_FLOW)/reports $$(ECO_OPENROAD) flow/eco_repair.tcl > $$($(1)_FLOW)/logs/repair.log 2>&1 && break; \
+	  tail -40 $$($(1)_FLOW)/logs/repair.log; \
+	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/repair.log && [ $$$$attempt -lt 5 ] || exit 1; \
+	  cp $$($(1)_FLOW)/logs/repair.log $$($(1)_FLOW)/logs/repair_$$$$attempt.log; \
+	done
+	echo $$($(1)_REPAIR_KEY) > $$@
+$(1)_FILL_INPUT_KEY := $$($(1)_REPAIR_KEY)
+$(1)_FILL_INPUT := $$($(1)_REPAIR)
+$(1)_FILL_DB := repair.odb
+$(1)_FILL_DRT := $(1)_repair_drt_violations.rpt
+else
+$(1)_FILL_INPUT_KEY := $$($(1)_ANTENNA_KEY)
+$(1)_FILL_INPUT := $$($(1)_ANTENNA)
+$(1)_FILL_DB := antenna.odb
+$(1)_FILL_DRT := $(1)_antenna_repair_drt_violations.rpt
+endif
+
 # fill, final database, gds and parasitics as in the base
-$(1)_FILL_KEY := $$(call key,flow/fill.tcl $$(CHECKS) flow/config.tcl,$$($(1)_ROUTE_KEY))
+$(1)_FILL_KEY := $$(call key,flow/fill.tcl $$(CHECKS) flow/config.tcl,$$($(1)_FILL_INPUT_KEY))
 $(1)_FILL := $$($(1)_STAMPS)/fill.$$($(1)_FILL_KEY)
-$$($(1)_FILL): | $$($(1)_ROUTE)
-	$$(call eco_run,fill,$$($(1)_FLOW),ROUTE_DB=$$($(1)_FLOW)/route.odb FILL_DB=$$($(1)_FLOW)/fill.odb \
-	  DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_drt_violations.rpt REPORT_DIR=$$($(1)_FLOW)/reports \
+$$($(1)_FILL): | $$($(1)_FILL_INPUT)
+	$$(call eco_run,fill,$$($(1)_FLOW),ROUTE_DB=$$($(1)_FLOW)/$$($(1)_FILL_DB) FILL_DB=$$($(1)_FLOW)/fill.odb \
+	  DRT_REPORT=$$($(1)_FLOW)/reports/$$($(1)_FILL_DRT) REPORT_DIR=$$($(1)_FLOW)/reports \
 	  $$(ECO_OPENROAD) flow/fill.tcl,$$($(1)_FILL_KEY))
 
 $(1)_FINISH_KEY := $$(call key,flow/finish.tcl $$(CHECKS) flow/config.tcl,$$($(1)_FILL_KEY))
@@ -123,8 +170,8 @@ $(1): $$($(1)_GDS) $$($(1)_REPORT)
 .PHONY: $(1) $(1)-synth $(1)-patch
 endef
 
-$(eval $(call eco_revision,eco1,$(FLOW),$(FLOW)/synth/prml.v,$(ECO_BASE_STAMP),$(FINISH_KEY),$(ECO1_RTL_PATCH),.,))
-$(eval $(call eco_revision,eco2,build/eco1/flow,build/eco1/flow/synth/prml.v,$(eco1_FINISH) $(eco1_SPEF) $(eco1_NAMES),$(eco1_SPEF_KEY) $(eco1_NAMES_KEY),$(ECO2_RTL_PATCH),build/eco1/src,build/eco1/flow/routed_names.tsv,$(ECO2_CUTS)))
+$(eval $(call eco_revision,eco1,$(FLOW),$(FLOW)/synth/prml.v,$(ECO_BASE_STAMP),$(FINISH_KEY),$(ECO1_RTL_PATCH),.,,,build/eco1/flow/patch.tcl))
+$(eval $(call eco_revision,eco2,build/eco1/flow,build/eco1/flow/synth/prml.v,$(eco1_FINISH) $(eco1_SPEF) $(eco1_NAMES),$(eco1_SPEF_KEY) $(eco1_NAMES_KEY),$(ECO2_RTL_PATCH),build/eco1/src,build/eco1/flow/routed_names.tsv,$(ECO2_CUTS),build/eco1/flow/patch.tcl build/eco2/flow/patch.tcl))
 
 # the patch generator must fail on a netlist line it cannot read, on a register that the
 # routed database lacks and on a cut that names no net
