@@ -126,8 +126,9 @@ revisions' plan, read against the requirements alone.
      - medium
      - No hook in the base revision. The second ECO compares occupancy with its
        threshold in each column.
-     - The ECO runs will report the cells added and moved against the limit of
-       250; not run yet.
+     - ECO 1 (run 16): by the stages' own count 247 cells added and 6 base cells moved, 253 against 250; the first database's netlist could not be read, so sign-off gave no figure. ECO 2 (run 17): a patch of 160 cells
+       against ECO 1's routed netlist, within the limit before routing; not
+       routed, so sign-off has no figure.
    * - R2-1
      - A dropped group removes four words from the track's stream, so the
        formatter places every later word of the record four places early.
@@ -421,8 +422,11 @@ revisions' plan, read against the requirements alone.
        registers. The cluster size is a rule of the base tree's construction,
        not a limit of the leaf; the clock report's budgets and sign-off's clock
        pin slew judge the result.
-     - Run 15 (ECO 1): not yet passed. The shadow registers' leaf took six
-       new sinks and reached 392 ps of clock pin slew at tt against 150 ps.
+     - Run 15 (ECO 1): the shadow registers' leaf took six new sinks and
+       reached 392 ps of clock pin slew at tt against 150 ps. Run 16: one new
+       sink a leaf, 196.98 ps while new flip-flops lay up to 100 um from their
+       leaf's other sinks; after the repair round moved 32 of them beside those
+       sinks, not yet measured.
    * - R11-2
      - The plan's cell figures are net deltas of a full synthesis, which remaps
        unchanged modules (408 cells in ECO 2's detectors), so a patch that took
@@ -434,7 +438,11 @@ revisions' plan, read against the requirements alone.
        routed figures (cells added, moved, removed, resized) come from sign-
        off's frozen check.
      - Run 15 (ECO 1): 199 patch cells, 201 added by sign-off's frozen
-       figures, goals passed; ECO 2 not yet run.
+       figures, goals passed. Run 16 (ECO 1, with buffering and repair rounds):
+       by the stages' own count 247 cells added and 6 base cells moved, 253 against 250; the first database's netlist could not be read, so sign-off gave no figure. Run 17 (ECO 2): the arbiter's word multiplexer was
+       rebuilt (424 cells) until the patch could join the old arbiter logic at
+       a cut (``--cut``) and judge gated registers only while their gate is
+       open: 160 cells.
    * - R11-3
      - ECO 2 counts occupancy in whole slots of 18 words from a group's
        opening, where the requirement says words held: at a threshold of 40 a

@@ -924,7 +924,10 @@ Synthesis figures
 
 Synthesis of the patched sources with the base script and settings
 (``flow/synth.tcl``, 4 tracks) gives 31,503 cells for the base, 31,669 for
-``eco1`` and 31,433 for ``eco2``, without the eight SRAM instances. Cells are
+``eco1`` and 31,433 for ``eco2``, without the eight SRAM instances. These and the
+table below predate the ``keep`` attribute on the arbiter's ``eligible`` net, the
+point where ECO 2's patch joins the old arbiter logic; with it ``eco2`` has 31,437
+(``reports/synth_stat.txt`` of run 17's build). Cells are
 counted by the module path in their names.
 
 ====================================  ===========  ============  ============

@@ -52,9 +52,22 @@ run  change                      stage reached   WNS (ns)  TNS (ns)  hold    ove
      multiplexers on one select  (FAIL, one      (sign-    (sign-    (sign-            +218              2,583,784
      per counter, buffered       misrouted net)  off)      off)      off,
      copies for new loads                                            tt)
+16   ECO 1 on run 14: patch      sign-off of     +0.099    0         +0.087  not read  0      not read   die
+     nets estimated and          the first       (sign-    (sign-    (sign-            +0                2,583,784
+     repaired, drivers on long   database        off)      off)      off,
+     nets, one new sink a leaf,  (FAIL); repair                      ff)
+     antenna stage, repair       round routed
+     round on extracted wires    (13 markers)
+17   ECO 2 on run 16's first     ECO stage       -1.070    not read  -0.087  not run   not    not read   die
+     database: cut at the        (stopped,       (place-             (place-           run               2,583,784
+     arbiter, 160 patch cells    ODB-0370)       ment)               ment)
+18   run 14's build, release     sign-off        +0.106    0         +0.122  0         0      41,257     die
+     bars                        (--release,     (sign-    (sign-    (sign-            +0                2,583,784
+                                 PASS)           off)      off)      off)
 ===  ==========================  ==============  ========  ========  ======  ========  =====  =========  ===========
 
 Cells are placed cells without tap, fill or decap cells (run 07: 1,189 of them
-antenna diodes). For runs 06, 07 and 12 to 15, DRC is the deck's count, and the second
-figure the router markers that sign-off's checker found; for run 15 it is the ECO
-router's own count.
+antenna diodes). For runs 06, 07, 12 to 16 and 18, DRC is the deck's count, and the
+second figure the router markers that sign-off's checker found; for run 15 it is the
+ECO router's own count. Run 18 is the base's release run on run 14's build. Run 17
+stopped before routing, and its slack is the ECO stage's own placement estimate.
