@@ -85,10 +85,14 @@ and retries as the ECO stage does.
 Result
 ------
 
-The repair round's route left 13 router markers after 20 passes and 29 nets
-over the antenna ratio; its antenna rounds were still running at the end of
-this record, and the repaired database was neither filled nor signed off. By
-the stages' own count ECO 1 adds 247 cells (199 patch cells, 36 in the ECO
-stage, 12 in the repair round) and sizes and moves 6 base cells, 253 in all
-against the limit of 250; sign-off's frozen figures could not be read from the
-first database.
+The repair round's route left 13 router markers after 20 passes (11,971 at its
+first pass), with 29 nets over the antenna ratio. Its first antenna round
+brought those to 7 nets and left 23 markers after 20 passes; the second round
+was running at the end of the session (142 markers after 7 passes), and the
+repaired database was neither filled nor signed off. By the stages' own count
+ECO 1 adds 247 cells (199 patch cells, 36 in the ECO stage, 12 in the repair
+round) and sizes and moves 6 base cells, 253 in all against the limit of 250;
+sign-off's frozen figures could not be read from the first database. Every
+antenna round is a detailed route of the whole change (10 to 25 minutes on 12
+threads here). The repair round's flip-flop moves sent their clock leaves to the
+router as well; which nets the markers sat on was not read.
