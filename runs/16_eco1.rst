@@ -88,7 +88,7 @@ Result
 The repair round's route left 13 router markers after 20 passes (11,971 at its
 first pass), with 29 nets over the antenna ratio. Its first antenna round
 brought those to 7 nets and left 23 markers after 20 passes; the second round
-was running at the end of the session (142 markers after 7 passes), and the
+was running when this record was closed (142 markers after 7 passes), and the
 repaired database was neither filled nor signed off. By the stages' own count
 ECO 1 adds 247 cells (199 patch cells, 36 in the ECO stage, 12 in the repair
 round) and sizes and moves 6 base cells, 253 in all against the limit of 250;
