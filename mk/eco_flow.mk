@@ -27,7 +27,8 @@ ECO2_CUTS := $(foreach track,$(shell seq 0 $$(($(NUM_TRACKS) - 1))),\
 # $(1) revision, $(2) folder of the revision before, $(3) its synthesized netlist, $(4) its
 # stamp, $(5) its key, $(6) rtl patch, $(7) source folder of the revision before, $(8) routed
 # names of the cells of the revision before, $(9) further options of the patch generator,
-# $(10) the patches whose new flip-flops the repair round may move
+# $(10) the patches whose new flip-flops the repair round may move, $(11) the revision's own
+# settings for the ECO stage, sourced in place of its patch (they source the patch)
 define eco_revision
 $(1)_FLOW := build/$(1)/flow
 $(1)_STAMPS := build/$(1)/flow/stamps
@@ -59,12 +60,13 @@ $$($(1)_PATCH): | $$($(1)_SYNTH)
 # the patch on the routed database, repair and the router over what changed; a run that stops
 # on a pin without an access point names its cell, and the next of up to five runs routes that
 # cell's nets again too
-$(1)_ROUTE_KEY := $$(call key,$$(ECO_SCRIPTS),$$(ECO_THREADS) $$($(1)_PATCH_KEY))
+$(1)_ROUTE_KEY := $$(call key,$$(ECO_SCRIPTS) $(11),$$(ECO_THREADS) $$($(1)_PATCH_KEY))
 $(1)_ROUTE := $$($(1)_STAMPS)/route.$$($(1)_ROUTE_KEY)
 $$($(1)_ROUTE): | $$($(1)_PATCH)
 	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/route.* $$($(1)_FLOW)/reports/$(1)_blocked_cells.txt
 	for attempt in 1 2 3 4 5; do \
-	  ECO_NAME=$(1) BASE_DB=$(2)/final.odb SPEF_DIR=$(2)/spef PATCH=$$($(1)_FLOW)/patch.tcl \
+	  ECO_NAME=$(1) BASE_DB=$(2)/final.odb SPEF_DIR=$(2)/spef PATCH=$(if $(11),$(11),$$($(1)_FLOW)/patch.tcl) \
+	    ECO_PATCH_TCL=$$($(1)_FLOW)/patch.tcl \
 	    ECO_DB=$$($(1)_FLOW)/route.odb FUNC_SDC=$$(FUNC_SDC) REPORT_DIR=$$($(1)_FLOW)/reports \
 	    $$(ECO_OPENROAD) flow/eco.tcl > $$($(1)_FLOW)/logs/route.log 2>&1 && break; \
 	  tail -40 $$($(1)_FLOW)/logs/route.log; \
@@ -107,10 +109,68 @@ $$($(1)_REPAIR): | $$($(1)_ANTENNA_SPEF)
 	  cp $$($(1)_FLOW)/logs/repair.log $$($(1)_FLOW)/logs/repair_$$$$attempt.log; \
 	done
 	echo $$($(1)_REPAIR_KEY) > $$@
-$(1)_FILL_INPUT_KEY := $$($(1)_REPAIR_KEY)
-$(1)_FILL_INPUT := $$($(1)_REPAIR)
-$(1)_FILL_DB := repair.odb
-$(1)_FILL_DRT := $(1)_repair_drt_violations.rpt
+
+# a last round on the repaired database's extracted wires: base cells that the ECO stage
+# sized and moved go back where that holds every limit, and the nets at the repair round's
+# router markers are routed again
+$(1)_REPAIR_SPEF_KEY := $$(call key,flow/extract.tcl flow/config.tcl,$$($(1)_REPAIR_KEY))
+$(1)_REPAIR_SPEF := $$(foreach corner,$$(CORNERS),$$($(1)_STAMPS)/repair_spef_$$(corner).$$($(1)_REPAIR_SPEF_KEY))
+$$($(1)_STAMPS)/repair_spef_%.$$($(1)_REPAIR_SPEF_KEY): | $$($(1)_REPAIR)
+	$$(call eco_run,repair_spef_$$*,$$($(1)_FLOW),CORNER=$$* FINAL_DB=$$($(1)_FLOW)/repair.odb \
+	  SPEF=$$($(1)_FLOW)/repair_spef/$$*.spef $$(ECO_OPENROAD) flow/extract.tcl,$$($(1)_REPAIR_SPEF_KEY))
+
+$(1)_CLEAN_KEY := $$(call key,flow/eco_clean.tcl flow/incremental.tcl flow/corners.tcl $$(CHECKS) flow/config.tcl \
+  $$(CONSTRAINTS),$$(ECO_ANTENNA_ROUNDS) $$($(1)_REPAIR_SPEF_KEY))
+$(1)_CLEAN := $$($(1)_STAMPS)/clean.$$($(1)_CLEAN_KEY)
+$$($(1)_CLEAN): | $$($(1)_REPAIR_SPEF)
+	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/clean.* $$($(1)_FLOW)/reports/$(1)_clean_blocked_cells.txt
+	for attempt in 1 2 3 4 5; do \
+	  ECO_NAME=$(1) REPAIR_DB=$$($(1)_FLOW)/repair.odb SPEF_DIR=$$($(1)_FLOW)/repair_spef START_DEF=$(2)/final.def \
+	    DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_repair_drt_violations.rpt CLEAN_DB=$$($(1)_FLOW)/clean.odb \
+	    FUNC_SDC=$$(FUNC_SDC) ANTENNA_ROUNDS=$$(ECO_ANTENNA_ROUNDS) REPORT_DIR=$$($(1)_FLOW)/reports \
+	    $$(ECO_OPENROAD) flow/eco_clean.tcl > $$($(1)_FLOW)/logs/clean.log 2>&1 && break; \
+	  tail -40 $$($(1)_FLOW)/logs/clean.log; \
+	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/clean.log && [ $$$$attempt -lt 5 ] || exit 1; \
+	  cp $$($(1)_FLOW)/logs/clean.log $$($(1)_FLOW)/logs/clean_$$$$attempt.log; \
+	done
+	echo $$($(1)_CLEAN_KEY) > $$@
+
+# antennas of the last round's wires, a diode at each pin over the ratio, in a session of its
+# own; as in the ECO stage, a run that stops on a pin without an access point names its cell
+# for the next of up to five runs
+$(1)_CLEAN_ANTENNA_KEY := $$(call key,flow/eco_diodes.tcl flow/incremental.tcl $$(CHECKS) flow/config.tcl,$$(ECO_ANTENNA_ROUNDS) $$($(1)_CLEAN_KEY))
+$(1)_CLEAN_ANTENNA := $$($(1)_STAMPS)/clean_antenna.$$($(1)_CLEAN_ANTENNA_KEY)
+$$($(1)_CLEAN_ANTENNA): | $$($(1)_CLEAN)
+	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/clean_antenna.* $$($(1)_FLOW)/reports/$(1)_clean_diodes_blocked_cells.txt
+	for attempt in 1 2 3 4 5; do \
+	  ECO_NAME=$(1)_clean ROUTE_DB=$$($(1)_FLOW)/clean.odb ANTENNA_DB=$$($(1)_FLOW)/clean_antenna.odb \
+	    ANTENNA_ROUNDS=$$(ECO_ANTENNA_ROUNDS) REPORT_DIR=$$($(1)_FLOW)/reports \
+	    ROUTE_DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_clean_drt_violations.rpt \
+	    $$(ECO_OPENROAD) flow/eco_diodes.tcl > $$($(1)_FLOW)/logs/clean_antenna.log 2>&1 && break; \
+	  tail -40 $$($(1)_FLOW)/logs/clean_antenna.log; \
+	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/clean_antenna.log && [ $$$$attempt -lt 5 ] || exit 1; \
+	  cp $$($(1)_FLOW)/logs/clean_antenna.log $$($(1)_FLOW)/logs/clean_antenna_$$$$attempt.log; \
+	done
+	echo $$($(1)_CLEAN_ANTENNA_KEY) > $$@
+
+# diodes inside a neighbour's padding against npc.2 move, since the fill stage checks it
+$(1)_PADDING_KEY := $$(call key,flow/eco_padding.tcl flow/incremental.tcl $$(CHECKS) flow/config.tcl,$$($(1)_CLEAN_ANTENNA_KEY))
+$(1)_PADDING := $$($(1)_STAMPS)/padding.$$($(1)_PADDING_KEY)
+$$($(1)_PADDING): | $$($(1)_CLEAN_ANTENNA)
+	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/padding.* $$($(1)_FLOW)/reports/$(1)_padding_blocked_cells.txt
+	for attempt in 1 2 3 4 5; do \
+	  ECO_NAME=$(1) ROUTE_DB=$$($(1)_FLOW)/clean_antenna.odb PADDING_DB=$$($(1)_FLOW)/padding.odb \
+	    REPORT_DIR=$$($(1)_FLOW)/reports ROUTE_DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_clean_diodes_drt_violations.rpt \
+	    $$(ECO_OPENROAD) flow/eco_padding.tcl > $$($(1)_FLOW)/logs/padding.log 2>&1 && break; \
+	  tail -40 $$($(1)_FLOW)/logs/padding.log; \
+	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/padding.log && [ $$$$attempt -lt 5 ] || exit 1; \
+	  cp $$($(1)_FLOW)/logs/padding.log $$($(1)_FLOW)/logs/padding_$$$$attempt.log; \
+	done
+	echo $$($(1)_PADDING_KEY) > $$@
+$(1)_FILL_INPUT_KEY := $$($(1)_PADDING_KEY)
+$(1)_FILL_INPUT := $$($(1)_PADDING)
+$(1)_FILL_DB := padding.odb
+$(1)_FILL_DRT := $(1)_padding_drt_violations.rpt
 else
 $(1)_FILL_INPUT_KEY := $$($(1)_ANTENNA_KEY)
 $(1)_FILL_INPUT := $$($(1)_ANTENNA)
@@ -171,7 +231,7 @@ $(1): $$($(1)_GDS) $$($(1)_REPORT)
 endef
 
 $(eval $(call eco_revision,eco1,$(FLOW),$(FLOW)/synth/prml.v,$(ECO_BASE_STAMP),$(FINISH_KEY),$(ECO1_RTL_PATCH),.,,,build/eco1/flow/patch.tcl))
-$(eval $(call eco_revision,eco2,build/eco1/flow,build/eco1/flow/synth/prml.v,$(eco1_FINISH) $(eco1_SPEF) $(eco1_NAMES),$(eco1_SPEF_KEY) $(eco1_NAMES_KEY),$(ECO2_RTL_PATCH),build/eco1/src,build/eco1/flow/routed_names.tsv,$(ECO2_CUTS),build/eco1/flow/patch.tcl build/eco2/flow/patch.tcl))
+$(eval $(call eco_revision,eco2,build/eco1/flow,build/eco1/flow/synth/prml.v,$(eco1_FINISH) $(eco1_SPEF) $(eco1_NAMES),$(eco1_SPEF_KEY) $(eco1_NAMES_KEY),$(ECO2_RTL_PATCH),build/eco1/src,build/eco1/flow/routed_names.tsv,$(ECO2_CUTS),build/eco1/flow/patch.tcl build/eco2/flow/patch.tcl,flow/eco2_route.tcl))
 
 # the patch generator must fail on a netlist line it cannot read, on a register that the
 # routed database lacks and on a cut that names no net
