@@ -864,7 +864,10 @@ track is ever above, which is the base behaviour, and with ``T`` below 18 a
 track is above whenever it holds a slot.
 
 Each track has an above flag, a register that is loaded in every cycle from the
-comparison of ``H`` and the threshold in the core domain. The flag that the
+comparison of ``H`` and the threshold in the core domain. The comparison is made
+in the track and the flags are held in the arbiter, so that the run across the
+die lies ahead of the flag, where it has a whole cycle, and not on the path from
+the flag through the arbiter to the link stage. The flag that the
 arbiter uses in cycle ``n`` is the comparison of the values in cycle ``n - 1``.
 A core reset clears the flags and sets the slot limit shadow to 14.
 
@@ -914,8 +917,8 @@ three on ``core_clk`` and two on ``hclk``, so late resolution adds at most 3
 
 The change is an 8-bit register in the register slave, the slot limit
 conversion and 4 bits in the held copy and the shadow registers, and in each
-track a 4-bit compare of ``H`` with the limit and the flag register, placed
-with the post-processor. The arbiter gains one priority stage ahead of its
+track a 4-bit compare of ``H`` with the limit, placed with the post-processor.
+The arbiter gains the four flag registers and one priority stage ahead of its
 round robin. With ``NUM_TRACKS`` at 3 the rules are the same over tracks 0 to
 2.
 

@@ -21,7 +21,7 @@ diff -ruN eco1/rtl/prml.sv eco2/rtl/prml.sv
    logic [NUM_TRACKS-1:0]       word_take;
    logic [NUM_TRACKS-1:0]       armed;
    logic [NUM_TRACKS-1:0]       idle;
-+  logic [NUM_TRACKS-1:0]       above;
++  logic [NUM_TRACKS-1:0]       above_next;
    logic [NUM_TRACKS-1:0]       drop_pulse;
    logic [NUM_TRACKS-1:0][15:0] failed_count;
    logic [NUM_TRACKS-1:0][15:0] corrected_count;
@@ -59,7 +59,7 @@ diff -ruN eco1/rtl/prml.sv eco2/rtl/prml.sv
        .word_take       (word_take[t]),
        .armed           (armed[t]),
        .idle            (idle[t]),
-+      .above           (above[t]),
++      .above_next      (above_next[t]),
        .drop_pulse      (drop_pulse[t]),
        .failed_count    (failed_count[t]),
        .corrected_count (corrected_count[t]),
@@ -67,7 +67,7 @@ diff -ruN eco1/rtl/prml.sv eco2/rtl/prml.sv
      .clk         (core_clk),
      .rst_n       (core_reset_n),
      .word_valid  (word_valid),
-+    .above       (above),
++    .above_next  (above_next),
      .word        (word),
      .word_take   (word_take),
      .grant_valid (grant_valid),
@@ -78,18 +78,28 @@ diff -ruN eco1/rtl/prml_arbiter.sv eco2/rtl/prml_arbiter.sv
    input  logic                        rst_n,
  
    input  logic [NUM_TRACKS-1:0]       word_valid,
-+  input  logic [NUM_TRACKS-1:0]       above,
++  input  logic [NUM_TRACKS-1:0]       above_next,
    input  logic [NUM_TRACKS-1:0][17:0] word,
    output logic [NUM_TRACKS-1:0]       word_take,
  
-@@ -18,6 +19,15 @@
+@@ -18,6 +19,25 @@
    logic [1:0] candidate;
    logic       found;
  
++  logic [NUM_TRACKS-1:0] above;
 +  logic [NUM_TRACKS-1:0] urgent;
 +  // kept as a net of its own, so that the change joins the old arbiter logic where it
 +  // read word_valid
 +  (* keep *) logic [NUM_TRACKS-1:0] eligible;
++
++  // each track's above flag: its occupancy compare of the cycle before
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      above <= '0;
++    end else begin
++      above <= above_next;
++    end
++  end
 +
 +  // tracks above the threshold first, then all tracks
 +  assign urgent   = word_valid & above;
@@ -98,7 +108,7 @@ diff -ruN eco1/rtl/prml_arbiter.sv eco2/rtl/prml_arbiter.sv
    // first track with a word, counting upward from the one after the last grant
    always_comb begin
      found       = 1'b0;
-@@ -28,7 +38,7 @@
+@@ -28,7 +48,7 @@
        end else begin
          candidate = 2'(int'(last_q) + offset);
        end
@@ -336,7 +346,7 @@ diff -ruN eco1/rtl/prml_track.sv eco2/rtl/prml_track.sv
  
    output logic        armed,
    output logic        idle,
-+  output logic        above,
++  output logic        above_next,
    output logic        drop_pulse,
    output logic [15:0] failed_count,
    output logic [15:0] corrected_count,
@@ -348,23 +358,18 @@ diff -ruN eco1/rtl/prml_track.sv eco2/rtl/prml_track.sv
    logic         buffer_write_enable;
    logic [7:0]   buffer_write_address;
    logic [31:0]  buffer_write_data;
-@@ -192,6 +195,15 @@
+@@ -192,6 +195,10 @@
      end
    end
  
-+  // buffer occupancy against the arbiter threshold, registered for the run to the arbiter
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      above <= 1'b0;
-+    end else begin
-+      above <= held_slots > arb_limit;
-+    end
-+  end
++  // buffer occupancy against the arbiter threshold; the arbiter registers it beside its own
++  // logic, so that the whole cycle lies on the run across the die
++  assign above_next = held_slots > arb_limit;
 +
    // group counts, cleared on leaving idle
    prml_clock_gate u_failed_gate (
      .clk     (clk),
-@@ -267,6 +279,7 @@
+@@ -267,6 +274,7 @@
      .open_sequence   (open_sequence),
      .ready_sequence  (ready_sequence),
      .closed_sequence (closed_sequence),

@@ -20,8 +20,8 @@ puts $report [format "%-34s %9s %9s  %s" "read port path" "slack ns" "data ns" "
 set groups {
   {into read select and address} to {*u_reliability_buffer.u_macro/csb1 *u_reliability_buffer.u_macro/addr1[*]}
   {out of read data} from {*u_reliability_buffer.u_macro/dout1[*]}
-  {into the arbiter request flags} to {gen_track*.u_track.above*/D}
-  {out of the arbiter request flags} from {gen_track*.u_track.above*/CLK}
+  {into the arbiter request flags} to {u_arbiter.above*/D}
+  {out of the arbiter request flags} from {u_arbiter.above*/CLK}
 }
 foreach {label direction patterns} $groups {
   set pins [get_pins -quiet $patterns]

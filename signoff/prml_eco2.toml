@@ -153,8 +153,8 @@ start = "build/eco1/flow/final.odb"
 # the macros are not listed on their own, because placement would also hold every standard
 # cell that the change may move
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-except = ["gen_track*.u_track.above*", "u_config_cdc.held_arb_limit_q*", "u_config_cdc.shadow_arb_limit_q*", "u_regs.arb_threshold_q*"]
-reason = "the 20 arbiter-threshold flip-flops are new sinks of the tree: each hangs on an existing leaf of its own clock (the track flags on core_clk, the crossing copies on the held and shadow gates, the register on hclk), and no tree cell is added, moved or rewired"
+except = ["u_arbiter.above*", "u_config_cdc.held_arb_limit_q*", "u_config_cdc.shadow_arb_limit_q*", "u_regs.arb_threshold_q*"]
+reason = "the 20 arbiter-threshold flip-flops are new sinks of the tree: each hangs on an existing leaf of its own clock (the arbiter's track flags on core_clk, the crossing copies on the held and shadow gates, the register on hclk), and no tree cell is added, moved or rewired"
 
 # the change's budget
 [[goal]]
