@@ -380,12 +380,13 @@ models and timing change, and new flip-flops join existing clock leaves and
 scan chains.
 
 The figures of the ECO revision are still open: ECO 2 has not been routed
-(run 17 stopped in its ECO stage on a setup miss at the arbiter), so the ECO
-revision has no database to write views from. They will be written by
+(run 17 stopped in its ECO stage on a setup miss at the arbiter, and ECO 2 has
+not run on run 19's ECO 1), so the ECO revision has no database to write views
+from. They will be written by
 ``make handoff integration-figures FLOW=build/eco2/flow``, with
 ``HANDOFF_SIGNOFF`` naming the revision's own sign-off folder and
 ``HANDOFF_RUN`` its run, and each figure then names that run. The views of the
-intermediate revision ``eco1`` (run 16) are built the same way from
+intermediate revision ``eco1`` (run 19) are built the same way from
 ``build/eco1/flow``; it is not delivered.
 
 ===================================  ==========  ================================

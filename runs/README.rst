@@ -64,10 +64,15 @@ run  change                      stage reached   WNS (ns)  TNS (ns)  hold    ove
 18   run 14's build, release     sign-off        +0.106    0         +0.122  0         0      41,257     die
      bars                        (--release,     (sign-    (sign-    (sign-            +0                2,583,784
                                  PASS)           off)      off)      off)
+19   ECO 1, last round on run    sign-off        +0.081    0         +0.113  not read  0      41,757     die
+     16's repaired database:     (FAIL: clocks,  (sign-    (sign-    (sign-            +0                2,583,784
+     cells put back, sizes, new  electrical)     off)      off)      off)
+     flip-flops to gate copies,
+     own diodes
 ===  ==========================  ==============  ========  ========  ======  ========  =====  =========  ===========
 
 Cells are placed cells without tap, fill or decap cells (run 07: 1,189 of them
-antenna diodes). For runs 06, 07, 12 to 16 and 18, DRC is the deck's count, and the
+antenna diodes). For runs 06, 07, 12 to 16, 18 and 19, DRC is the deck's count, and the
 second figure the router markers that sign-off's checker found; for run 15 it is the
 ECO router's own count. Run 18 is the base's release run on run 14's build. Run 17
 stopped before routing, and its slack is the ECO stage's own placement estimate.
