@@ -27,6 +27,7 @@ module prml_status_cdc #(
   logic                        start;
   logic                        held_clk;
   logic [NUM_TRACKS-1:0]       overflow_q;
+  logic                        core_active_q;
 
   logic [NUM_TRACKS-1:0]       held_armed_q;
   logic [NUM_TRACKS-1:0]       held_idle_q;
@@ -38,6 +39,7 @@ module prml_status_cdc #(
   logic                        req_sync;
   logic                        ack_q;
   logic                        load;
+  logic                        core_active_sync;
   logic                        mirror_clk;
 
   logic [NUM_TRACKS-1:0]       mirror_armed_q;
@@ -83,6 +85,15 @@ module prml_status_cdc #(
     end
   end
 
+  // core reset state, seen by the hclk side
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_active_q <= 1'b0;
+    end else begin
+      core_active_q <= 1'b1;
+    end
+  end
+
   // held copy
   prml_clock_gate u_held_gate (
     .clk     (core_clk),
@@ -123,12 +134,23 @@ module prml_status_cdc #(
 
   assign overflow_event = load ? held_overflow_q : '0;
 
+  // resets to active, so that an hclk reset alone leaves the mirrors at 0
+  // until the first transfer
+  prml_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_core_active_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (core_active_q),
+    .q     (core_active_sync)
+  );
+
   // mirrors
   // the gate is open in reset, so that the registers take their reset values
   // in simulation also when the reset is low from time zero
   prml_clock_gate u_mirror_gate (
     .clk     (hclk),
-    .enable  (load | ~hresetn),
+    .enable  (load | ~core_active_sync | ~hresetn),
     .scan_en (scan_en),
     .gclk    (mirror_clk)
   );
@@ -137,6 +159,16 @@ module prml_status_cdc #(
     if (!hresetn) begin
       mirror_armed_q     <= '0;
       mirror_idle_q      <= '0;
+      mirror_failed_q    <= '0;
+      mirror_corrected_q <= '0;
+      mirror_dropped_q   <= '0;
+    end else if (!core_active_sync) begin
+      // the core's own reset state. req_q falls with the core reset, so a
+      // transfer begun before it loads by the third hclk edge of the reset, and
+      // the core is seen active again only after the minimum reset length and
+      // two more hclk edges. No load of pre-reset values can follow.
+      mirror_armed_q     <= '0;
+      mirror_idle_q      <= '1;
       mirror_failed_q    <= '0;
       mirror_corrected_q <= '0;
       mirror_dropped_q   <= '0;

@@ -109,6 +109,11 @@ from = ["u_config_cdc.core_alive_q"]
 reason = "core reset state, cleared by a core reset and seen falling on the hclk side"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_status_cdc.core_active_q"]
+reason = "core reset state, cleared by a core reset; while the hclk side sees it low the mirrors hold the core's reset state and no transfer loads them"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_config_cdc.held_*"]
 reason = "held configuration copy, unchanged while the request is up; the shadow registers load it through a clock gate enabled by the synchronised request"
