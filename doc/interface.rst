@@ -106,11 +106,13 @@ pattern ``p = 4 b[n] + 2 b[n-1] + b[n-2]``.
 
 The armed and idle bits and the counts are mirrors of the core. They read 0
 after an ``hclk`` reset until the first transfer from the core, which follows
-within about 1 us. TRACK_STATUS bit 16 is not a mirror. It reads 1 from the end
-of the data phase of a configuration write (ENABLE, THRESHOLD, the levels, and
-the ECO registers below) until the core has loaded that write and the
-handshake is back at rest, and from an ``hclk`` reset until the core has loaded
-the default configuration.
+within about 1 us. During a core reset they read the core's reset state (armed
+0, idle 1, counts 0) until the first transfer after the reset, so an armed bit
+reads 1 only when its track is armed. TRACK_STATUS bit 16 is not a mirror. It
+reads 1 from the end of the data phase of a configuration write (ENABLE,
+THRESHOLD, the levels, and the ECO registers below) until the core has loaded
+that write and the handshake is back at rest, and from an ``hclk`` reset until
+the core has loaded the default configuration.
 
 Requests that meet
 ------------------
@@ -135,6 +137,8 @@ Requests that meet
      - bit 16 reads 1
    * - read of TRACK_STATUS after an ``hclk`` reset
      - bit 16 reads 1 until the default configuration is loaded, armed and idle read 0 until the first mirror transfer
+   * - read of TRACK_STATUS or a count during a core reset
+     - armed 0, idle 1 and counts 0 from the fourth ``hclk`` edge after ``core_rst_n`` falls until the first transfer after the reset, and before that edge the values of the last transfer
    * - ``hclk`` reset during a configuration transfer
      - the core loads that transfer's values whole or not at all, then the defaults
    * - ENABLE bit written 0 then 1 before the first transfer ends

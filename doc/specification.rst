@@ -335,6 +335,14 @@ another, so an AHB read never waits for the core. Every field of one mirror
 comes from one transfer, so a count read while it is counting is a value it
 really had. A mirror is at most about 1 us old.
 
+The ``hclk`` side also synchronizes the core's reset state from a flip-flop
+that the core reset clears. While it sees the core in reset, the mirrors hold
+the core's own reset state (armed bits 0, idle bits 1, counts 0) and a
+completed transfer does not load them. The core's request falls with the
+reset, so a transfer that began before the reset loads by the third ``hclk``
+edge of the reset. The core is seen out of reset only after the minimum reset
+length, so no value from before the reset is loaded after it.
+
 Counts are 16 bits, saturate at 65535, and are cleared when the track leaves
 idle and by a core reset.
 
@@ -355,6 +363,14 @@ the core's reset state fall, clears every enable bit, sets the core-reset
 interrupt status and sends the configuration again. A track therefore starts
 again only when software enables it at a record boundary, and never frames
 a record on an arbitrary sample.
+
+From the fourth ``hclk`` edge after ``core_rst_n`` falls at the latest,
+TRACK_STATUS reads every track idle and not armed, and every count reads 0.
+These values hold until the first status transfer after the reset, which
+completes about 5 ``core_clk`` and 4 ``hclk`` cycles after ``core_rst_n``
+rises. A read before that fourth edge can return the values of the last
+transfer before the reset. An armed bit therefore reads 1 only once the track
+has been armed after the reset.
 
 An ``hclk`` reset alone returns every register to its default, which disables
 every track (they drain), clears the interrupt status and mirrors, and sends
