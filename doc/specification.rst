@@ -225,24 +225,30 @@ of a group that starts at position 0 leaves within the latency bound.
 Otherwise it reads word 17 after word 4. A group that starts at position 48 or
 above always has its word 17 read.
 
-The last word of each codeword (words 4, 8, 12 and 16) is issued only after
-the previous codeword has left the decoder. A codeword leaves in the first
-cycle in which its last word has come back from the buffer (5 cycles after that
-word's read is issued), the result is known, the placeholders ahead of it have
-been queued and its output queue has room. All 17 data words of a partial last
-group are read, and its codewords that hold only padding are discarded. With
-room in the output queue and no placeholders, the schedule counted from the
-cycle ``r`` in which the post-processor writes the result word is:
+The decoder holds up to two assembled codewords that wait to leave. The last
+word of a codeword (words 4, 8, 12 and 16) is therefore issued only while at
+most one earlier codeword has not left the decoder. The result of a group is
+taken, directly or by the read of word 17, only after the last codeword of the
+group before has left, because one register holds the result. A codeword
+leaves in the first cycle in which its last word has come back from the buffer
+(5 cycles after that word's read is issued), the result is known, the
+placeholders ahead of it have been queued and its output queue has room. All
+17 data words of a partial last group are read, and its codewords that hold
+only padding are discarded. With room in the output queue and no placeholders,
+the schedule counted from the cycle ``r`` in which the post-processor writes
+the result word is:
 
 =============================================  ======================  ======================
 event                                          result taken directly   word 17 read
 =============================================  ======================  ======================
-codewords 0, 1, 2 and 3 written to the queue   ``r`` + 1, 9, 15, 21    ``r`` + 10, 16, 22, 28
-read of word 16 issued                         ``r`` + 16              ``r`` + 23
+codewords 0, 1, 2 and 3 written to the queue   ``r`` + 1, 9, 13, 17    ``r`` + 10, 14, 18, 22
+read of word 16 issued                         ``r`` + 12              ``r`` + 17
 =============================================  ======================  ======================
 
 A full output queue delays these cycles, and the decoder then reads word 17 of
-groups whose result it did not wait for.
+groups whose result it did not wait for. A track with a backlog and room in its
+output queue issues a read in every cycle, so it delivers a group (17 data
+words and the result) every 18 cycles.
 
 Output queue, arbiter and link
 ------------------------------

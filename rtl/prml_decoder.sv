@@ -48,6 +48,7 @@ module prml_decoder (
   logic         issue_word;
   logic         issue_result;
   logic         direct_result;
+  logic [1:0]   codeword_count;
   logic         codeword_busy;
 
   logic [4:0]   read_index;
@@ -84,12 +85,22 @@ module prml_decoder (
   logic         high_next;
   logic         low_next;
 
+  logic [16:0]  assembled_bits;
+  logic [1:0]   assembled_index;
+  logic         codeword_load;
   logic         codeword_clk;
   logic         codeword_valid;
   logic [16:0]  codeword_bits;
   logic         codeword_high_weak;
   logic         codeword_low_weak;
   logic [1:0]   codeword_index;
+  logic         spare_load;
+  logic         spare_clk;
+  logic         spare_valid;
+  logic [16:0]  spare_bits;
+  logic         spare_high_weak;
+  logic         spare_low_weak;
+  logic [1:0]   spare_index;
 
   logic         load_result;
   logic [31:0]  result_source;
@@ -127,8 +138,8 @@ module prml_decoder (
   assign boundary      = (issue_index[1:0] == 2'd0) & (issue_index != 5'd0);
   assign word_allowed  = ~boundary | ~codeword_busy;
   assign issue_word    = word_allowed & ((state == PREFETCH && head_ready) || state == BODY);
-  assign direct_result = (state == RESULT) & result_valid & ~head_closed;
-  assign issue_result  = (state == RESULT) & head_closed;
+  assign direct_result = (state == RESULT) & result_valid & ~head_closed & ~result_loaded;
+  assign issue_result  = (state == RESULT) & head_closed & ~result_loaded;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,16 +184,19 @@ module prml_decoder (
     end
   end
 
-  // one codeword at a time between its last word and the queue
+  // at most two codewords between the read of their last word and the queue
+  // the read pipeline cannot stall, so a third last word waits until one of them has left
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      codeword_busy <= 1'b0;
-    end else if (issue_word && boundary) begin
-      codeword_busy <= 1'b1;
-    end else if (codeword_leave) begin
-      codeword_busy <= 1'b0;
+      codeword_count <= '0;
+    end else if (issue_word && boundary && !codeword_leave) begin
+      codeword_count <= codeword_count + 2'd1;
+    end else if (codeword_leave && !(issue_word && boundary)) begin
+      codeword_count <= codeword_count - 2'd1;
     end
   end
+
+  assign codeword_busy = codeword_count[1];
 
   // read, macro output, capture register and word register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -318,36 +332,77 @@ module prml_decoder (
     end
   end
 
+  always_comb begin
+    case (word_index[4:2])
+      3'd1:    assembled_bits = decision_shifted[19:3];
+      3'd2:    assembled_bits = decision_shifted[18:2];
+      3'd3:    assembled_bits = decision_shifted[17:1];
+      default: assembled_bits = decision_shifted[16:0];
+    endcase
+  end
+
+  assign assembled_index = 2'(word_index[4:2] - 3'd1);
+
+  // codeword register, and a spare for the next codeword while the first one waits
+  // the spare is only ever full while the codeword register is
+  assign codeword_load = spare_valid ? codeword_leave : assemble_boundary & (~codeword_valid | codeword_leave);
+  assign spare_load    = assemble_boundary & codeword_valid & ~codeword_leave;
+
   prml_clock_gate u_codeword_gate (
     .clk     (clk),
-    .enable  (assemble_boundary),
+    .enable  (codeword_load),
     .scan_en (scan_en),
     .gclk    (codeword_clk)
   );
 
   always_ff @(posedge codeword_clk) begin
-    case (word_index[4:2])
-      3'd1:    codeword_bits <= decision_shifted[19:3];
-      3'd2:    codeword_bits <= decision_shifted[18:2];
-      3'd3:    codeword_bits <= decision_shifted[17:1];
-      default: codeword_bits <= decision_shifted[16:0];
-    endcase
-    codeword_high_weak <= high_current;
-    codeword_low_weak  <= low_current;
-    codeword_index     <= 2'(word_index[4:2] - 3'd1);
+    if (spare_valid) begin
+      codeword_bits      <= spare_bits;
+      codeword_high_weak <= spare_high_weak;
+      codeword_low_weak  <= spare_low_weak;
+      codeword_index     <= spare_index;
+    end else begin
+      codeword_bits      <= assembled_bits;
+      codeword_high_weak <= high_current;
+      codeword_low_weak  <= low_current;
+      codeword_index     <= assembled_index;
+    end
+  end
+
+  prml_clock_gate u_spare_gate (
+    .clk     (clk),
+    .enable  (spare_load),
+    .scan_en (scan_en),
+    .gclk    (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_bits      <= assembled_bits;
+    spare_high_weak <= high_current;
+    spare_low_weak  <= low_current;
+    spare_index     <= assembled_index;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       codeword_valid <= 1'b0;
-    end else if (assemble_boundary) begin
-      codeword_valid <= 1'b1;
-    end else if (codeword_leave) begin
-      codeword_valid <= 1'b0;
+      spare_valid    <= 1'b0;
+    end else begin
+      if (codeword_load) begin
+        codeword_valid <= 1'b1;
+      end else if (codeword_leave) begin
+        codeword_valid <= 1'b0;
+      end
+      if (spare_load) begin
+        spare_valid <= 1'b1;
+      end else if (codeword_leave) begin
+        spare_valid <= 1'b0;
+      end
     end
   end
 
   // group result, from the post-processor or from word 17
+  // the result of a group is taken only after the last codeword of the group before has left
   assign load_result     = direct_result | (word_loaded & word_result);
   assign result_source   = word_result ? word_data : result_word;
   assign source_position = result_source[7:1];
