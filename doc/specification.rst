@@ -196,10 +196,10 @@ bits       result word field
 =========  =====================================================================
 0          group failed (odd parity)
 7:1        group position of the least reliable bit (0 to 67)
-13:8       its reliability
+13:8       bits 20:15 of the number of dropped groups just before this group
 15:14      number of codewords to deliver, minus 1 (3 unless partial)
 16         partial last group of a record
-31:17      number of dropped groups just before this group (saturates at 32767)
+31:17      bits 14:0 of that number
 =========  =====================================================================
 
 Kept groups take the slots in circular order. A group is opened when its
@@ -212,7 +212,11 @@ are held is dropped. Dropped groups are delivered as four placeholder
 words each (data 0, both erasure flags set) in their original position, so
 the formatter can count words across an overflow. The count of dropped groups
 before each kept group is stored in its result word, and dropped groups at the
-end of a record are delivered when the track drains.
+end of a record are delivered when the track drains. The count has 21 bits, so
+a run of up to 2,097,151 dropped groups (about 1.68 s at a sample per cycle)
+keeps every later word in its place, before a kept group and at the end of a
+record alike. A longer run stops the count at 2,097,151, and the later words of
+the record then arrive four words early for each group beyond it.
 
 The decoder takes each group in this order: data words 0 to 4, the result,
 then data words 5 to 16. It issues at most one read per cycle and never reads a
@@ -796,7 +800,7 @@ bits       result word field in the ECO revisions
 =========  =====================================================================
 0          group failed (odd parity), unchanged
 16         uncorrected: the partial last group of a record, or a failed group
-           whose least reliability (bits 13:8) is greater than ``C``
+           whose least reliability is greater than ``C``
 =========  =====================================================================
 
 The decoder is unchanged. It flips the least reliable bit when bit 0 is 1 and
@@ -847,8 +851,8 @@ with 14 to decide a drop. It rises by one at the end of the cycle in which the
 post-processor opens a kept group (the cycle in which it takes the group's
 first bit) and falls by one at the end of the cycle in which the decoder issues
 the read of the group's word 16, its last read of the group. That read comes
-after the result is known, 16 cycles after the cycle in which the result word
-is written when the decoder takes the result directly and 23 cycles after it
+after the result is known, 12 cycles after the cycle in which the result word
+is written when the decoder takes the result directly and 17 cycles after it
 when the decoder reads word 17, at the earliest (see Reliability buffer). A
 partial last group is read whole and releases its slot in the same way. A slot
 counts 18 words for that whole time, so the occupancy is one of 0, 18, 36 and

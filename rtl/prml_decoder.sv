@@ -14,7 +14,7 @@ module prml_decoder (
   input  logic [31:0] result_word,
 
   input  logic        drain_done,
-  input  logic [14:0] pending_drops,
+  input  logic [20:0] pending_drops,
   input  logic        last_dropped,
   input  logic [1:0]  last_codewords,
 
@@ -115,7 +115,8 @@ module prml_decoder (
   logic [1:0]   source_codeword;
   logic [6:0]   source_offset;
 
-  logic [16:0]  placeholder_count;
+  logic [20:0]  result_drops;
+  logic [22:0]  placeholder_count;
   logic         placeholder_pending;
   logic         codeword_ready;
   logic         deliver;
@@ -130,7 +131,7 @@ module prml_decoder (
   logic         issue_idle;
   logic         pipeline_empty;
   logic         tail_load;
-  logic [16:0]  tail_count;
+  logic [22:0]  tail_count;
 
   // read issue, words 0 to 4 ahead of the result
   assign head_ready    = ready_sequence != read_sequence;
@@ -450,21 +451,23 @@ module prml_decoder (
   end
 
   // placeholders of dropped groups go ahead of the group that follows them
-  assign tail_count = {pending_drops, 2'b00} - (last_dropped ? 17'(2'd3 - last_codewords) : 17'd0);
+  // the drop count is split in the result word, low bits in 31:17 and high bits in 13:8
+  assign result_drops = {result_source[13:8], result_source[31:17]};
+  assign tail_count   = {pending_drops, 2'b00} - (last_dropped ? 23'(2'd3 - last_codewords) : 23'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       placeholder_count   <= '0;
       placeholder_pending <= 1'b0;
     end else if (load_result) begin
-      placeholder_count   <= {result_source[31:17], 2'b00};
-      placeholder_pending <= (result_source[31:17] != 15'd0);
+      placeholder_count   <= {result_drops, 2'b00};
+      placeholder_pending <= (result_drops != 21'd0);
     end else if (tail_load) begin
       placeholder_count   <= tail_count;
-      placeholder_pending <= (pending_drops != 15'd0);
+      placeholder_pending <= (pending_drops != 21'd0);
     end else if (push && placeholder_pending) begin
-      placeholder_count   <= placeholder_count - 17'd1;
-      placeholder_pending <= (placeholder_count != 17'd1);
+      placeholder_count   <= placeholder_count - 23'd1;
+      placeholder_pending <= (placeholder_count != 23'd1);
     end
   end
 

@@ -27,7 +27,7 @@ module prml_postproc (
   output logic [31:0] result_word,
   output logic        fail_pulse,
   output logic        drop_pulse,
-  output logic [14:0] pending_drops,
+  output logic [20:0] pending_drops,
   output logic        last_dropped,
   output logic        drain_done
 );
@@ -67,7 +67,7 @@ module prml_postproc (
   logic [1:0][5:0]  side_least_reliability;
   logic [1:0][6:0]  side_least_position;
   logic [1:0][7:0]  side_base;
-  logic [1:0][14:0] side_drops;
+  logic [1:0][20:0] side_drops;
   logic [1:0]       less_reliable;
 
   logic [3:0]       lane_clk;
@@ -173,7 +173,7 @@ module prml_postproc (
       if (start || keep) begin
         pending_drops <= '0;
       end else if (drop && pending_drops != '1) begin
-        pending_drops <= pending_drops + 15'd1;
+        pending_drops <= pending_drops + 21'd1;
       end
     end
   end
@@ -188,7 +188,7 @@ module prml_postproc (
     logic [6:0]  least_position;
     logic        second_part;
     logic [7:0]  base;
-    logic [14:0] drops;
+    logic [20:0] drops;
 
     assign less_reliable[s] = (in_reliability < least_reliability)
                               | ((in_reliability == least_reliability) & (new_side | second_part));
@@ -332,8 +332,9 @@ module prml_postproc (
 
   assign result_partial   = result_last & last_partial;
   assign result_codewords = result_last ? last_codewords : 2'd3;
-  assign result_next      = {side_drops[result_side], result_partial, result_codewords,
-                             side_least_reliability[result_side], side_least_position[result_side],
+  // the drop count takes bits 31:17 and, for its high bits, the bits 13:8 that no reader needs
+  assign result_next      = {side_drops[result_side][14:0], result_partial, result_codewords,
+                             side_drops[result_side][20:15], side_least_position[result_side],
                              side_parity[result_side]};
 
   // the side can open its next group before the write port is free, so the result is held here

@@ -67,7 +67,7 @@ module prml_track (
   logic         result_valid;
   logic [31:0]  result_word;
   logic         fail_pulse;
-  logic [14:0]  pending_drops;
+  logic [20:0]  pending_drops;
   logic         last_dropped;
   logic         drain_done;
   logic         drained;
