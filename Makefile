@@ -38,7 +38,8 @@ $(SRAM_VIEWS) &: scripts/sram_views.py
 # synthesis
 NUM_TRACKS ?= 4
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_KEY := $(call key,design.json $(RTL_FILES) flow/synth.tcl flow/config.tcl,$(NUM_TRACKS) $(VIEWS_KEY))
+# the key takes the file list, not all of design.json, so a change of the bench alone keeps the layout
+SYNTH_KEY := $(call key,$(RTL_FILES) flow/synth.tcl flow/config.tcl,$(NUM_TRACKS) $(VIEWS_KEY) $(RTL_FILES))
 SYNTH := $(STAMPS)/synth.$(SYNTH_KEY)
 synth: $(SYNTH)
 $(SYNTH): | $(VIEWS)

@@ -104,7 +104,7 @@ revisions' plan, read against the requirements alone.
        release completes on the bus but never reaches the register.
      - high
      - ``hresetn`` acts directly and is timed as a synchronous input.
-     - Run ``test=ahb_reset`` with a write and a read in the first cycle.
+     - Run ``test=hclk_reset``, with a write and a read in the first cycle.
    * - DR-11
      - A disable and a re-enable written back to back land in one transfer,
        so the core never sees the disable, never reframes and never applies
