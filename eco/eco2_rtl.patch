@@ -13,7 +13,7 @@ diff -ruN eco1/rtl/prml.sv eco2/rtl/prml.sv
    logic [NUM_TRACKS-1:0]       shadow_enable;
    logic [5:0]                  shadow_threshold;
    logic [5:0]                  shadow_ceiling;
-+  logic [3:0]                  shadow_arb_limit;
++  logic [7:0]                  shadow_arb_limit;
    logic [47:0]                 shadow_levels;
  
    logic [NUM_TRACKS-1:0]       mirror_armed;
@@ -132,14 +132,14 @@ diff -ruN eco1/rtl/prml_config_cdc.sv eco2/rtl/prml_config_cdc.sv
    output logic [NUM_TRACKS-1:0] shadow_enable,
    output logic [5:0]            shadow_threshold,
    output logic [5:0]            shadow_ceiling,
-+  output logic [3:0]            shadow_arb_limit,
++  output logic [7:0]            shadow_arb_limit,
    output logic [47:0]           shadow_levels
  );
  
    // register defaults, target [1, 2, 1] times 6
    localparam logic [5:0]  THRESHOLD_RESET = 6'd8;
    localparam logic [5:0]  CEILING_RESET   = 6'd63;
-+  localparam logic [3:0]  ARB_LIMIT_RESET = 4'd14;
++  localparam logic [7:0]  ARB_LIMIT_RESET = 8'd255;
    localparam logic [47:0] LEVELS_RESET    = {6'sd24, 6'sd12, 6'sd0, -6'sd12, 6'sd12, 6'sd0, -6'sd12, -6'sd24};
  
    logic                  dirty_q;
@@ -147,7 +147,7 @@ diff -ruN eco1/rtl/prml_config_cdc.sv eco2/rtl/prml_config_cdc.sv
    logic [NUM_TRACKS-1:0] held_enable_q;
    logic [5:0]            held_threshold_q;
    logic [5:0]            held_ceiling_q;
-+  logic [3:0]            held_arb_limit_q;
++  logic [7:0]            held_arb_limit_q;
    logic [47:0]           held_levels_q;
    logic                  held_reset_seen_q;
  
@@ -155,24 +155,19 @@ diff -ruN eco1/rtl/prml_config_cdc.sv eco2/rtl/prml_config_cdc.sv
    logic [NUM_TRACKS-1:0] shadow_enable_q;
    logic [5:0]            shadow_threshold_q;
    logic [5:0]            shadow_ceiling_q;
-+  logic [3:0]            shadow_arb_limit_q;
++  logic [7:0]            shadow_arb_limit_q;
    logic [47:0]           shadow_levels_q;
  
    // hclk side
-@@ -131,10 +136,12 @@
- 
-   // the reset-seen flag is taken from the delayed copy, so that a copy taken in
-   // the cycle of the detection, before the enables are cleared, does not carry it
-+  // the arbiter threshold crosses as a count of whole buffer slots, the unit that the arbiter compares
-   always_ff @(posedge held_clk) begin
+@@ -135,6 +140,7 @@
      held_enable_q     <= enable & ~pending_disable_q;
      held_threshold_q  <= threshold;
      held_ceiling_q    <= ceiling;
-+    held_arb_limit_q  <= 4'(arb_threshold / 8'd18);
++    held_arb_limit_q  <= arb_threshold;
      held_levels_q     <= levels;
      held_reset_seen_q <= ~core_alive_seen_q;
    end
-@@ -186,11 +193,13 @@
+@@ -186,11 +192,13 @@
        shadow_enable_q    <= '0;
        shadow_threshold_q <= THRESHOLD_RESET;
        shadow_ceiling_q   <= CEILING_RESET;
@@ -186,7 +181,7 @@ diff -ruN eco1/rtl/prml_config_cdc.sv eco2/rtl/prml_config_cdc.sv
        shadow_levels_q    <= held_levels_q;
      end
    end
-@@ -198,6 +207,7 @@
+@@ -198,6 +206,7 @@
    assign shadow_enable    = shadow_enable_q;
    assign shadow_threshold = shadow_threshold_q;
    assign shadow_ceiling   = shadow_ceiling_q;
@@ -194,25 +189,25 @@ diff -ruN eco1/rtl/prml_config_cdc.sv eco2/rtl/prml_config_cdc.sv
    assign shadow_levels    = shadow_levels_q;
  
  endmodule
-diff -ruN eco1/rtl/prml_postproc.sv eco2/rtl/prml_postproc.sv
---- eco1/rtl/prml_postproc.sv
-+++ eco2/rtl/prml_postproc.sv
-@@ -19,6 +19,7 @@
-   output logic [3:0]  open_sequence,
-   output logic [3:0]  ready_sequence,
-   output logic [3:0]  closed_sequence,
-+  output logic [3:0]  held_slots,
+diff -ruN eco1/rtl/prml_decoder.sv eco2/rtl/prml_decoder.sv
+--- eco1/rtl/prml_decoder.sv
++++ eco2/rtl/prml_decoder.sv
+@@ -12,6 +12,7 @@
  
-   output logic        write_enable,
-   output logic [7:0]  write_address,
-@@ -55,7 +56,6 @@
-   logic             open_event;
-   logic             close_event;
-   logic             window_end;
--  logic [3:0]       held_slots;
-   logic             open_blocked;
-   logic             keep;
-   logic             drop;
+   input  logic        result_valid,
+   input  logic [31:0] result_word,
++  output logic        direct_result,
+ 
+   input  logic        drain_done,
+   input  logic [14:0] pending_drops,
+@@ -47,7 +48,6 @@
+   logic         word_allowed;
+   logic         issue_word;
+   logic         issue_result;
+-  logic         direct_result;
+   logic         codeword_busy;
+ 
+   logic [4:0]   read_index;
 diff -ruN eco1/rtl/prml_regs.sv eco2/rtl/prml_regs.sv
 --- eco1/rtl/prml_regs.sv
 +++ eco2/rtl/prml_regs.sv
@@ -338,7 +333,7 @@ diff -ruN eco1/rtl/prml_track.sv eco2/rtl/prml_track.sv
    input  logic [47:0] levels,
    input  logic [5:0]  threshold,
    input  logic [5:0]  ceiling,
-+  input  logic [3:0]  arb_limit,
++  input  logic [7:0]  arb_limit,
  
    output logic        word_valid,
    output logic [17:0] word,
@@ -350,30 +345,54 @@ diff -ruN eco1/rtl/prml_track.sv eco2/rtl/prml_track.sv
    output logic        drop_pulse,
    output logic [15:0] failed_count,
    output logic [15:0] corrected_count,
-@@ -60,6 +62,7 @@
-   logic [3:0]   ready_sequence;
-   logic [3:0]   closed_sequence;
-   logic [3:0]   read_sequence;
-+  logic [3:0]   held_slots;
-   logic         buffer_write_enable;
-   logic [7:0]   buffer_write_address;
-   logic [31:0]  buffer_write_data;
-@@ -192,6 +195,10 @@
+@@ -68,6 +70,10 @@
+   logic [31:0]  buffer_read_data;
+   logic         result_valid;
+   logic [31:0]  result_word;
++  logic         direct_result;
++  logic         buffer_word_in;
++  logic [7:0]   buffer_words;
++  logic [7:0]   word_toggle;
+   logic         fail_pulse;
+   logic         correct_pulse;
+   logic [14:0]  pending_drops;
+@@ -192,6 +198,31 @@
      end
    end
  
-+  // buffer occupancy against the arbiter threshold; the arbiter registers it beside its own
-+  // logic, so that the whole cycle lies on the run across the die
-+  assign above_next = held_slots > arb_limit;
++  // words held in the reliability buffer
++  // a result that the decoder takes from the post-processor is never read from the buffer,
++  // so its write does not count
++  assign buffer_word_in = buffer_write_enable & ~direct_result;
++
++  // a bit toggles when every bit below it is 1 on a write, or 0 on a read
++  always_comb begin
++    word_toggle[0] = buffer_word_in ^ buffer_read_enable;
++    for (int i = 1; i < 8; i++) begin
++      word_toggle[i] = word_toggle[i - 1] & (buffer_words[i - 1] ^ buffer_read_enable);
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      buffer_words <= '0;
++    end else begin
++      buffer_words <= buffer_words ^ word_toggle;
++    end
++  end
++
++  // the arbiter registers the compare beside its own logic, so that the whole cycle lies on
++  // the run across the die
++  assign above_next = buffer_words > arb_limit;
 +
    // group counts, cleared on leaving idle
    prml_clock_gate u_failed_gate (
      .clk     (clk),
-@@ -267,6 +274,7 @@
-     .open_sequence   (open_sequence),
-     .ready_sequence  (ready_sequence),
-     .closed_sequence (closed_sequence),
-+    .held_slots      (held_slots),
-     .write_enable    (buffer_write_enable),
-     .write_address   (buffer_write_address),
-     .write_data      (buffer_write_data),
+@@ -303,6 +334,7 @@
+     .read_sequence   (read_sequence),
+     .result_valid    (result_valid),
+     .result_word     (result_word),
++    .direct_result   (direct_result),
+     .drain_done      (drain_done),
+     .pending_drops   (pending_drops),
+     .last_dropped    (last_dropped),
