@@ -9,7 +9,7 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 import numpy as np
 
 import gen_cases
-from prml_model import (ARBITER_THRESHOLD_RESET, BACKWARD_PAIRS, BUFFER_SLOTS, CEILING_RESET,
+from prml_model import (ARBITER_THRESHOLD_RESET, BACKWARD_PAIRS, BUFFER_WORDS, CEILING_RESET,
                         CODEWORD_BITS, CODEWORDS_PER_GROUP, DEFAULT_TARGET, DEFAULT_THRESHOLD,
                         FORWARD_PAIRS, GROUP_BITS, RECURSIONS, WINDOW_BITS, _decide, _select, _step,
                         above, branch_metrics, channel, codeword_bits, decode_groups, decode_record,
@@ -329,15 +329,16 @@ def check_arbiter(cases, arbiter_compare):
     rules = [
         (above(0, 0, arbiter_compare), False),
         (above(1, 0, arbiter_compare), True),
-        (above(1, 17, arbiter_compare), True),
-        (above(1, 18, arbiter_compare), False),
-        (above(BUFFER_SLOTS, 251, arbiter_compare), True),
-        (above(BUFFER_SLOTS, 252, arbiter_compare), False),
-        (any(above(h, ARBITER_THRESHOLD_RESET, arbiter_compare) for h in range(BUFFER_SLOTS + 1)), False),
-        (any(above(h, None, arbiter_compare) for h in range(BUFFER_SLOTS + 1)), False),
+        (above(17, 17, arbiter_compare), False),
+        (above(18, 17, arbiter_compare), True),
+        (above(18, 18, arbiter_compare), False),
+        (above(BUFFER_WORDS, 251, arbiter_compare), True),
+        (above(BUFFER_WORDS, 252, arbiter_compare), False),
+        (any(above(w, ARBITER_THRESHOLD_RESET, arbiter_compare) for w in range(BUFFER_WORDS + 1)), False),
+        (any(above(w, None, arbiter_compare) for w in range(BUFFER_WORDS + 1)), False),
     ]
     report("arbiter threshold", all(got == want for got, want in rules),
-           "held slots against threshold: " + ", ".join("ok" if got == want else "wrong" for got, want in rules))
+           "buffer words against threshold: " + ", ".join("ok" if got == want else "wrong" for got, want in rules))
 
     none = [False] * 4
     grants = [
@@ -372,7 +373,7 @@ def check_arbiter(cases, arbiter_compare):
         problems.append("threshold 255 differs from the base order")
     fast = set(gen_cases.ARBITER_FAST)
     if not all(t in fast for t in orders.get(0, [None])):
-        problems.append("a track without slots served at threshold 0")
+        problems.append("a track without buffer words served at threshold 0")
     report("arbiter stall", not problems,
            "orders at 0 and 255 over every timing, 255 the base, 0 only tracks "
            + " and ".join(map(str, sorted(fast))) + (", " + ", ".join(problems) if problems else ""))

@@ -38,6 +38,7 @@ ARBITER_FAST_SAMPLES = 1360
 ARBITER_SLOW_SAMPLES = 68
 ARBITER_STALL = 600
 ARBITER_WORDS = 24
+DATA_WORDS = 17
 
 
 @dataclasses.dataclass
@@ -135,7 +136,7 @@ def ceiling_record(received, first_seed):
     raise RuntimeError(f"no record of {received} samples with failed groups around ceiling {CEILING}")
 
 
-def arbiter_schedule(received, drain_start, pipeline, decoder_delay, word_gap, spacing):
+def arbiter_schedule(received, drain_start, pipeline, decoder_delay, word_gap, spacing, direct):
     # one step a cycle from cycle 0 while samples arrive and from drain_start in the drain
     def cycle_of(step):
         return step if step < received else drain_start + step - received
@@ -143,6 +144,8 @@ def arbiter_schedule(received, drain_start, pipeline, decoder_delay, word_gap, s
     arrivals = []
     opens = []
     group_words = []
+    writes = []
+    reads = []
     for start in range(0, received, GROUP_BITS):
         window = start // WINDOW_BITS
         opens.append(cycle_of(WINDOW_BITS * (window + 3)) + pipeline)
@@ -150,24 +153,42 @@ def arbiter_schedule(received, drain_start, pipeline, decoder_delay, word_gap, s
         words = min(CODEWORDS_PER_GROUP, -(-(received - start) // CODEWORD_BITS))
         arrivals += [complete + decoder_delay + word_gap * k for k in range(words)]
         group_words.append(words)
-    return OutputTrack(arrivals, opens, group_words, spacing)
+
+        # a data word is written after its lowest bit, which comes last, since reliabilities
+        # arrive in falling position order; the result word follows the group's last data word
+        # and counts only when the decoder reads it
+        for bit in range(start, start + GROUP_BITS, 4):
+            position = bit % WINDOW_BITS
+            writes.append(cycle_of(WINDOW_BITS * (bit // WINDOW_BITS + 3) + WINDOW_BITS - 1 - position)
+                          + pipeline + 1)
+        if not direct:
+            writes.append(complete + 1)
+
+        # codeword 0 takes words 0 to 4 and the result, each further codeword 4 words, and the
+        # last delivered codeword every data word left, those of padding too
+        result = 0 if direct else 1
+        taken = [5 + result] + [4] * (words - 1)
+        taken[-1] += DATA_WORDS + result - sum(taken)
+        reads += taken
+    return OutputTrack(arrivals, opens, group_words, writes, reads, spacing)
 
 
 def arbiter_timings():
-    # timings that the specification leaves open: the pipeline to the post-processor, the
-    # decoder's delay and word rate, the cycle in which a slow track's drain starts, whether a
-    # grant may take a place that a transfer frees in the same cycle, and the stall's end
-    for pipeline, decoder_delay, word_gap, spacing, drain_lag, frees, stall in itertools.product(
-            (2, 8), (1, 6), (0, 5), (1, 4, 6), (3, 30, 150), (False, True),
+    # timings that the specification leaves open or that the model does not follow: the
+    # pipeline to the post-processor, the decoder's delay and word rate, whether it takes each
+    # result directly, the cycle in which a slow track's drain starts, whether a grant may take
+    # a place that a transfer frees in the same cycle, and the stall's end
+    for pipeline, decoder_delay, word_gap, spacing, direct, drain_lag, frees, stall in itertools.product(
+            (2, 8), (1, 6), (0, 5), (1, 4, 6), (False, True), (3, 30, 150), (False, True),
             (ARBITER_STALL - 50, ARBITER_STALL, ARBITER_STALL + 50)):
         tracks = []
         for t in range(TRACKS):
             if t in ARBITER_FAST:
                 tracks.append(arbiter_schedule(ARBITER_FAST_SAMPLES, ARBITER_FAST_SAMPLES, pipeline,
-                                               decoder_delay, word_gap, spacing))
+                                               decoder_delay, word_gap, spacing, direct))
             else:
                 tracks.append(arbiter_schedule(ARBITER_SLOW_SAMPLES, ARBITER_SLOW_SAMPLES + drain_lag,
-                                               pipeline, decoder_delay, word_gap, spacing))
+                                               pipeline, decoder_delay, word_gap, spacing, direct))
         yield tracks, frees, stall
 
 
@@ -363,11 +384,12 @@ def readme(cases, contents):
         f"   it, and high in every cycle after that. Stalls of {stall - 50} and {stall + 50} cycles give",
         "   the same order.",
         "",
-        "Tracks 1 and 3 then hold no buffer slot when the stall ends, and tracks 0 and 2",
-        "hold several. The first two words are granted before the stall. The order after",
-        "them is the one that the model gives over a range of the decoder and pipeline",
-        "timings that the specification leaves open, and it ends where two of them",
-        "differ. No group is dropped.",
+        "Tracks 1 and 3 then hold no word in their reliability buffers when the stall ends,",
+        "and tracks 0 and 2 hold 65 to 95 words each. The first two words are granted",
+        "before the stall. The order after them is the one that the model gives over a",
+        "range of decoder and pipeline timings that the specification leaves open or that",
+        "the model does not follow, and it ends where two of them differ. No group is",
+        "dropped.",
         "",
     ]
 

@@ -1,3 +1,4 @@
+import collections
 import dataclasses
 import itertools
 
@@ -269,22 +270,23 @@ QUEUE_WORDS = 4
 LINK_STAGE_WORDS = 2
 SLOT_WORDS = 18
 BUFFER_SLOTS = 14
+BUFFER_WORDS = SLOT_WORDS * BUFFER_SLOTS
 
 
-def above(held, threshold, compare="above"):
-    """Whether a track holding held buffer slots is above the arbiter threshold.
+def above(words, threshold, compare="above"):
+    """Whether a track whose reliability buffer holds the given number of words is above the
+    arbiter threshold.
 
-    A threshold of None is the base revision, in which no track is ever above. The
-    occupancy is 18 words for each held slot. The compare "at_or_above" is a faulty
-    rule for the model's own checks.
+    A threshold of None is the base revision, in which no track is ever above. The compare
+    "at_or_above" is a faulty rule for the model's own checks.
     """
     if threshold is None:
         return False
     if not 0 <= threshold <= 0xFF:
         raise ValueError(f"arbiter threshold {threshold} is outside 8 bits")
-    if not 0 <= held <= BUFFER_SLOTS:
-        raise AssertionError(f"{held} held slots")
-    return _exceeds(SLOT_WORDS * held, threshold, compare)
+    if not 0 <= words <= BUFFER_WORDS:
+        raise AssertionError(f"{words} buffer words")
+    return _exceeds(words, threshold, compare)
 
 
 def grant(ready, flags, last):
@@ -308,13 +310,18 @@ class OutputTrack:
 
     arrivals holds, for each user word in codeword order, the first cycle at which the
     decoder can put it into the output queue. opens holds the cycle in which each group
-    is opened, and group_words the number of user words of each group. The decoder puts
-    at most one word into the queue every spacing cycles and only into a free place, and
-    a group's slot is released in the cycle in which its last word enters the queue.
+    is opened, and group_words the number of user words of each group. writes holds the
+    cycle of every buffer write that counts, one entry a word, and reads, for each user
+    word, the number of counted buffer words that the decoder has read once that word is
+    in the queue. The decoder puts at most one word into the queue every spacing cycles
+    and only into a free place, and a group's slot is released in the cycle in which its
+    last word enters the queue.
     """
     arrivals: list
     opens: list
     group_words: list
+    writes: list
+    reads: list
     spacing: int = 1
 
 
@@ -323,19 +330,22 @@ def link_order(tracks, link_ready, cycles, threshold=None, last=None, compare="a
     """Track and cycle of every word that the link transfers, cycle by cycle.
 
     The output side is modelled from the entry of a word into its output queue: the
-    queues of 4 words, the above flags (registers, so the arbiter in cycle n uses the
-    held slots of cycle n - 1), the grant rule, the two-entry link stage, and the
-    transfers, with link_ready(cycle) giving the formatter's ready. The threshold is
-    constant for the run.
+    queues of 4 words, the words held in each reliability buffer, the above flags (the
+    arbiter in cycle n uses the words after the writes and reads of cycle n - 2, since
+    both the count and the flag are registers), the grant rule, the two-entry link stage,
+    and the transfers, with link_ready(cycle) giving the formatter's ready. The threshold
+    is constant for the run.
 
     The detector, the post-processor and the decoder's buffer reads are not modelled
-    cycle by cycle. Their timing comes in as OutputTrack, and the held slots only as the
-    opening of each group and the release of its slot when its last word is queued,
-    which stands for the read of word 16. Register writes, resets and drops are not
-    modelled (a drop raises). An order between tracks is therefore only exact where
-    every timing in a range of OutputTrack values gives it, and the committed cases hold
-    no more than that common part. stage_frees_same_cycle lets a grant take the place
-    that a transfer frees in the same cycle, which the design may or may not do.
+    cycle by cycle. Their timing comes in as OutputTrack: the buffer writes at their
+    cycles, the reads of each codeword's words when it enters the queue, which stands for
+    the reads shortly before, and the held slots only as the opening of each group and the
+    release of its slot when its last word is queued, which stands for the read of word
+    16. Register writes, resets and drops are not modelled (a drop raises). An order
+    between tracks is therefore only exact where every timing in a range of OutputTrack
+    values gives it, and the committed cases hold no more than that common part.
+    stage_frees_same_cycle lets a grant take the place that a transfer frees in the same
+    cycle, which the design may or may not do.
     """
     count = len(tracks)
     last = count - 1 if last is None else last
@@ -343,8 +353,11 @@ def link_order(tracks, link_ready, cycles, threshold=None, last=None, compare="a
     queued = [0] * count
     previous_entry = [None] * count
     held = [0] * count
+    words = [0] * count
     flags = [False] * count
+    compared = [False] * count
     group_ends = [list(itertools.accumulate(track.group_words)) for track in tracks]
+    writes = [collections.Counter(track.writes) for track in tracks]
     stage = []
     transfers = []
     for cycle in range(cycles):
@@ -372,15 +385,20 @@ def link_order(tracks, link_ready, cycles, threshold=None, last=None, compare="a
             queues[t] += 1
             queued[t] += 1
             previous_entry[t] = cycle
+            words[t] -= track.reads[index]
+            if words[t] < 0:
+                raise AssertionError(f"track {t} reads a word that its buffer does not hold at cycle {cycle}")
             if queued[t] in group_ends[t]:
                 held[t] -= 1
                 if held[t] < 0:
                     raise AssertionError(f"track {t} releases a slot that it does not hold at cycle {cycle}")
 
-        # groups opened, and the flags for the next cycle
+        # groups opened, words written, and the flags for the cycle after next
         for t, track in enumerate(tracks):
             held[t] += track.opens.count(cycle)
             if held[t] > BUFFER_SLOTS:
                 raise AssertionError(f"track {t} holds {held[t]} slots at cycle {cycle}, a drop")
-        flags = [above(h, threshold, compare) for h in held]
+            words[t] += writes[t][cycle]
+        flags = compared
+        compared = [above(w, threshold, compare) for w in words]
     return transfers
