@@ -170,8 +170,8 @@ offset       name            access  reset  revisions     fields
 ===========  ==============  ======  =====  ============  ======================================
 0x008        FLIP_CEILING    RW      0x3F   eco1, eco2    [5:0] largest reliability that parity
                                                           correction may flip
-0x00C        ARB_THRESHOLD   RW      0xFF   eco2          [7:0] buffer occupancy in words above
-                                                          which a track is served first
+0x00C        ARB_THRESHOLD   RW      0xFF   eco2          [7:0] words in a track's reliability
+                                                          buffer above which it is served first
 ===========  ==============  ======  =====  ============  ======================================
 
 In ``eco1`` the address 0x00C still reads as 0, ignores writes and starts no
@@ -182,9 +182,11 @@ it has both erasure bits set. A track takes FLIP_CEILING while it is idle, as
 it takes the levels and THRESHOLD, so it is written in step 1 of the software
 sequence below. In ``eco2`` the arbiter first serves, round
 robin, the tracks with a word whose reliability buffer holds more than
-ARB_THRESHOLD words, counted in slots of 18 words, and otherwise the round
-robin of the base revision applies. The specification gives the rules and
-cycle counts.
+ARB_THRESHOLD words, and otherwise the round robin of the base revision
+applies. The words counted are the data and result words written to the buffer
+and not yet read, less a result that the decoder takes directly from the
+post-processor, so the count is 0 when the buffer is empty and never above 252.
+The specification gives the rules and cycle counts.
 
 As long as FLIP_CEILING and ARB_THRESHOLD are not written, both revisions
 deliver the same words, in the same cycles, with the same counts as the base
@@ -216,6 +218,6 @@ base.
    * - a track above the threshold with an empty output queue
      - no priority, and the others are served as in the base revision
    * - link stage not ready
-     - no grant, and the first grant after the stall uses the above flags of its own cycle (occupancy of the cycle before)
+     - no grant, and the first grant after the stall uses the above flags of its own cycle (buffer words of the cycle before)
    * - a drop while ARB_THRESHOLD is low
-     - the drop rule does not change, and a dropped group adds no occupancy
+     - the drop rule does not change, and a dropped group adds no word to the count

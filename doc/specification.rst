@@ -830,46 +830,47 @@ those of ECO 2.
 Arbiter threshold (ECO 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ECO 2 compares the occupancy of each track's reliability buffer with
-ARB_THRESHOLD (``T`` below). The occupancy is counted in whole slots, as the
-decoder sees the buffer:
+ECO 2 compares the number of words in each track's reliability buffer with
+ARB_THRESHOLD (``T`` below). Each track counts them in an 8-bit register
+``W``, which follows the buffer's two ports:
 
-    ``occupancy = 18 H``, with ``H = (open_sequence - read_sequence) mod 16``
+* ``W`` rises by one at the end of each cycle in which the post-processor
+  writes a data word or a result word to the buffer, except a result word that
+  the decoder takes directly from the post-processor in that cycle.
+* ``W`` falls by one at the end of each cycle in which the read port reads a
+  word, which is the cycle after the decoder issues the read.
+* In a cycle with both a counted write and a read, ``W`` does not change.
 
-``H`` is the number of held slots, which the post-processor already compares
-with 14 to decide a drop. It rises by one at the end of the cycle in which the
-post-processor opens a kept group (the cycle in which it takes the group's
-first bit) and falls by one at the end of the cycle in which the decoder issues
-the read of the group's word 16, its last read of the group. That read comes
-after the result is known, 16 cycles after the cycle in which the result word
-is written when the decoder takes the result directly and 23 cycles after it
-when the decoder reads word 17, at the earliest (see Reliability buffer). A
-partial last group is read whole and releases its slot in the same way. A slot
-counts 18 words for that whole time, so the occupancy is one of 0, 18, 36 and
-so on up to 252.
+Every data word of a kept group is read once. A result word is either read
+once, after data word 4, or taken directly in the cycle of its write and then
+never read, so ``W`` is the number of words that the buffer holds for the
+decoder. It is 0 whenever the buffer is empty and at most 252.
 
-* While a group is written, its slot counts 18 words from its opening, however
-  many of its words have been written.
-* A dropped group holds no slot, so a drop leaves the occupancy unchanged, and
-  the placeholders of dropped groups are never counted.
-* In a drain the same rule applies. The slots of the groups still in the
-  buffer count until the decoder has read them.
+* A group adds only the words written so far, so a group that has just opened
+  adds nothing until its first data word is written.
+* A dropped group writes no word, so a drop leaves ``W`` unchanged, and the
+  placeholders of dropped groups are never counted.
+* In a drain the same rule applies. The decoder reads all 17 data words of a
+  partial last group, so its padding words count until they are read.
 * Words in the decoder's pipeline, the output queue and the link stage are not
   counted.
+* A core reset clears ``W``. A track becomes idle only once its buffer is
+  empty, so ``W`` is 0 when a record starts, and it has no clear of its own.
 
-A track is above the threshold when its occupancy is greater than ``T``, which
-is the same as ``H`` greater than ``floor(T / 18)``. Values of ``T`` from
-``18k`` to ``18k + 17`` therefore act alike. With ``T`` from 252 to 255 no
-track is ever above, which is the base behaviour, and with ``T`` below 18 a
-track is above whenever it holds a slot.
+A track is above the threshold when ``W`` is greater than ``T``, so each of the
+256 values gives its own rule. With ``T`` from 252 to 255 no track is ever
+above, which is the base behaviour, and with ``T`` at 0 a track is above
+whenever its buffer holds a word.
 
 Each track has an above flag, a register that is loaded in every cycle from the
-comparison of ``H`` and the threshold in the core domain. The comparison is made
+comparison of ``W`` and the threshold in the core domain. The comparison is made
 in the track and the flags are held in the arbiter, so that the run across the
 die lies ahead of the flag, where it has a whole cycle, and not on the path from
-the flag through the arbiter to the link stage. The flag that the
-arbiter uses in cycle ``n`` is the comparison of the values in cycle ``n - 1``.
-A core reset clears the flags and sets the slot limit shadow to 14.
+the flag through the arbiter to the link stage. The flag that the arbiter uses
+in cycle ``n`` is the comparison of the values in cycle ``n - 1``, so a word
+written or read in cycle ``m`` is in ``W`` from cycle ``m + 1`` and first acts
+on the arbitration of cycle ``m + 2``. A core reset clears the flags and sets
+the threshold shadow to 255.
 
 In every cycle the arbiter forms the set of tracks that have a word in their
 output queue and whose above flag is set. If that set is not empty, the grant
@@ -879,16 +880,15 @@ counting the same way, as in the base revision. Both kinds of grant move the
 same last-grant pointer, and each grant takes one word. No grant is made in a
 cycle in which the link stage is not ready, and the set is formed again in
 every cycle, so the grant that follows a link stall uses the flags of its own
-cycle, which compare the occupancy of the cycle before. A draining track is
-served by the same rule. A track below the
-threshold waits while any track with a word is above it. The latency bound and
+cycle, which compare ``W`` of the cycle before. A draining track is served by
+the same rule. A track below the threshold waits while any track with a word is
+above it. The latency bound and
 the link stall tolerance are specified with ARB_THRESHOLD at its reset value.
 
 ARB_THRESHOLD takes effect in the arbiter as soon as it arrives, whether any
 track is idle or not. A write starts a configuration transfer like any other
-configuration write. The ``hclk`` side converts the value to the slot limit
-``floor(T / 18)`` (0 to 14) before the held copy, and the shadow register of
-that limit (reset value 14) is what the flags compare. Counting from the
+configuration write. The value crosses as 8 bits in the held copy, and its
+shadow register (reset value 255) is what the tracks compare. Counting from the
 ``hclk`` edge that ends the data phase of the write, with the crossing at rest
 (TRACK_STATUS bit 16 at 0) and synchronizers that settle in one cycle:
 
@@ -915,22 +915,19 @@ three on ``core_clk`` and two on ``hclk``, so late resolution adds at most 3
 ``core_clk`` and 2 ``hclk`` cycles (by the 27th edge). Once TRACK_STATUS bit
 16 reads 0 after the write, every arbitration uses the new threshold.
 
-The change is an 8-bit register in the register slave, the slot limit
-conversion and 4 bits in the held copy and the shadow registers, and in each
-track a 4-bit compare of ``H`` with the limit, placed with the post-processor.
-The arbiter gains the four flag registers and one priority stage ahead of its
-round robin. With ``NUM_TRACKS`` at 3 the rules are the same over tracks 0 to
-2.
+The change is an 8-bit register in the register slave, 8 bits in the held copy
+and the shadow registers, and in each track the count ``W`` and an 8-bit compare
+of ``W`` with the threshold. The decoder brings out the signal that it takes a
+result directly. The arbiter gains the four flag registers and one priority
+stage ahead of its round robin. With ``NUM_TRACKS`` at 3 the rules are the same
+over tracks 0 to 2.
 
 Synthesis figures
 ~~~~~~~~~~~~~~~~~
 
 Synthesis of the patched sources with the base script and settings
 (``flow/synth.tcl``, 4 tracks) gives 31,503 cells for the base, 31,669 for
-``eco1`` and 31,433 for ``eco2``, without the eight SRAM instances. These and the
-table below predate the ``keep`` attribute on the arbiter's ``eligible`` net, the
-point where ECO 2's patch joins the old arbiter logic; with it ``eco2`` has 31,437
-(``reports/synth_stat.txt`` of run 17's build). Cells are
+``eco1`` and 32,382 for ``eco2``, without the eight SRAM instances. Cells are
 counted by the module path in their names.
 
 ====================================  ===========  ============  ============
@@ -938,22 +935,31 @@ modules (tracks counted together)     patched in   ``eco1`` -    ``eco2`` -
                                                    base          ``eco1``
 ====================================  ===========  ============  ============
 register slave                        both         +33           +24
-configuration crossing                both         +12           +38
-arbiter                               ECO 2        -12           +33
-track logic outside its submodules    both         +61           +29
-post-processors                       both         +52           -24
-decoders                              neither      -28           +8
-detectors                             neither      +48           -344
-total                                                +166          -236
+configuration crossing                both         +12           +16
+arbiter                               ECO 2        -12           +41
+track logic outside its submodules    both         +61           +236
+post-processors                       ECO 1        +52           +36
+decoders                              ECO 2        -28           +12
+detectors                             neither      +48           +348
+total                                                +166          +713
 ====================================  ===========  ============  ============
 
 The patched modules gain 158 cells in ``eco1`` (each track 12 to 17, of which
-about 8 go to the condition on the CORRECTED increment) and 100 in ``eco2``
-(each track 5 to 11). The post-processors lose 24 in ``eco2`` although their
-logic does not change. ABC maps unchanged logic differently when names
+about 8 go to the condition on the CORRECTED increment) and 329 in ``eco2``
+(each track 59 outside its submodules, of which 8 are the flip-flops of ``W``,
+and 3 in its decoder). ABC maps unchanged logic differently when names
 elsewhere in the design change, which moves the other modules by 8 cells in
-``eco1`` and by -336 in ``eco2``. In ``eco2`` the acquisition and backward
-recursions and their branch metrics lose 140 cells a track and the forward
-recursion, its branch metrics and the rest of the detector gain 54. An unused
-wire added to the register slave of the base moved its total by 52 cells in
-the same way. The synthesized totals are therefore no measure of the changes.
+``eco1`` and by 384 in ``eco2``, the post-processors of ``eco2`` included. An
+unused wire added to the register slave of the base moved its total by 52
+cells in the same way. The synthesized totals are therefore no measure of the
+changes.
+
+The netlist patch that ``flow/eco_patch.py`` builds between the synthesized
+``eco1`` and ``eco2`` netlists, with the ``eco1`` netlist standing in for the
+routed one, has 299 cells for ECO 2: 233 gates, 6 multiplexers and inverters,
+and 60 flip-flops. The same estimate gives 153 cells for the earlier ECO 2,
+which compared held slots that the post-processor already counted, and 161
+against the routed ``eco1`` database. The word count ``W`` is new state, 8
+flip-flops and about 45 gates in each track with its compare, so ECO 2 exceeds
+its budget of 250 cells added or moved before the layout adds any repair
+cells.
