@@ -96,6 +96,7 @@ offset       name            access  reset        fields
 0x01C        IRQ_ENABLE      RW      0x0          same bits as IRQ_STATUS
 0x020        TRACK_STATUS    RO      0x10000      [NUM_TRACKS-1:0] armed, [NUM_TRACKS+7:8] idle,
                                                   [16] configuration transfer in progress
+                                                  (running or draining: armed and idle read 0)
 0x040+16t    FAILED          RO      0x0          [15:0] groups of track t that failed parity
 0x044+16t    CORRECTED       RO      0x0          [15:0] groups of track t that were corrected
 0x048+16t    DROPPED         RO      0x0          [15:0] groups of track t dropped on overflow

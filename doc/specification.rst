@@ -132,7 +132,8 @@ For each group the post-processor computes the parity of the 68 decisions and
 the least reliable bit. On equal reliabilities the bit with the lower group
 position is taken. A group whose parity is odd has failed. The decoder then
 flips the decision of the least reliable bit, which makes the parity even, and
-the group counts as corrected. Counting is per group: failed groups and
+the group counts as corrected. A partial last group of a record is never
+flipped, in every revision (see Starting, disabling and draining a track). Counting is per group: failed groups and
 corrected groups (equal in this revision), and dropped groups.
 
 After the flip each codeword gives its user word as above. Each byte of the
@@ -210,7 +211,8 @@ group opens until the end of the cycle in which the decoder issues the read of
 the group's word 16. A group that opens in that same cycle while all 14 slots
 are held is dropped. Dropped groups are delivered as four placeholder
 words each (data 0, both erasure flags set) in their original position, so
-the formatter can count words across an overflow. The count of dropped groups
+the formatter can count words across an overflow. A dropped partial last group
+is delivered as one placeholder for each codeword that holds a received bit. The count of dropped groups
 before each kept group is stored in its result word, and dropped groups at the
 end of a record are delivered when the track drains. The count has 21 bits, so
 a run of up to 2,097,151 dropped groups (about 1.68 s at a sample per cycle)
@@ -222,7 +224,8 @@ The decoder takes each group in this order: data words 0 to 4, the result,
 then data words 5 to 16. It issues at most one read per cycle and never reads a
 word before it has been written. Word 0 waits until words 0 to 4 are written,
 which for a group that starts at window position 44 or below is when word 0 is
-written, and otherwise when word 16 is written. When the decoder is waiting for
+written, and otherwise when the group's last data word is written, which
+completes the group. When the decoder is waiting for
 the result in the cycle in which the post-processor writes the result word, it
 takes the result directly from the post-processor, so that the first codeword
 of a group that starts at position 0 leaves within the latency bound.
@@ -293,6 +296,9 @@ armed     enabled and waiting for the first valid sample, which becomes bit 0
 running   detects, one step for each valid sample
 draining  disabled with received bits still in the track (see below)
 ========  ======================================================================
+
+The armed bit reads 1 in the armed state alone, and the idle bit in the idle
+state alone, so a running or draining track reads 0 in both bits.
 
 A track leaves idle for armed when its enable is 1, and goes back to idle from
 armed when the enable is 0. A track that is armed or running keeps the levels
@@ -368,11 +374,17 @@ taken.
 
 A core reset alone empties every track, buffer, queue and the link stage
 (``link_valid`` is low during the reset and the two cycles after it), ignores
-samples, and clears the counts. The ``hclk`` side sees a synchronized copy of
-the core's reset state fall, clears every enable bit, sets the core-reset
-interrupt status and sends the configuration again. A track therefore starts
-again only when software enables it at a record boundary, and never frames
-a record on an arbitrary sample.
+samples, and clears the counts. The ``hclk`` side acts at the start of the
+reset, on a synchronized copy of the core's reset state. At the third ``hclk``
+edge after ``core_rst_n`` falls, while the core may still be in reset, it
+clears every enable bit, sets IRQ_STATUS bit 8 and starts a configuration
+transfer, which the core loads once its reset has ended. A write to ENABLE at
+that edge is lost. An ENABLE written after that edge, during the reset or
+later, arms its tracks once the core has loaded it. A transfer whose held copy
+was taken at or before that edge, such as one in flight when the reset began,
+reaches the core with every enable at 0. A track therefore starts again only
+when software enables it at a record boundary, and never frames a record on an
+arbitrary sample.
 
 From the fourth ``hclk`` edge after ``core_rst_n`` falls at the latest,
 TRACK_STATUS reads every track idle and not armed, and every count reads 0.
@@ -394,7 +406,9 @@ copy whole or not at all, depending on whether its synchronizer saw the
 request, and then the default configuration.
 
 Both handshakes are four-phase with level signals, so each returns to rest
-after a reset of either side without a lost or doubled transfer.
+after a reset of either side without a lost or doubled transfer. The enables
+that a transfer carries across a core reset are forced to 0 as described
+above.
 
 ==============  =============================================================
 reset           minimum assertion
@@ -402,8 +416,9 @@ reset           minimum assertion
 ``core_rst_n``  4 ``hclk`` cycles and 4 ``core_clk`` cycles (80 ns in
                 function), so that the ``hclk`` side samples it twice
 ``hresetn``     2 ``hclk`` cycles (40 ns)
-both together   the longer of the two; the result is the reset state of both
-                domains with no core-reset interrupt
+both together   the longer of the two; resets that overlap in time, in either
+                order, give the reset state of both domains and no core-reset
+                interrupt
 ==============  =============================================================
 
 Interrupt

@@ -135,7 +135,7 @@ diff -ruN base/rtl/prml_postproc.sv eco1/rtl/prml_postproc.sv
    output logic        fail_pulse,
 +  output logic        correct_pulse,
    output logic        drop_pulse,
-   output logic [14:0] pending_drops,
+   output logic [20:0] pending_drops,
    output logic        last_dropped,
 @@ -81,6 +83,7 @@
    logic             result_side;
@@ -145,7 +145,7 @@ diff -ruN base/rtl/prml_postproc.sv eco1/rtl/prml_postproc.sv
    logic [1:0]       result_codewords;
    logic             result_pending;
    logic [31:0]      result_next;
-@@ -330,9 +333,14 @@
+@@ -330,10 +333,15 @@
      end
    end
  
@@ -156,12 +156,13 @@ diff -ruN base/rtl/prml_postproc.sv eco1/rtl/prml_postproc.sv
 +
    assign result_partial   = result_last & last_partial;
    assign result_codewords = result_last ? last_codewords : 2'd3;
--  assign result_next      = {side_drops[result_side], result_partial, result_codewords,
-+  assign result_next      = {side_drops[result_side], result_uncorrected, result_codewords,
-                              side_least_reliability[result_side], side_least_position[result_side],
+   // the drop count takes bits 31:17 and, for its high bits, the bits 13:8 that no reader needs
+-  assign result_next      = {side_drops[result_side][14:0], result_partial, result_codewords,
++  assign result_next      = {side_drops[result_side][14:0], result_uncorrected, result_codewords,
+                              side_drops[result_side][20:15], side_least_position[result_side],
                               side_parity[result_side]};
  
-@@ -353,6 +361,7 @@
+@@ -354,6 +362,7 @@
    assign write_enable  = data_write | result_valid;
    assign write_address = result_valid ? result_address : data_address;
    assign write_data    = result_valid ? result_word : lane;
@@ -277,7 +278,7 @@ diff -ruN base/rtl/prml_track.sv eco1/rtl/prml_track.sv
    logic [31:0]  result_word;
    logic         fail_pulse;
 +  logic         correct_pulse;
-   logic [14:0]  pending_drops;
+   logic [20:0]  pending_drops;
    logic         last_dropped;
    logic         drain_done;
 @@ -123,7 +126,7 @@

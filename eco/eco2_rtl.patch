@@ -199,15 +199,15 @@ diff -ruN eco1/rtl/prml_decoder.sv eco2/rtl/prml_decoder.sv
 +  output logic        direct_result,
  
    input  logic        drain_done,
-   input  logic [14:0] pending_drops,
+   input  logic [20:0] pending_drops,
 @@ -47,7 +48,6 @@
    logic         word_allowed;
    logic         issue_word;
    logic         issue_result;
 -  logic         direct_result;
+   logic [1:0]   codeword_count;
    logic         codeword_busy;
  
-   logic [4:0]   read_index;
 diff -ruN eco1/rtl/prml_regs.sv eco2/rtl/prml_regs.sv
 --- eco1/rtl/prml_regs.sv
 +++ eco2/rtl/prml_regs.sv
@@ -355,7 +355,7 @@ diff -ruN eco1/rtl/prml_track.sv eco2/rtl/prml_track.sv
 +  logic [7:0]   word_toggle;
    logic         fail_pulse;
    logic         correct_pulse;
-   logic [14:0]  pending_drops;
+   logic [20:0]  pending_drops;
 @@ -192,6 +198,31 @@
      end
    end
