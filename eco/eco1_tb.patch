@@ -1,6 +1,6 @@
 --- a/tb/prml_tb.sv
 +++ b/tb/prml_tb.sv
-@@ -28,6 +28,7 @@
+@@ -29,6 +29,7 @@
  
    localparam logic [31:0] LEVELS_LO_RESET = 32'h0C00_3428;
    localparam logic [31:0] LEVELS_HI_RESET = 32'h180C_0034;
@@ -8,7 +8,7 @@
    localparam logic [17:0] PLACEHOLDER     = 18'h3_0000;
    localparam logic [31:0] IDLE_ALL        = 32'h0000_0F00;
    localparam logic [31:0] CONFIG_BUSY     = 32'h0001_0000;
-@@ -113,6 +114,8 @@
+@@ -115,6 +116,8 @@
    int          case_corrected  [SLOTS][TRACKS];
    logic [5:0]  case_sample     [SLOTS][TRACKS][SAMPLE_DEPTH];
    logic [17:0] case_word       [SLOTS][TRACKS][WORD_DEPTH];
@@ -17,7 +17,7 @@
    logic [31:0] file_value      [$];
  
    // sample feed
-@@ -273,6 +276,17 @@
+@@ -346,6 +349,17 @@
               case_failed[slot][0], case_failed[slot][1], case_failed[slot][2], case_failed[slot][3]);
    endtask
  
@@ -35,7 +35,7 @@
    function automatic logic [TRACKS-1:0] case_mask(input int slot);
      logic [TRACKS-1:0] mask;
      for (int t = 0; t < TRACKS; t++) mask[t] = case_samples[slot][t] != 0;
-@@ -1038,6 +1052,7 @@
+@@ -1367,6 +1381,7 @@
      program_config(0);
      write_enable(mask);
      wait_armed(mask);
@@ -43,7 +43,7 @@
      core_wait(1);
      longest = 0;
      for (int t = 0; t < TRACKS; t++) if (case_samples[0][t] > longest) longest = case_samples[0][t];
-@@ -1066,7 +1081,7 @@
+@@ -1395,7 +1410,7 @@
      irq_must_be_low = 1;
      ahb_expect(ENABLE, 32'h0, "ENABLE default");
      ahb_expect(THRESHOLD, 32'h8, "THRESHOLD default");
@@ -52,7 +52,7 @@
      ahb_expect(ARB_THRESHOLD, 32'h0, "ARB_THRESHOLD default");
      ahb_expect(LEVELS_LO, LEVELS_LO_RESET, "LEVELS_LO default");
      ahb_expect(LEVELS_HI, LEVELS_HI_RESET, "LEVELS_HI default");
-@@ -1136,6 +1151,7 @@
+@@ -1465,6 +1480,7 @@
      ahb_add(0, 1'b1, LEVELS_HI, $urandom & 32'h3f3f3f3f);
      ahb_add(0, 1'b1, THRESHOLD, $urandom);
      ahb_add(0, 1'b1, IRQ_ENABLE, $urandom);
@@ -60,7 +60,7 @@
      ahb_add(0, 1'b1, ENABLE, $urandom);
      ahb_issue();
      random_traffic();
-@@ -1168,6 +1184,7 @@
+@@ -1497,6 +1513,7 @@
          end else begin
            ahb_expect(ENABLE, 32'h0, what);
            ahb_expect(THRESHOLD, 32'h8, what);
@@ -68,7 +68,7 @@
            ahb_expect(LEVELS_LO, LEVELS_LO_RESET, what);
            ahb_expect(LEVELS_HI, LEVELS_HI_RESET, what);
            ahb_expect(IRQ_ENABLE, 32'h0, what);
-@@ -1242,7 +1259,7 @@
+@@ -1571,7 +1588,7 @@
      // reset values
      ahb_expect(ENABLE, 32'h0, "ENABLE reset");
      ahb_expect(THRESHOLD, 32'h8, "THRESHOLD reset");
@@ -77,7 +77,7 @@
      ahb_expect(ARB_THRESHOLD, 32'h0, "ARB_THRESHOLD reset");
      ahb_expect(LEVELS_LO, LEVELS_LO_RESET, "LEVELS_LO reset");
      ahb_expect(LEVELS_HI, LEVELS_HI_RESET, "LEVELS_HI reset");
-@@ -1279,7 +1296,7 @@
+@@ -1608,7 +1625,7 @@
      if (op_data[3] !== 32'h3f3f3f3f) fail($sformatf("LEVELS_LO reads 0x%08x after all ones", op_data[3]));
      if (op_data[5] !== 32'h3f3f3f3f) fail($sformatf("LEVELS_HI reads 0x%08x after all ones", op_data[5]));
      if (op_data[7] !== 32'h10f) fail($sformatf("IRQ_ENABLE reads 0x%08x after all ones", op_data[7]));
@@ -86,7 +86,7 @@
      if (op_data[11] !== 32'h0) fail($sformatf("ARB_THRESHOLD reads 0x%08x after all ones", op_data[11]));
      if (op_data[13] !== 32'h0) fail($sformatf("IRQ_STATUS reads 0x%08x after writing ones", op_data[13]));
      if ((op_data[15] & ~CONFIG_BUSY) !== IDLE_ALL) fail($sformatf("TRACK_STATUS reads 0x%08x after writing ones", op_data[15]));
-@@ -1345,6 +1362,23 @@
+@@ -1674,6 +1691,23 @@
        end
      end
  
@@ -110,7 +110,7 @@
      // reads in consecutive cycles, and a read, write, read of one address
      ahb_clear();
      ahb_add(0, 1'b1, THRESHOLD, 32'h15);
-@@ -1394,6 +1428,70 @@
+@@ -1723,6 +1757,70 @@
      ahb_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS at the end");
    endtask
  
@@ -181,10 +181,10 @@
    task automatic test_unknown();
      fail($sformatf("no test named %s", test_name));
    endtask
-@@ -1474,6 +1572,7 @@
-       "resets":      test_resets();
+@@ -1819,6 +1917,7 @@
        "reenable":    test_reenable();
        "ahb":         test_ahb();
+       "long_drops":  test_long_drops();
 +      "eco":         test_eco();
        default:       test_unknown();
      endcase

@@ -1,6 +1,6 @@
 --- a/tb/prml_tb.sv
 +++ b/tb/prml_tb.sv
-@@ -29,6 +29,8 @@
+@@ -30,6 +30,8 @@
    localparam logic [31:0] LEVELS_LO_RESET = 32'h0C00_3428;
    localparam logic [31:0] LEVELS_HI_RESET = 32'h180C_0034;
    localparam logic [31:0] CEILING_RESET   = 32'h0000_003F;
@@ -9,7 +9,7 @@
    localparam logic [17:0] PLACEHOLDER     = 18'h3_0000;
    localparam logic [31:0] IDLE_ALL        = 32'h0000_0F00;
    localparam logic [31:0] CONFIG_BUSY     = 32'h0001_0000;
-@@ -116,6 +118,9 @@
+@@ -118,6 +120,9 @@
    logic [17:0] case_word       [SLOTS][TRACKS][WORD_DEPTH];
    logic [5:0]  case_ceiling    [SLOTS];
    logic [7:0]  case_arbiter    [SLOTS];
@@ -19,7 +19,7 @@
    logic [31:0] file_value      [$];
  
    // sample feed
-@@ -157,6 +162,13 @@
+@@ -164,6 +169,13 @@
    bit          latency_bounded;
    int          order_left;
    int          order_last;
@@ -31,9 +31,9 @@
 +  int          run_track;
 +  int          run_set;
    int          max_latency_word;
-   bit          span_armed;
-   longint      span_start;
-@@ -287,6 +299,18 @@
+   bit          long_check;
+   int          long_received;
+@@ -360,6 +372,18 @@
      case_arbiter[slot] = file_value[1][7:0];
    endtask
  
@@ -52,7 +52,7 @@
    function automatic logic [TRACKS-1:0] case_mask(input int slot);
      logic [TRACKS-1:0] mask;
      for (int t = 0; t < TRACKS; t++) mask[t] = case_samples[slot][t] != 0;
-@@ -621,8 +645,27 @@
+@@ -737,8 +761,27 @@
  
        // transfers
        if (link_valid && link_ready) begin
@@ -82,7 +82,7 @@
            if (order_last >= 0 && int'(link_track) != (order_last + 1) % TRACKS) begin
              fail($sformatf("round robin served track %0d after track %0d", link_track, order_last));
            end
-@@ -637,6 +680,11 @@
+@@ -754,6 +797,11 @@
      end
    end
  
@@ -94,7 +94,7 @@
    // ahb side monitor
    always @(posedge hclk) begin
      if (bench_started) begin
-@@ -1053,6 +1101,7 @@
+@@ -1382,6 +1430,7 @@
      write_enable(mask);
      wait_armed(mask);
      ahb_write(FLIP_CEILING, 32'h0);
@@ -102,7 +102,7 @@
      core_wait(1);
      longest = 0;
      for (int t = 0; t < TRACKS; t++) if (case_samples[0][t] > longest) longest = case_samples[0][t];
-@@ -1082,7 +1131,7 @@
+@@ -1411,7 +1460,7 @@
      ahb_expect(ENABLE, 32'h0, "ENABLE default");
      ahb_expect(THRESHOLD, 32'h8, "THRESHOLD default");
      ahb_expect(FLIP_CEILING, CEILING_RESET, "FLIP_CEILING default");
@@ -111,7 +111,7 @@
      ahb_expect(LEVELS_LO, LEVELS_LO_RESET, "LEVELS_LO default");
      ahb_expect(LEVELS_HI, LEVELS_HI_RESET, "LEVELS_HI default");
      ahb_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS default");
-@@ -1152,6 +1201,7 @@
+@@ -1481,6 +1530,7 @@
      ahb_add(0, 1'b1, THRESHOLD, $urandom);
      ahb_add(0, 1'b1, IRQ_ENABLE, $urandom);
      ahb_add(0, 1'b1, FLIP_CEILING, $urandom);
@@ -119,7 +119,7 @@
      ahb_add(0, 1'b1, ENABLE, $urandom);
      ahb_issue();
      random_traffic();
-@@ -1185,6 +1235,7 @@
+@@ -1514,6 +1564,7 @@
            ahb_expect(ENABLE, 32'h0, what);
            ahb_expect(THRESHOLD, 32'h8, what);
            ahb_expect(FLIP_CEILING, CEILING_RESET, what);
@@ -127,7 +127,7 @@
            ahb_expect(LEVELS_LO, LEVELS_LO_RESET, what);
            ahb_expect(LEVELS_HI, LEVELS_HI_RESET, what);
            ahb_expect(IRQ_ENABLE, 32'h0, what);
-@@ -1260,7 +1311,7 @@
+@@ -1589,7 +1640,7 @@
      ahb_expect(ENABLE, 32'h0, "ENABLE reset");
      ahb_expect(THRESHOLD, 32'h8, "THRESHOLD reset");
      ahb_expect(FLIP_CEILING, CEILING_RESET, "FLIP_CEILING reset");
@@ -136,7 +136,7 @@
      ahb_expect(LEVELS_LO, LEVELS_LO_RESET, "LEVELS_LO reset");
      ahb_expect(LEVELS_HI, LEVELS_HI_RESET, "LEVELS_HI reset");
      ahb_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS reset");
-@@ -1297,7 +1348,7 @@
+@@ -1626,7 +1677,7 @@
      if (op_data[5] !== 32'h3f3f3f3f) fail($sformatf("LEVELS_HI reads 0x%08x after all ones", op_data[5]));
      if (op_data[7] !== 32'h10f) fail($sformatf("IRQ_ENABLE reads 0x%08x after all ones", op_data[7]));
      if (op_data[9] !== 32'h3f) fail($sformatf("FLIP_CEILING reads 0x%08x after all ones", op_data[9]));
@@ -145,7 +145,7 @@
      if (op_data[13] !== 32'h0) fail($sformatf("IRQ_STATUS reads 0x%08x after writing ones", op_data[13]));
      if ((op_data[15] & ~CONFIG_BUSY) !== IDLE_ALL) fail($sformatf("TRACK_STATUS reads 0x%08x after writing ones", op_data[15]));
      for (int t = 0; t < TRACKS; t++) begin
-@@ -1379,6 +1430,23 @@
+@@ -1708,6 +1759,23 @@
        end
      end
  
@@ -169,7 +169,7 @@
      // reads in consecutive cycles, and a read, write, read of one address
      ahb_clear();
      ahb_add(0, 1'b1, THRESHOLD, 32'h15);
-@@ -1488,7 +1556,165 @@
+@@ -1817,7 +1885,165 @@
      run_case(1, 100);
    endtask
  
@@ -335,7 +335,7 @@
      test_ceiling();
    endtask
  
-@@ -1507,6 +1733,12 @@
+@@ -1844,6 +2070,12 @@
      latency_bounded        = 0;
      order_left             = 0;
      order_last             = -1;

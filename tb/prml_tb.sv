@@ -12,6 +12,7 @@ module prml_tb;
   localparam int SPAN_PERIODS  = 16;
   localparam int LATENCY_LIMIT = 340;
   localparam int RATE_LIMIT    = 941;
+  localparam int STALL_PERIODS = 18;
 
   localparam logic [11:0] ENABLE        = 12'h000;
   localparam logic [11:0] THRESHOLD     = 12'h004;
@@ -95,6 +96,7 @@ module prml_tb;
 
   // run settings
   string       test_name;
+  real         watchdog_us;
   int unsigned seed;
   real         core_period;
   real         hclk_period;
@@ -116,7 +118,7 @@ module prml_tb;
   logic [31:0] file_value      [$];
 
   // sample feed
-  typedef enum logic [1:0] {FEED_OFF, FEED_RANDOM, FEED_RECORD} feed_mode_t;
+  typedef enum logic [1:0] {FEED_OFF, FEED_RANDOM, FEED_RECORD, FEED_CODED} feed_mode_t;
   feed_mode_t  feed_mode          [TRACKS];
   int          feed_slot          [TRACKS];
   int          feed_index         [TRACKS];
@@ -126,6 +128,11 @@ module prml_tb;
   int          random_valid_percent;
   int          accepted           [TRACKS];
   int          accept_edge        [TRACKS][ACCEPT_DEPTH];
+
+  // coded records
+  logic [67:0] coded_bits         [TRACKS];
+  int          coded_group        [TRACKS];
+  logic [1:0]  coded_previous     [TRACKS];
 
   // link
   int          ready_percent;
@@ -155,6 +162,14 @@ module prml_tb;
   int          order_left;
   int          order_last;
   int          max_latency_word;
+  bit          long_check;
+  int          long_received;
+  int          long_group_placeholders;
+  int          long_dropped;
+  int          long_run;
+  int          long_longest;
+  int          long_mismatches;
+  int          long_first_placeholder;
   bit          span_armed;
   longint      span_start;
   longint      span_end;
@@ -177,6 +192,64 @@ module prml_tb;
 
   function automatic logic [5:0] random_sample();
     return 6'($urandom);
+  endfunction
+
+  // coded records: user word n of a record, written with the substitution rule and sent as
+  // noise-free samples at the reset levels, so that every word is known at any length
+  function automatic logic [15:0] coded_user(input int n);
+    logic [31:0] x;
+    x = 32'(n) * 32'h9e37_79b1;
+    x = x ^ (x >> 15);
+    return x[31:16] ^ x[15:0];
+  endfunction
+
+  function automatic logic [16:0] codeword(input logic [15:0] user, input logic flag);
+    logic [15:0] data;
+    data = flag ? user ^ 16'haaaa : user;
+    return {flag, data};
+  endfunction
+
+  function automatic int transitions(input logic [16:0] x);
+    int count;
+    count = 0;
+    for (int k = 0; k < 16; k++) count += int'(x[k] != x[k + 1]);
+    return count;
+  endfunction
+
+  // group bit 17c + k is x[k] of codeword c
+  function automatic logic [67:0] coded_group_bits(input int group);
+    logic [67:0] bits;
+    logic parity;
+    parity = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      logic [15:0] user;
+      logic [16:0] word;
+      logic flag;
+      user = coded_user(4 * group + c);
+      if (c < 3) flag = transitions(codeword(user, 1'b1)) < transitions(codeword(user, 1'b0));
+      else flag = parity ^ (^user);
+      word = codeword(user, flag);
+      parity = parity ^ (^word);
+      for (int k = 0; k < 17; k++) bits[17 * c + k] = word[16 - k];
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [5:0] reset_level(input int pattern);
+    logic [63:0] levels;
+    levels = {LEVELS_HI_RESET, LEVELS_LO_RESET};
+    return levels[8 * pattern +: 6];
+  endfunction
+
+  function automatic logic [5:0] coded_sample(input int t, input int n);
+    logic bit_now;
+    if (n / 68 != coded_group[t]) begin
+      coded_group[t] = n / 68;
+      coded_bits[t]  = coded_group_bits(n / 68);
+    end
+    bit_now = coded_bits[t][n % 68];
+    coded_sample = reset_level({bit_now, coded_previous[t]});
+    coded_previous[t] = {bit_now, coded_previous[t][1]};
   endfunction
 
   // clocks
@@ -536,6 +609,41 @@ module prml_tb;
     end
   endfunction
 
+  // coded record of track 0: every word in its place, dropped groups as four placeholders
+  function automatic void long_take(input int t, input logic [17:0] word);
+    int n;
+    int last_window;
+    n = long_received;
+    long_received++;
+    if (t != 0) begin
+      fail($sformatf("word 0x%05x from track %0d, which has no record", word, t));
+      return;
+    end
+    // groups that end within two windows of the record end depend on the drain padding
+    last_window = (68 * (n / 4) + 67) / 64;
+    if (word == PLACEHOLDER) begin
+      long_group_placeholders++;
+      if (long_first_placeholder < 0) long_first_placeholder = n;
+    end else if (64 * (last_window + 2) <= feed_length[0] && word !== {2'b00, coded_user(n)}) begin
+      long_mismatches++;
+      if (long_mismatches <= 4) fail($sformatf("long record word %0d: got 0x%05x, expected 0x%05x", n, word,
+                                               {2'b00, coded_user(n)}));
+    end
+    if (n % 4 != 3) return;
+    if (long_group_placeholders == 4) begin
+      long_dropped++;
+      long_run++;
+      if (long_run > long_longest) long_longest = long_run;
+    end else begin
+      if (long_group_placeholders != 0) begin
+        fail($sformatf("long record group at word %0d mixes %0d placeholders with words", n - 3,
+                       long_group_placeholders));
+      end
+      long_run = 0;
+    end
+    long_group_placeholders = 0;
+  endfunction
+
   task automatic check_all_received(input string what);
     for (int t = 0; t < TRACKS; t++) begin
       if (received[t] != expect_count[t]) begin
@@ -568,6 +676,14 @@ module prml_tb;
           end else if (feed_index[t] < feed_length[t]) begin
             valid = ($urandom % 100) < feed_valid_percent[t];
             if (valid) data = case_sample[feed_slot[t]][t][feed_index[t]];
+          end
+        end
+        // a sample every cycle, so each one driven is taken at the next edge
+        FEED_CODED: begin
+          if (feed_index[t] < feed_length[t]) begin
+            valid = 1'b1;
+            data  = coded_sample(t, feed_index[t]);
+            feed_index[t]++;
           end
         end
         default: ;
@@ -616,6 +732,7 @@ module prml_tb;
           order_left--;
         end
         if (int'(link_track) >= TRACKS) fail($sformatf("link_track %0d", link_track));
+        else if (long_check) long_take(int'(link_track), {link_erasure, link_data});
         else if (!check_words) unchecked_words++;
         else take_word(int'(link_track), {link_erasure, link_data});
         if (span_armed && core_edge >= span_start && core_edge < span_end) span_words[link_track]++;
@@ -800,8 +917,8 @@ module prml_tb;
     int length;
     load_case(0, "workload");
     mask   = case_mask(0);
-    length = 140 * 68;
-    if (case_samples[0][0] < length) length = case_samples[0][0];
+    length = case_samples[0][0];
+    if (length < 1550 + STALL_PERIODS * 1050 + 2000) fail("workload case too short for the stall periods");
     ahb_write(IRQ_ENABLE, 32'h100);
     irq_must_be_low = 1;
     program_config(0);
@@ -813,11 +930,10 @@ module prml_tb;
       feed_record(0, t, length, 100, 0);
     end
 
-    // the specified stall tolerance, twice
-    // the link clears the backlog of one stall in about 220 cycles, so after 350 ready cycles the
-    // second stall starts from a buffer in steady state again
+    // the specified stall tolerance, again and again with 350 ready cycles between stalls, which
+    // must clear each stall's backlog
     core_wait(1200);
-    for (int stall = 0; stall < 2; stall++) begin
+    for (int stall = 0; stall < STALL_PERIODS; stall++) begin
       ready_hold_low = 1;
       core_wait(700);
       release_stall();
@@ -826,9 +942,9 @@ module prml_tb;
     end
     core_wait(350);
     for (int t = 0; t < TRACKS; t++) begin
-      ahb_expect(DROPPED + 12'(16 * t), 32'h0, $sformatf("track %0d after a 700-cycle stall", t));
+      ahb_expect(DROPPED + 12'(16 * t), 32'h0, $sformatf("track %0d after %0d stalls of 700 cycles", t, STALL_PERIODS));
     end
-    ahb_expect(IRQ_STATUS, 32'h0, "status after a 700-cycle stall");
+    ahb_expect(IRQ_STATUS, 32'h0, "status after the 700-cycle stalls");
 
     // a stall past the record end
     allow_drops    = 1;
@@ -873,6 +989,78 @@ module prml_tb;
       ahb_expect(IRQ_STATUS, {28'h0, mask} & ~((32'h2 << t) - 1), $sformatf("status after clearing bit %0d", t));
       if (irq !== (t < TRACKS - 1)) fail($sformatf("irq is %0d after clearing overflow bit %0d", irq, t));
     end
+  endtask
+
+  // a stall long enough to drop more groups than a 15-bit count holds, with one track at a sample
+  // per cycle; too long for the sign-off runs, so only make long-bench runs it
+  task automatic test_long_drops();
+    int stall_cycles;
+    int groups;
+    int spare;
+    longint stall_end;
+    logic [31:0] value;
+    if (!$value$plusargs("stall_cycles=%d", stall_cycles)) stall_cycles = 2_250_000;
+    // no erasures for reliability, so every word of a group that is not dropped is exact
+    irq_must_be_low = 0;
+    ahb_write(THRESHOLD, 32'h0);
+    wait_transfer_done("threshold of the long record");
+    write_enable(4'b0001);
+    wait_armed(4'b0001);
+    core_wait(1);
+    long_check        = 1;
+    coded_group[0]    = -1;
+    coded_previous[0] = 2'b00;
+    feed_index[0]     = 0;
+    feed_length[0]    = 32'h7fff_ffff;
+    feed_mode[0]      = FEED_CODED;
+
+    core_wait(3000);
+    if (long_received == 0 || long_dropped != 0) fail($sformatf("%0d words and %0d drops before the stall",
+                                                              long_received, long_dropped));
+    ahb_expect(DROPPED, 32'h0, "DROPPED before the stall");
+    ready_hold_low = 1;
+    core_wait(stall_cycles);
+    $display("stall of %0d cycles ends, %0d words delivered, %0d groups sent", stall_cycles, long_received,
+             feed_index[0] / 68);
+    ready_hold_low = 0;
+
+    // the link takes a word a cycle and the track makes four in 68, so the backlog and the drops
+    // that it causes clear
+    spare = 0;
+    stall_end = core_edge;
+    while (spare < 20) begin
+      core_wait(1000);
+      if (long_received >= 4 * (feed_index[0] / 68) - 80) spare++;
+      else spare = 0;
+      if (core_edge > stall_end + stall_cycles / 10 + 100000) begin
+        fail($sformatf("backlog not cleared: %0d words of %0d groups", long_received, feed_index[0] / 68));
+        break;
+      end
+    end
+    ahb_read(DROPPED, value);
+    $display("after the stall: %0d words, %0d dropped groups, longest run %0d, DROPPED %0d", long_received,
+             long_dropped, long_longest, value);
+    if (value != long_dropped) fail($sformatf("DROPPED reads %0d with %0d groups delivered as placeholders", value,
+                                              long_dropped));
+
+    // end on a group boundary and drain
+    groups = feed_index[0] / 68 + 40;
+    feed_length[0] = 68 * groups;
+    while (feed_index[0] < feed_length[0]) core_wait(16);
+    feed_mode[0] = FEED_OFF;
+    write_enable(4'b0000);
+    wait_idle(4'b0001);
+    core_wait(20);
+    ahb_read(DROPPED, value);
+    $display("long record: %0d groups, %0d words, %0d placeholder groups from word %0d, longest run %0d", groups,
+             long_received, long_dropped, long_first_placeholder, long_longest);
+    if (long_received != 4 * groups) fail($sformatf("long record delivered %0d words for %0d groups", long_received,
+                                                    groups));
+    if (value != long_dropped) fail($sformatf("DROPPED reads %0d after the drain, %0d groups were placeholders",
+                                              value, long_dropped));
+    if (long_longest <= 32767) fail($sformatf("the stall dropped at most %0d groups in a row", long_longest));
+    if (long_mismatches != 0) fail($sformatf("%0d words of the long record out of place", long_mismatches));
+    long_check = 0;
   endtask
 
   // records that end at odd positions, each track disabled when its own record ends
@@ -1025,6 +1213,147 @@ module prml_tb;
       core_wait(20);
       check_all_received("short records after a reset");
     end
+
+    counts_through_reset(2000.0 + 1.0 * ($urandom % 2001));
+    record_after_reset(1, 600.0);
+    record_after_reset(1, 1200.0);
+    record_after_reset(1, 2000.0);
+  endtask
+
+  // mirror reads during and after a long core reset: from 1 us into it every read must give a
+  // state the core had within the last 1 us, so counts and armed bits read 0
+  task automatic counts_through_reset(input real length_ns);
+    logic [31:0] value;
+    logic [31:0] failed [TRACKS];
+    realtime fall;
+    realtime rise;
+    realtime start;
+    bit reading;
+    int reads;
+    int checked;
+    int stale;
+    load_case(0, "noisy");
+    program_config(0);
+
+    // tracks 0 and 1 end records with failed and dropped groups, tracks 2 and 3 stay armed
+    irq_must_be_low = 0;
+    allow_drops = 1;
+    write_enable(4'b0011);
+    wait_armed(4'b0011);
+    core_wait(1);
+    for (int t = 0; t < 2; t++) begin
+      expect_record(0, t, case_samples[0][t], accepted[t]);
+      feed_record(0, t, case_samples[0][t], 100, 0);
+    end
+    core_wait(300);
+    ready_hold_low = 1;
+    core_wait(1600);
+    ready_hold_low = 0;
+    wait_feeds(4'b0011);
+    write_enable(4'b0000);
+    wait_idle(4'b0011);
+    core_wait(20);
+    check_all_received("records before a long core reset");
+    allow_drops = 0;
+    for (int t = 0; t < 2; t++) begin
+      ahb_read(FAILED + 12'(16 * t), failed[t]);
+      ahb_expect(DROPPED + 12'(16 * t), dropped_seen[t], "DROPPED before a long core reset");
+      if (failed[t] == 0 || dropped_seen[t] == 0) begin
+        fail($sformatf("track %0d: FAILED %0d and %0d dropped groups before a long core reset", t, failed[t],
+                       dropped_seen[t]));
+      end
+    end
+    write_enable(4'b1100);
+    wait_armed(4'b1100);
+    ahb_expect(TRACK_STATUS, 32'h0000_030c, "TRACK_STATUS before a long core reset");
+
+    reads   = 0;
+    checked = 0;
+    stale   = 0;
+    reading = 1;
+    fall    = $realtime;
+    rise    = fall + length_ns;
+    fork
+      begin
+        core_rst_n = 1'b0;
+        expect_truncate();
+        #(length_ns);
+        core_rst_n = 1'b1;
+      end
+      while (reading) begin
+        for (int k = 0; k < 1 + 3 * TRACKS; k++) begin
+          logic [11:0] address;
+          address = k == 0 ? TRACK_STATUS : (FAILED + 12'(16 * ((k - 1) / 3) + 4 * ((k - 1) % 3)));
+          start = $realtime;
+          ahb_read(address, value);
+          reads++;
+          if (address == TRACK_STATUS) value = value & ~CONFIG_BUSY;
+          // the core's tracks are idle once the reset has ended
+          if (start >= fall + 1100.0) begin
+            checked++;
+            if ((start >= rise + 1200.0 && address == TRACK_STATUS && value !== IDLE_ALL)
+                || (address == TRACK_STATUS ? value[TRACKS-1:0] != 0 : value != 0)) begin
+              stale++;
+              if (stale <= 4) fail($sformatf("0x%03x reads 0x%08x %0.0f ns into a core reset of %0.0f ns", address,
+                                             value, start - fall, length_ns));
+            end
+          end
+        end
+        if ($realtime > rise + 3000.0) reading = 0;
+      end
+    join
+    $display("core reset of %0.0f ns: %0d mirror reads, %0d of them checked", length_ns, reads, checked);
+    if (stale != 0) fail($sformatf("%0d of %0d reads from 1.1 us into a core reset of %0.0f ns gave a state older than 1 us",
+                                   stale, checked, length_ns));
+    ahb_expect(ENABLE, 32'h0, "ENABLE after a long core reset");
+    ahb_write(IRQ_STATUS, 32'h10f);
+    scoreboard_clear();
+  endtask
+
+  // the software sequence of a record, started while the core is still in reset: the first sample
+  // driven after the armed bit reads 1 must be bit 0 of the record
+  task automatic record_after_reset(input int slot, input real length_ns);
+    logic [TRACKS-1:0] mask;
+    logic [31:0] value;
+    logic [31:0] enable;
+    realtime fall;
+    realtime armed_at;
+    mask = case_mask(slot);
+    program_config(slot);
+    write_enable(mask);
+    wait_armed(mask);
+    irq_must_be_low = 0;
+    fall = $realtime;
+    fork
+      begin
+        core_rst_n = 1'b0;
+        expect_truncate();
+        #(length_ns);
+        core_rst_n = 1'b1;
+      end
+      begin
+        for (int i = 0; i < 100; i++) begin
+          ahb_read(IRQ_STATUS, value);
+          ahb_read(ENABLE, enable);
+          if (value[8] && enable == 0) break;
+        end
+        if (!value[8] || enable != 0) fail($sformatf("IRQ_STATUS 0x%0x and ENABLE 0x%0x in a core reset", value, enable));
+        ahb_write(IRQ_STATUS, 32'h100);
+        write_enable(mask);
+        wait_armed(mask);
+        armed_at = $realtime;
+        core_wait(1);
+        for (int t = 0; t < TRACKS; t++) begin
+          if (!mask[t]) continue;
+          expect_record(slot, t, case_samples[slot][t], accepted[t]);
+          feed_record(slot, t, case_samples[slot][t], 100, 0);
+        end
+      end
+    join
+    $display("core reset of %0.0f ns: armed read %0.0f ns after it began", length_ns, armed_at - fall);
+    wait_feeds(mask);
+    finish_records(slot, mask, $sformatf("record armed in a core reset of %0.0f ns", length_ns));
+    ahb_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS after a record armed in a core reset");
   endtask
 
   // hclk reset alone in mid-traffic, with accesses in the first cycle after it
@@ -1406,6 +1735,14 @@ module prml_tb;
     core_period            = 11.764;
     hclk_period            = 20.0;
     max_latency            = 0;
+    long_check             = 0;
+    long_received          = 0;
+    long_group_placeholders = 0;
+    long_dropped           = 0;
+    long_run               = 0;
+    long_longest           = 0;
+    long_mismatches        = 0;
+    long_first_placeholder = -1;
     latency_bounded        = 0;
     order_left             = 0;
     order_last             = -1;
@@ -1434,12 +1771,19 @@ module prml_tb;
       feed_valid_percent[t] = 100;
       accepted[t]           = 0;
       span_words[t]         = 0;
+      coded_group[t]        = -1;
+      coded_previous[t]     = 2'b00;
       case_samples[0][t]    = 0;
       case_samples[1][t]    = 0;
     end
     scoreboard_clear();
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    case (test_name)
+      "stalls":     watchdog_us = 1000.0;
+      "long_drops": watchdog_us = 60000.0;
+      default:      watchdog_us = 600.0;
+    endcase
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if ($value$plusargs("period_ns=%f", core_period)) begin
       if (core_period <= 0.0) core_period = 11.764;
@@ -1474,6 +1818,7 @@ module prml_tb;
       "resets":      test_resets();
       "reenable":    test_reenable();
       "ahb":         test_ahb();
+      "long_drops":  test_long_drops();
       default:       test_unknown();
     endcase
 
@@ -1488,7 +1833,7 @@ module prml_tb;
   initial begin
     realtime limit_us;
     #(0.5);
-    limit_us = 600.0 * core_period / 11.764;
+    limit_us = watchdog_us * core_period / 11.764;
     #(limit_us * 1000.0);
     $display("ERROR: watchdog after %0.0f us in test %s", limit_us, test_name);
     $display("BENCH FAIL");
