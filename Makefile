@@ -334,6 +334,43 @@ include mk/handoff.mk
 include mk/eco_source.mk
 include mk/eco_flow.mk
 
+# testbench runs too long for the sign-off bench, built as the sign-off bench is; a run passes when
+# its last line, ahead of the simulator's own lines, is BENCH PASS. The kit's model of the clock
+# gate cell is cut from its library file, because reading the whole file takes minutes
+LONG_BENCH := build/long_bench
+LONG_TESTS ?= long_drops
+LONG_ARGS ?=
+KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+long-bench:
+	@test -n "$(PDK_ROOT)" || { echo "long-bench: PDK_ROOT is not set"; exit 1; }
+	rm -rf $(LONG_BENCH) && mkdir -p $(LONG_BENCH)
+	awk '/^primitive sky130_fd_sc_hd__udp_dlatch\$$P \(/, /^endprimitive/' $(KIT_VERILOG)/primitives.v > $(LONG_BENCH)/cells.v
+	awk '/define SKY130_FD_SC_HD__SDLCLKP_2_FUNCTIONAL_V/ {found = 1} found && /^module / {copy = 1} \
+	  copy {print} copy && /^endmodule/ {exit}' $(KIT_VERILOG)/sky130_fd_sc_hd.v >> $(LONG_BENCH)/cells.v
+	grep -q '^endprimitive' $(LONG_BENCH)/cells.v && grep -q '^module sky130_fd_sc_hd__sdlclkp_2 ' $(LONG_BENCH)/cells.v
+	verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --output-groups 3 \
+	  --output-split-cfuncs 1000 --Mdir $(LONG_BENCH)/obj --prefix Vbench --top-module prml_tb -o bench \
+	  $(LONG_BENCH)/cells.v tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv $(RTL_FILES) $(BENCH_FILES) \
+	  > $(LONG_BENCH)/build.log 2>&1 || { tail -20 $(LONG_BENCH)/build.log; exit 1; }
+	# the bench's own code is one large function, which takes minutes to compile optimized and
+	# little of the run time, so it is compiled first without optimization, and the header that
+	# the compiler keeps for that setting is made again for the rest
+	$(MAKE) -s -C $(LONG_BENCH)/obj -f Vbench.mk OPT_FAST=-O0 OPT_GLOBAL=-O1 Vbench___024root__0.o \
+	  >> $(LONG_BENCH)/build.log 2>&1 || { tail -20 $(LONG_BENCH)/build.log; exit 1; }
+	rm $(LONG_BENCH)/obj/Vbench__pch.h.fast.gch
+	$(MAKE) -s -C $(LONG_BENCH)/obj -f Vbench.mk -j 3 OPT_FAST=-O1 OPT_GLOBAL=-O1 -o Vbench___024root__0.o \
+	  >> $(LONG_BENCH)/build.log 2>&1 || { tail -20 $(LONG_BENCH)/build.log; exit 1; }
+	status=0; for test in $(LONG_TESTS); do \
+	  $(LONG_BENCH)/obj/bench +verilator+quiet +test=$$test $(LONG_ARGS) > $(LONG_BENCH)/$$test.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $(LONG_BENCH)/$$test.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "long-bench $$test: BENCH PASS"; \
+	  else tail -n 20 $(LONG_BENCH)/$$test.log; echo "long-bench $$test: failed"; status=1; fi; \
+	done; exit $$status
+
+.PHONY: long-bench
+
 # worst paths of the reliability buffers' read port, for a revision's run record
 read-paths:
 	FINAL_DB=$(FLOW)/final.odb SPEF_DIR=$(FLOW)/spef FUNC_SDC=$(FUNC_SDC) READ_PATHS=$(FLOW)/reports/read_paths.txt \

@@ -35,6 +35,7 @@ step views make sram-views
 step flow make ci-flow
 step function signoff_step signoff/prml.toml build/signoff-ci-function --only lock,design,bench,coverage,mutants
 step xcheck sh scripts/xcheck.sh
+step long-bench make long-bench
 step early signoff_step signoff/prml.toml build/signoff-ci-early --early build/flow/global_place.odb
 
 # the ECO revisions' patched sources and their testbench; eco2 is the delivered revision
