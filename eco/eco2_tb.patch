@@ -19,7 +19,7 @@
    logic [31:0] file_value      [$];
  
    // sample feed
-@@ -164,6 +169,13 @@
+@@ -164,6 +169,17 @@
    bit          latency_bounded;
    int          order_left;
    int          order_last;
@@ -30,10 +30,14 @@
 +  int          run_length;
 +  int          run_track;
 +  int          run_set;
++  int          known_left      [TRACKS];
++  int          known_skip;
++  int          known_watch;
++  int          known_last;
    int          max_latency_word;
    bit          long_check;
    int          long_received;
-@@ -360,6 +372,18 @@
+@@ -360,6 +376,18 @@
      case_arbiter[slot] = file_value[1][7:0];
    endtask
  
@@ -52,12 +56,33 @@
    function automatic logic [TRACKS-1:0] case_mask(input int slot);
      logic [TRACKS-1:0] mask;
      for (int t = 0; t < TRACKS; t++) mask[t] = case_samples[slot][t] != 0;
-@@ -737,8 +761,27 @@
+@@ -737,8 +765,48 @@
  
        // transfers
        if (link_valid && link_ready) begin
 -        // while every track has words waiting the grants go round in order
 -        if (order_left > 0) begin
++        // a round robin grant never passes a track whose words are known to wait
++        if (known_watch > 0) begin
++          if (known_skip > 0) begin
++            known_skip--;
++          end else begin
++            for (int k = 1; k < TRACKS; k++) begin
++              int passed;
++              passed = (known_last + k) % TRACKS;
++              if (passed == int'(link_track)) break;
++              if (known_left[passed] > 0) begin
++                fail($sformatf("track %0d served first, ahead of track %0d with %0d words waiting", link_track, passed,
++                               known_left[passed]));
++                break;
++              end
++            end
++            known_watch--;
++          end
++          known_last = int'(link_track);
++          if (known_left[link_track] > 0) known_left[link_track]--;
++        end
++
 +        if (order_list_next < order_list_size) begin
 +          if (int'(link_track) != order_list[order_list_next]) begin
 +            fail($sformatf("link word %0d of the case from track %0d, expected track %0d", order_list_next,
@@ -82,7 +107,7 @@
            if (order_last >= 0 && int'(link_track) != (order_last + 1) % TRACKS) begin
              fail($sformatf("round robin served track %0d after track %0d", link_track, order_last));
            end
-@@ -754,6 +797,11 @@
+@@ -754,6 +822,11 @@
      end
    end
  
@@ -94,7 +119,7 @@
    // ahb side monitor
    always @(posedge hclk) begin
      if (bench_started) begin
-@@ -1382,6 +1430,7 @@
+@@ -1382,6 +1455,7 @@
      write_enable(mask);
      wait_armed(mask);
      ahb_write(FLIP_CEILING, 32'h0);
@@ -102,7 +127,7 @@
      core_wait(1);
      longest = 0;
      for (int t = 0; t < TRACKS; t++) if (case_samples[0][t] > longest) longest = case_samples[0][t];
-@@ -1411,7 +1460,7 @@
+@@ -1411,7 +1485,7 @@
      ahb_expect(ENABLE, 32'h0, "ENABLE default");
      ahb_expect(THRESHOLD, 32'h8, "THRESHOLD default");
      ahb_expect(FLIP_CEILING, CEILING_RESET, "FLIP_CEILING default");
@@ -111,7 +136,7 @@
      ahb_expect(LEVELS_LO, LEVELS_LO_RESET, "LEVELS_LO default");
      ahb_expect(LEVELS_HI, LEVELS_HI_RESET, "LEVELS_HI default");
      ahb_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS default");
-@@ -1481,6 +1530,7 @@
+@@ -1481,6 +1555,7 @@
      ahb_add(0, 1'b1, THRESHOLD, $urandom);
      ahb_add(0, 1'b1, IRQ_ENABLE, $urandom);
      ahb_add(0, 1'b1, FLIP_CEILING, $urandom);
@@ -119,7 +144,7 @@
      ahb_add(0, 1'b1, ENABLE, $urandom);
      ahb_issue();
      random_traffic();
-@@ -1514,6 +1564,7 @@
+@@ -1514,6 +1589,7 @@
            ahb_expect(ENABLE, 32'h0, what);
            ahb_expect(THRESHOLD, 32'h8, what);
            ahb_expect(FLIP_CEILING, CEILING_RESET, what);
@@ -127,7 +152,7 @@
            ahb_expect(LEVELS_LO, LEVELS_LO_RESET, what);
            ahb_expect(LEVELS_HI, LEVELS_HI_RESET, what);
            ahb_expect(IRQ_ENABLE, 32'h0, what);
-@@ -1589,7 +1640,7 @@
+@@ -1589,7 +1665,7 @@
      ahb_expect(ENABLE, 32'h0, "ENABLE reset");
      ahb_expect(THRESHOLD, 32'h8, "THRESHOLD reset");
      ahb_expect(FLIP_CEILING, CEILING_RESET, "FLIP_CEILING reset");
@@ -136,7 +161,7 @@
      ahb_expect(LEVELS_LO, LEVELS_LO_RESET, "LEVELS_LO reset");
      ahb_expect(LEVELS_HI, LEVELS_HI_RESET, "LEVELS_HI reset");
      ahb_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS reset");
-@@ -1626,7 +1677,7 @@
+@@ -1626,7 +1702,7 @@
      if (op_data[5] !== 32'h3f3f3f3f) fail($sformatf("LEVELS_HI reads 0x%08x after all ones", op_data[5]));
      if (op_data[7] !== 32'h10f) fail($sformatf("IRQ_ENABLE reads 0x%08x after all ones", op_data[7]));
      if (op_data[9] !== 32'h3f) fail($sformatf("FLIP_CEILING reads 0x%08x after all ones", op_data[9]));
@@ -145,7 +170,7 @@
      if (op_data[13] !== 32'h0) fail($sformatf("IRQ_STATUS reads 0x%08x after writing ones", op_data[13]));
      if ((op_data[15] & ~CONFIG_BUSY) !== IDLE_ALL) fail($sformatf("TRACK_STATUS reads 0x%08x after writing ones", op_data[15]));
      for (int t = 0; t < TRACKS; t++) begin
-@@ -1708,6 +1759,23 @@
+@@ -1708,6 +1784,23 @@
        end
      end
  
@@ -169,7 +194,7 @@
      // reads in consecutive cycles, and a read, write, read of one address
      ahb_clear();
      ahb_add(0, 1'b1, THRESHOLD, 32'h15);
-@@ -1817,7 +1885,165 @@
+@@ -1817,7 +1910,239 @@
      run_case(1, 100);
    endtask
  
@@ -330,12 +355,86 @@
 +    wait_transfer_done("threshold back to its reset value");
 +  endtask
 +
++  // words in the reliability buffer against the threshold: track 0 stops in its record with its
++  // decoder held by a link stall, and tracks 1 and 3 each queue the four words of a one-group record
++  // in the stall. A group that ends at window position 63 is followed by one that starts at position
++  // 0, so at stop_at track 0 has just opened group 16 and written a few of its words
++  task automatic threshold_case(input logic [7:0] threshold, input int stall_at, input int stop_at, input bit above,
++                                input string what);
++    logic [TRACKS-1:0] mask;
++    int first;
++    mask = 4'b1011;
++    restart_core();
++    program_config(0);
++    ahb_write(ARB_THRESHOLD, {24'h0, threshold});
++    wait_transfer_done(what);
++    write_enable(mask);
++    wait_armed(mask);
++    core_wait(1);
++    first = int'(core_edge) + 1;
++    expect_record(0, 0, case_samples[0][0], accepted[0]);
++    feed_record(0, 0, stop_at, 100, 0);
++    for (int t = 1; t < TRACKS; t += 2) begin
++      expect_record(0, t, case_samples[0][t], accepted[t]);
++      feed_record(0, t, case_samples[0][t], 100, stall_at - 280);
++    end
++    fork
++      begin
++        wait_feeds(4'b1010);
++        write_enable(4'b0001);
++      end
++      begin
++        while (int'(core_edge) < first + stall_at) core_wait(1);
++        ready_hold_low = 1;
++      end
++    join
++    while (int'(core_edge) < first + 1450) core_wait(1);
++
++    // after the two words in the link stage
++    if (above) begin
++      order_skip = 2;
++      run_set    = 4'b0001;
++      run_length = 2;
++    end else begin
++      known_left  = '{-1, 4, 0, 4};
++      known_skip  = 2;
++      known_watch = 8;
++      known_last  = -1;
++    end
++    ready_hold_low = 0;
++    core_wait(200);
++    if (run_length != 0 || known_watch != 0) fail($sformatf("%s: too few words after the stall", what));
++    known_watch = 0;
++    run_length  = 0;
++    order_skip  = 0;
++
++    feed_length[0] = case_samples[0][0];
++    wait_feeds(4'b0001);
++    finish_records(0, mask, what);
++  endtask
++
++  task automatic test_threshold_words();
++    load_case(0, "arbiter255");
++    if (case_samples[0][0] < 1360 || case_samples[0][1] != 68 || case_samples[0][3] != 68) begin
++      fail("arbiter255 case no longer fits the threshold cases");
++    end
++    // two groups held and one just opened: at most 39 words, not above 40
++    threshold_case(8'd40, 1140, 1300, 0, "threshold 40 with two groups and one just opened");
++    // one group just opened with at most five words written, not above 17
++    threshold_case(8'd17, 1270, 1300, 0, "threshold 17 with one group just opened");
++    // words written and not read, above 0
++    threshold_case(8'd0, 1270, 1320, 1, "threshold 0 with words written");
++    ahb_write(ARB_THRESHOLD, ARBITER_RESET);
++    wait_transfer_done("threshold back to its reset value");
++  endtask
++
    task automatic test_eco();
 +    test_arbiter();
++    test_threshold_words();
      test_ceiling();
    endtask
  
-@@ -1844,6 +2070,12 @@
+@@ -1844,6 +2169,15 @@
      latency_bounded        = 0;
      order_left             = 0;
      order_last             = -1;
@@ -345,6 +444,9 @@
 +    run_length             = 0;
 +    run_track              = -1;
 +    run_set                = 0;
++    known_skip             = 0;
++    known_watch            = 0;
++    known_last             = -1;
      span_armed             = 0;
      span_start             = 0;
      span_end               = 0;
