@@ -143,7 +143,7 @@ reason = "every access is a word access and a transfer is taken on htrans[1] alo
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+names = ["ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "no register has a writable field in these bits"
 
 
