@@ -299,7 +299,7 @@
 +    run_set    = 4'b0001;
 +    run_length = 4;
 +    order_skip = 2;
-+    write_threshold_in_stall(8'd150);
++    write_threshold_in_stall(8'd100);
 +    ready_hold_low = 0;
 +    core_wait(500);
 +    if (run_length != 0 || order_skip != 0) fail("fewer than 6 words after the stall with track 0 above");
