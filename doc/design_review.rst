@@ -8,7 +8,9 @@ The table gives the case, its severity, the fix now in the specification, and
 the test or run that covers it. A run named ``test=NAME`` is a run of the
 top-level testbench. Where the covering test has not passed yet, the last
 column says so. Rows R11 come from the same kind of review of the ECO
-revisions' plan, read against the requirements alone.
+revisions' plan, read against the requirements alone. Rows R21 are defects
+shown at the ports of the signed-off base and of the ECO revision, each against
+a rule of the specification or the interface.
 
 .. list-table::
    :header-rows: 1
@@ -604,3 +606,45 @@ revisions' plan, read against the requirements alone.
      - Extraction runs in a session of its own with ``flow/extract.tcl``; empty
        nets are destroyed after the incremental route ends.
      - Trials of run 20.
+   * - R21-1
+     - ENABLE written during a core reset of 0.6 us and TRACK_STATUS polled:
+       the armed bit reads 1 at once from the mirror of the transfer before the
+       reset, so the record's bit 0 is the 47th sample driven, and counts read
+       during a 2 to 4 us reset give their values from before it.
+     - high
+     - The mirrors follow the core's reset as the ``hclk`` side sees it, through
+       a synchronizer of their own, and take the core's reset state (armed 0,
+       idle 1, counts 0) until the first transfer after the reset.
+     - ``test=core_reset``: the software sequence at resets of 0.6, 1.2 and
+       2.0 us, and every mirror read from 1.1 us into a 2 to 4 us reset.
+   * - R21-2
+     - Every track at a sample a cycle, ``link_ready`` low 700 and high 350
+       cycles in turn: each track's backlog at the stall's start grows by four
+       words a period, and groups drop after about ten periods. A backlogged
+       track delivered a codeword every six cycles.
+     - medium
+     - The decoder holds two codewords between the read of their last word
+       and the output queue, so a backlogged track reads a word every cycle
+       and delivers a group every 18 cycles.
+     - ``test=stalls``: 18 periods of 700 and 350 cycles with no drop.
+   * - R21-3
+     - One track, ``link_ready`` low for 2.25 million cycles: 32,785 groups
+       drop, but the 15-bit count stops at 32,767, so every later word arrives
+       72 places early without an erasure flag.
+     - medium
+     - The drop count has 21 bits, split over bits 31:17 and 13:8 of the
+       result word, which keeps every word in place for runs of up to
+       2,097,151 groups (about 1.68 s of stall).
+     - ``test=long_drops`` of ``make long-bench``, outside the sign-off
+       bench for its length, in CI.
+   * - R21-4
+     - ECO 2 with ARB_THRESHOLD at 40: a track holding two complete groups and
+       one just opened counts 54 words and is served first, and values 18k to
+       18k + 17 act alike, since whole slots of 18 words were compared.
+     - medium
+     - Each track counts the words written to its buffer and not yet read, in
+       an 8-bit register, and compares the count with all 8 bits of
+       ARB_THRESHOLD. The patch is about 299 cells by synthesis, over the
+       budget of 250 (see ECO revisions in the specification).
+     - ``test=eco`` of the ECO revision: thresholds 40 and 17 follow the round
+       robin, threshold 0 serves the held track first.

@@ -308,7 +308,14 @@ on padding samples of value 0 until the result word of the group that holds
 the last received bit has been written. Groups that start after the last
 received bit are not opened. The words that hold received bits are then
 delivered, including placeholders for trailing dropped groups, and the track
-becomes idle once its buffer and output queue are empty. The codewords of a
+becomes idle once its buffer and output queue are empty. The decoder still
+reads the codewords that hold only padding after the last word has left, so a
+draining track becomes idle at the latest at the 16th ``core_clk`` edge after
+the edge that transfers its last word with ``link_ready`` high. The bound
+comes from a partial last group with one codeword to deliver whose result is
+taken directly: its codeword leaves at ``r`` + 1, the link transfers it at the
+edge ending ``r`` + 3, and the read of word 16 at ``r`` + 12 lets the track
+become idle at the edge ending ``r`` + 19. The codewords of a
 partial last group carry both erasure flags and are not counted as failed or
 corrected, and the codewords that hold only padding are not delivered. An
 enable that arrives during the drain waits until the track is idle. Software
