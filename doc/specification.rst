@@ -974,8 +974,8 @@ Synthesis figures
 ~~~~~~~~~~~~~~~~~
 
 Synthesis of the patched sources with the base script and settings
-(``flow/synth.tcl``, 4 tracks) gives 31,503 cells for the base, 31,669 for
-``eco1`` and 32,382 for ``eco2``, without the eight SRAM instances. Cells are
+(``flow/synth.tcl``, 4 tracks) gives 32,466 cells for the base, 32,603 for
+``eco1`` and 33,128 for ``eco2``, without the eight SRAM instances. Cells are
 counted by the module path in their names.
 
 ====================================  ===========  ============  ============
@@ -985,29 +985,25 @@ modules (tracks counted together)     patched in   ``eco1`` -    ``eco2`` -
 register slave                        both         +33           +24
 configuration crossing                both         +12           +16
 arbiter                               ECO 2        -12           +41
-track logic outside its submodules    both         +61           +236
-post-processors                       ECO 1        +52           +36
-decoders                              ECO 2        -28           +12
-detectors                             neither      +48           +348
-total                                                +166          +713
+track logic outside its submodules    both         +56           +240
+post-processors                       ECO 1        +24           +24
+decoders                              ECO 2        -24           -32
+detectors                             neither      +48           +212
+total                                                +137          +525
 ====================================  ===========  ============  ============
 
-The patched modules gain 158 cells in ``eco1`` (each track 12 to 17, of which
-about 8 go to the condition on the CORRECTED increment) and 329 in ``eco2``
-(each track 59 outside its submodules, of which 8 are the flip-flops of ``W``,
-and 3 in its decoder). ABC maps unchanged logic differently when names
-elsewhere in the design change, which moves the other modules by 8 cells in
-``eco1`` and by 384 in ``eco2``, the post-processors of ``eco2`` included. An
-unused wire added to the register slave of the base moved its total by 52
-cells in the same way. The synthesized totals are therefore no measure of the
-changes.
+ABC maps unchanged logic differently when names elsewhere in the design
+change, which moves the detectors, which neither ECO touches, by 48 and 212
+cells. The synthesized totals are therefore no measure of the changes.
 
 The netlist patch that ``flow/eco_patch.py`` builds between the synthesized
 ``eco1`` and ``eco2`` netlists, with the ``eco1`` netlist standing in for the
-routed one, has 299 cells for ECO 2: 233 gates, 6 multiplexers and inverters,
-and 60 flip-flops. The same estimate gives 153 cells for the earlier ECO 2,
-which compared held slots that the post-processor already counted, and 161
-against the routed ``eco1`` database. The word count ``W`` is new state, 8
-flip-flops and about 45 gates in each track with its compare, so ECO 2 exceeds
-its budget of 250 cells added or moved before the layout adds any repair
-cells.
+routed one, has 716 cells for ECO 2: 635 gates, 21 multiplexers and inverters,
+and 60 flip-flops. Of the gates, 394 lie in the four decoders, whose logic
+synthesis maps afresh once the signal that a result is taken directly becomes
+a port, so that the generator finds no routed gate of the same function for
+them. Outside the decoders the patch has 322 cells, mostly the count ``W`` (8
+flip-flops and about 45 gates in each track with its compare) and the 8-bit
+threshold in the register slave and both copies of the crossing. Either figure
+exceeds ECO 2's budget of 250 cells added or moved before the layout adds any
+repair cells.
