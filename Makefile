@@ -179,11 +179,57 @@ $(ROUTE_REPAIR2): | $(REPAIR_SPEF)
 	$(call repair_round,repair2,$(FLOW)/repair.odb,$(FLOW)/repair_spef,$(FLOW)/repair2.odb,$(ROUTE_REPAIR2_KEY))
 
 # fill
-FILL_KEY := $(call key,flow/fill.tcl $(CHECKS) flow/config.tcl,$(ROUTE_THREADS) $(ROUTE_REPAIR2_KEY))
+# a third round on the wires of the second, whose new nets were estimated too (run 21: two
+# nets over the slew limit on the extracted wires)
+REPAIR2_SPEF_KEY := $(call key,flow/extract.tcl flow/config.tcl,$(ROUTE_REPAIR2_KEY))
+REPAIR2_SPEF := $(foreach corner,$(CORNERS),$(STAMPS)/repair2_spef_$(corner).$(REPAIR2_SPEF_KEY))
+$(STAMPS)/repair2_spef_%.$(REPAIR2_SPEF_KEY): | $(ROUTE_REPAIR2)
+	$(call run,repair2_spef_$*,CORNER=$* FINAL_DB=$(FLOW)/repair2.odb SPEF=$(FLOW)/repair2_spef/$*.spef \
+	  $(OPENROAD) flow/extract.tcl,$(REPAIR2_SPEF_KEY))
+
+ROUTE_REPAIR3_KEY := $(call key,$(REPAIR_SCRIPTS),$(ROUTE_THREADS) $(REPAIR2_SPEF_KEY))
+ROUTE_REPAIR3 := $(STAMPS)/route_repair3.$(ROUTE_REPAIR3_KEY)
+route_repair3: $(ROUTE_REPAIR3)
+$(ROUTE_REPAIR3): | $(REPAIR2_SPEF)
+	$(call repair_round,repair3,$(FLOW)/repair2.odb,$(FLOW)/repair2_spef,$(FLOW)/repair3.odb,$(ROUTE_REPAIR3_KEY))
+
+# diodes placed by the stage's own script where the repair's antenna rounds leave a net over
+# the ratio, each net routed again whole (run 21: six diodes of the rounds joined a net
+# above the met1 wire that broke the side-area rule), and diodes out of npc padding
+CLOSE_ANTENNA_KEY := $(call key,flow/eco_diodes.tcl flow/incremental.tcl $(CHECKS) flow/config.tcl,$(ROUTE_THREADS) $(ROUTE_REPAIR3_KEY))
+CLOSE_ANTENNA := $(STAMPS)/close_antenna.$(CLOSE_ANTENNA_KEY)
+close_antenna: $(CLOSE_ANTENNA)
+$(CLOSE_ANTENNA): | $(ROUTE_REPAIR3)
+	mkdir -p $(LOGS) $(STAMPS) && rm -f $(STAMPS)/close_antenna.* $(REPORTS)/close_diodes_blocked_cells.txt
+	for attempt in 1 2 3 4 5; do \
+	  ECO_NAME=close ROUTE_DB=$(FLOW)/repair3.odb ANTENNA_DB=$(FLOW)/close_antenna.odb ANTENNA_ROUNDS=4 \
+	    REPORT_DIR=$(REPORTS) ROUTE_DRT_REPORT=$(REPORTS)/repair3_drt_violations.rpt \
+	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_diodes.tcl > $(LOGS)/close_antenna.log 2>&1 && break; \
+	  tail -40 $(LOGS)/close_antenna.log; \
+	  grep -q 'DRT-1231' $(LOGS)/close_antenna.log && [ $$attempt -lt 5 ] || exit 1; \
+	  cp $(LOGS)/close_antenna.log $(LOGS)/close_antenna_$$attempt.log; \
+	done
+	echo $(CLOSE_ANTENNA_KEY) > $@
+
+CLOSE_PADDING_KEY := $(call key,flow/eco_padding.tcl flow/incremental.tcl $(CHECKS) flow/config.tcl,$(CLOSE_ANTENNA_KEY))
+CLOSE_PADDING := $(STAMPS)/close_padding.$(CLOSE_PADDING_KEY)
+$(CLOSE_PADDING): | $(CLOSE_ANTENNA)
+	mkdir -p $(LOGS) $(STAMPS) && rm -f $(STAMPS)/close_padding.* $(REPORTS)/close_padding_blocked_cells.txt
+	for attempt in 1 2 3 4 5; do \
+	  ECO_NAME=close ROUTE_DB=$(FLOW)/close_antenna.odb PADDING_DB=$(FLOW)/close_padding.odb \
+	    REPORT_DIR=$(REPORTS) ROUTE_DRT_REPORT=$(REPORTS)/close_diodes_drt_violations.rpt \
+	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_padding.tcl > $(LOGS)/close_padding.log 2>&1 && break; \
+	  tail -40 $(LOGS)/close_padding.log; \
+	  grep -q 'DRT-1231' $(LOGS)/close_padding.log && [ $$attempt -lt 5 ] || exit 1; \
+	  cp $(LOGS)/close_padding.log $(LOGS)/close_padding_$$attempt.log; \
+	done
+	echo $(CLOSE_PADDING_KEY) > $@
+
+FILL_KEY := $(call key,flow/fill.tcl $(CHECKS) flow/config.tcl,$(ROUTE_THREADS) $(CLOSE_PADDING_KEY))
 FILL := $(STAMPS)/fill.$(FILL_KEY)
 fill: $(FILL)
-$(FILL): | $(ROUTE_REPAIR2)
-	$(call run,fill,ROUTE_DB=$(FLOW)/repair2.odb FILL_DB=$(FLOW)/fill.odb DRT_REPORT=$(REPORTS)/repair2_drt_violations.rpt \
+$(FILL): | $(CLOSE_PADDING)
+	$(call run,fill,ROUTE_DB=$(FLOW)/close_padding.odb FILL_DB=$(FLOW)/fill.odb DRT_REPORT=$(REPORTS)/close_padding_drt_violations.rpt \
 	  REPORT_DIR=$(REPORTS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fill.tcl,$(FILL_KEY))
 
 # final database, def, netlist and picture
@@ -231,7 +277,7 @@ $(ROUTE_CLOCKS): | $(SPEF)
 	$(call run,route_clocks,CLOCK_DB=$(FLOW)/final.odb SPEF_DIR=$(FLOW)/spef FUNC_SDC=$(FUNC_SDC) \
 	  CLOCK_REPORT=$(REPORTS)/route_clocks.txt $(OPENROAD) scripts/clock_report.tcl,$(ROUTE_CLOCKS_KEY))
 
-.PHONY: cts clock-report-selftest global_route grt_repair grt_clocks detail_route route_repair route_repair2 fill finish gds spef route_report route_clocks
+.PHONY: cts clock-report-selftest global_route grt_repair grt_clocks detail_route route_repair route_repair2 route_repair3 close_antenna fill finish gds spef route_report route_clocks
 
 # floorplan and scan targets; utilization is a starting figure, so the default is the
 # database before repair
