@@ -13,6 +13,7 @@ module prml_tb;
   localparam int LATENCY_LIMIT = 340;
   localparam int RATE_LIMIT    = 941;
   localparam int STALL_PERIODS = 18;
+  localparam int PACE_GROUPS   = 8;
 
   localparam logic [11:0] ENABLE        = 12'h000;
   localparam logic [11:0] THRESHOLD     = 12'h004;
@@ -989,6 +990,47 @@ module prml_tb;
       ahb_expect(IRQ_STATUS, {28'h0, mask} & ~((32'h2 << t) - 1), $sformatf("status after clearing bit %0d", t));
       if (irq !== (t < TRACKS - 1)) fail($sformatf("irq is %0d after clearing overflow bit %0d", irq, t));
     end
+
+    backlog_pace();
+  endtask
+
+  // one track alone with a backlog reads a buffer word in every cycle, so after a stall it
+  // delivers a group every 18 cycles until the backlog has left
+  task automatic backlog_pace();
+    int length;
+    length = 68 * 48;
+    scoreboard_clear();
+    allow_drops = 0;
+    write_enable(4'b0001);
+    wait_armed(4'b0001);
+    core_wait(1);
+    expect_record(0, 0, length, accepted[0]);
+    feed_record(0, 0, length, 100, 0);
+    core_wait(1200);
+    ready_hold_low = 1;
+    core_wait(700);
+    ready_hold_low = 0;
+
+    // the queue and the link stage empty first, and the buffer's backlog of about ten groups
+    // lasts about 200 cycles
+    span_words[0] = 0;
+    span_start    = core_edge + 24;
+    span_end      = span_start + 18 * PACE_GROUPS;
+    span_armed    = 1;
+    core_wait(24 + 18 * PACE_GROUPS + 1);
+    span_armed = 0;
+    $display("backlog of track 0: %0d words in %0d cycles", span_words[0], span_end - span_start);
+    if (span_words[0] < 4 * PACE_GROUPS) begin
+      fail($sformatf("track 0 delivered %0d words in %0d cycles with a backlog, not a group every 18 cycles",
+                     span_words[0], span_end - span_start));
+    end
+
+    wait_feeds(4'b0001);
+    write_enable(4'b0000);
+    wait_idle(4'b0001);
+    core_wait(20);
+    check_all_received("backlog of one track");
+    ahb_expect(DROPPED, 32'h0, "track 0 DROPPED after a 700-cycle stall alone");
   endtask
 
   // a stall long enough to drop more groups than a 15-bit count holds, with one track at a sample
