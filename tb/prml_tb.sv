@@ -905,7 +905,8 @@ module prml_tb;
     run_case(0, 90);
   endtask
 
-  // link stalls: 700 cycles without a drop, then a long one that drops groups
+  // link stalls: 700 cycles without a drop, then a long one that drops groups, then the pace of
+  // one track alone after a stall
   task automatic release_stall();
     ready_hold_low = 0;
     order_last     = -1;
