@@ -144,8 +144,8 @@ diff -ruN base/rtl/prml_postproc.sv eco1/rtl/prml_postproc.sv
 +  logic             result_uncorrected;
    logic [1:0]       result_codewords;
    logic             result_pending;
-   logic [20:0]      result_drops;
-@@ -331,11 +334,16 @@
+   logic [31:0]      result_next;
+@@ -330,10 +333,15 @@
      end
    end
  
@@ -156,14 +156,13 @@ diff -ruN base/rtl/prml_postproc.sv eco1/rtl/prml_postproc.sv
 +
    assign result_partial   = result_last & last_partial;
    assign result_codewords = result_last ? last_codewords : 2'd3;
-   assign result_drops     = side_drops[result_side];
    // the drop count takes bits 31:17 and, for its high bits, the bits 13:8 that no reader needs
--  assign result_next      = {result_drops[14:0], result_partial, result_codewords, result_drops[20:15],
-+  assign result_next      = {result_drops[14:0], result_uncorrected, result_codewords, result_drops[20:15],
-                              side_least_position[result_side], side_parity[result_side]};
+-  assign result_next      = {side_drops[result_side][14:0], result_partial, result_codewords,
++  assign result_next      = {side_drops[result_side][14:0], result_uncorrected, result_codewords,
+                              side_drops[result_side][20:15], side_least_position[result_side],
+                              side_parity[result_side]};
  
-   // the side can open its next group before the write port is free, so the result is held here
-@@ -355,6 +363,7 @@
+@@ -354,6 +362,7 @@
    assign write_enable  = data_write | result_valid;
    assign write_address = result_valid ? result_address : data_address;
    assign write_data    = result_valid ? result_word : lane;

@@ -83,7 +83,6 @@ module prml_postproc (
   logic             result_partial;
   logic [1:0]       result_codewords;
   logic             result_pending;
-  logic [20:0]      result_drops;
   logic [31:0]      result_next;
   logic             result_clk;
   logic [7:0]       result_address;
@@ -333,10 +332,10 @@ module prml_postproc (
 
   assign result_partial   = result_last & last_partial;
   assign result_codewords = result_last ? last_codewords : 2'd3;
-  assign result_drops     = side_drops[result_side];
   // the drop count takes bits 31:17 and, for its high bits, the bits 13:8 that no reader needs
-  assign result_next      = {result_drops[14:0], result_partial, result_codewords, result_drops[20:15],
-                             side_least_position[result_side], side_parity[result_side]};
+  assign result_next      = {side_drops[result_side][14:0], result_partial, result_codewords,
+                             side_drops[result_side][20:15], side_least_position[result_side],
+                             side_parity[result_side]};
 
   // the side can open its next group before the write port is free, so the result is held here
   prml_clock_gate u_result_gate (

@@ -11,12 +11,17 @@ cells="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 out=build/xcheck
 mkdir -p "$out"
 
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# the synthesized netlist with the kit's cell models, since icarus refuses a part select of a
+# variably indexed element that the post-processor's RTL uses
+netlist=${1:-build/flow/synth/prml.v}
+if [ ! -f "$netlist" ]; then
+  echo "XCHECK FAIL: no netlist at $netlist"
+  exit 1
+fi
 
-# the regs use part selects in always_comb, which icarus only warns about
 if ! iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -s prml_xcheck_tb -o "$out/xcheck.vvp" \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
-    $files tb/prml_xcheck_tb.sv > "$out/compile.log" 2>&1; then
+    "$netlist" tb/prml_xcheck_tb.sv > "$out/compile.log" 2>&1; then
   grep -v "sorry: constant selects" "$out/compile.log" | head -20
   echo "XCHECK FAIL: compile"
   exit 1
