@@ -8,10 +8,13 @@ carries eight copies. Ports and registers are described in the interface
 description and the function in the specification. These notes give what the
 chip must provide around each copy and what the hand-off views contain.
 
-The figures below come from run 13, the signed-off build of the base
-revision (``make signoff`` from a clean checkout of commit 433340b). Each
-table names the run that made it. They are written by ``make
-integration-figures`` from the hand-off views of that build.
+The figures below come from run 22, the current build of the base revision
+(``make gds route_report`` at commit 7a67e74 on the build of run 21, which was
+made from an empty build folder at 2f56fdc). The sign-off command passed on it
+(SIGNOFF PASS, 29 checks passed). ``make signoff`` from a clean checkout, which
+also builds the ECO revisions, has not run on it. Each table names the run that made it.
+They are written by ``make integration-figures`` from the hand-off views of
+that build.
 
 Hand-off views
 --------------
@@ -52,11 +55,11 @@ fast       ff, -40 C, 1.95 V     min
 
 Every model and every timing report is written in an OpenROAD session with
 one corner loaded. With two corners in one session, ``write_timing_model``
-gives the fast model the slow corner's clock-to-output. On run 13's database
-``link_valid`` then reads 4.038 ns in the fast model, against 1.439 ns when the
+gives the fast model the slow corner's clock-to-output. On run 22's database
+``link_valid`` then reads 4.102 ns in the fast model, against 1.456 ns when the
 fast corner is loaded alone. ``make handoff`` therefore fails unless every
 clock-to-output falls from the slow model through the typical one to the fast
-one (58 arcs on run 13). On run 13's database the check fails on all 58 arcs
+one (58 arcs on run 22). On run 22's database the check fails on all 58 arcs
 of a fast model written beside the slow corner, which is the test that ``make
 handoff-liberty-selftest`` runs.
 
@@ -72,28 +75,28 @@ that includes an SRAM path is an estimate.
 The mode constraints take the mean clock arrival from the sign-off command's
 ``/opt/signoff/sdc.tcl``. The written constraints in ``timing/`` stand alone.
 Each names the register nearest the mean arrival of its own corner as the
-reference pin, and for ``core_clk`` that register differs between corners.
-Read alone on run 13's database, ``timing/func_slow.sdc`` gives the same
-slack as the mode constraints (+0.106 ns setup, +0.442 ns hold). The written
-constraints carry no comments, so the reason for each timing exception is
-found in the mode constraints.
+reference pin, and on run 22 that register differs between corners for both
+clocks. Read alone on run 22's database, ``timing/func_slow.sdc`` gives the
+same slack as the mode constraints (+0.453 ns setup, +0.507 ns hold). The
+written constraints carry no comments, so the reason for each timing exception
+is found in the mode constraints.
 
-The hand-off timing reports of run 13 give these worst slacks. No path fails,
+The hand-off timing reports of run 22 give these worst slacks. No path fails,
 so the total negative slack is 0 everywhere.
 
-=====  ======  =========  ========  =========================  ===================
+=====  ======  =========  ========  =========================  =====================
 mode   corner  setup ns   hold ns   pins over the slew limit   pins over capacitance
-=====  ======  =========  ========  =========================  ===================
-func   ss      +0.106     +0.442    0                          0
-func   tt      +3.384     +0.202    0                          0
-func   ff      +4.127     +0.122    0                          0
-shift  ss      +6.903     +0.442    0                          0
-shift  tt      +9.064     +0.202    0                          0
-shift  ff      +10.016    +0.122    0                          0
-=====  ======  =========  ========  =========================  ===================
+=====  ======  =========  ========  =========================  =====================
+func   ss      +0.453     +0.507    0                          0
+func   tt      +3.343     +0.257    0                          0
+func   ff      +4.130     +0.131    0                          0
+shift  ss      +6.984     +0.507    0                          0
+shift  tt      +9.067     +0.257    0                          0
+shift  ff      +9.988     +0.131    0                          0
+=====  ======  =========  ========  =========================  =====================
 
 No pin is over the slew or capacitance limit in any mode or corner. The worst
-slew is 0.737 ns at ss, against the limit of 0.75 ns.
+slew is 0.719 ns at ss, against the limit of 0.75 ns.
 
 Clocks
 ------
@@ -110,20 +113,20 @@ budgets apply between them as written. The insertion delay is measured on the
 extracted wires in one session for each corner, midway between the early and
 the late arrival with 5% on-chip variation. The mean is the figure that the
 port budgets count from (at ss it equals sign-off's ``core_clk`` arrival of
-2.970 ns). The models state their own minimum and maximum clock tree path,
+2.994 ns). The models state their own minimum and maximum clock tree path,
 which the chip's timing tool reads.
 
-Clock insertion delay in ns (run 13):
+Clock insertion delay in ns (run 22):
 
 ============  ======  =========  =====  =====  =====  ==============
 clock         corner  registers  min    mean   max    model
 ============  ======  =========  =====  =====  =====  ==============
-``core_clk``  ss      7039       2.811  2.970  3.158  2.531 to 3.101
-``core_clk``  tt      7039       1.580  1.668  1.768  1.443 to 1.737
-``core_clk``  ff      7039       1.037  1.093  1.155  0.972 to 1.135
-``hclk``      ss      353        1.160  1.230  1.351  1.054 to 1.292
-``hclk``      tt      353        0.633  0.678  0.741  0.596 to 0.710
-``hclk``      ff      353        0.418  0.449  0.488  0.398 to 0.469
+``core_clk``  ss      7228       2.813  2.994  3.165  2.568 to 3.107
+``core_clk``  tt      7228       1.594  1.678  1.774  1.462 to 1.744
+``core_clk``  ff      7228       1.044  1.101  1.163  0.985 to 1.143
+``hclk``      ss      355        1.165  1.260  1.379  1.059 to 1.320
+``hclk``      tt      355        0.638  0.694  0.756  0.601 to 0.725
+``hclk``      ff      355        0.420  0.460  0.503  0.400 to 0.483
 ============  ======  =========  =====  =====  =====  ==============
 
 Resets
@@ -145,7 +148,7 @@ Both resets are active low. When both are asserted together, the longer
 minimum applies. ``hresetn`` has no synchronizer in the block, so that a
 transfer in the first cycle after its release is taken, as AHB requires. A
 release that is not synchronous to ``hclk`` is outside the block's timing. In
-run 13's slow model ``hresetn`` needs 4.434 ns of setup and 0.391 ns of hold
+run 22's slow model ``hresetn`` needs 4.044 ns of setup and 0.390 ns of hold
 at the ``hclk`` port.
 
 A core reset clears every track enable and sets the core-reset interrupt
@@ -160,33 +163,36 @@ Signal pins are on met2 on the north and south edges and on met3 on the west
 and east edges. Positions are pin centres from the die's lower left corner,
 in x on the north and south edges and in y on the west and east edges. The
 abstract obstructs li1 to met4 over the whole outline, so the chip routes over
-the block on met5 only, clear of the straps below.
+the block on met5 only, clear of the straps below. Against run 13's layout,
+the AHB-Lite data, address and control pins, ``hclk``, ``hresetn`` and ``irq``
+on the north edge and the ``link_*`` pins on the east edge have moved, so a
+chip floorplan made from run 13's abstract must take run 22's.
 
-Pins by edge and layer (run 13, 166 signal pins):
+Pins by edge and layer (run 22, 166 signal pins):
 
 =====  =====  =====================  ====  ==================
 edge   layer  port                   pins  position um
 =====  =====  =====================  ====  ==================
-north  met2   ``ahb_hrdata[31:0]``   32    771.19 to 1141.49
+north  met2   ``ahb_hrdata[31:0]``   32    771.19 to 1135.05
 north  met2   ``ahb_hresp``          1     780.85
-north  met2   ``ahb_haddr[11:0]``    12    941.85 to 1363.67
-north  met2   ``ahb_hwdata[31:0]``   32    954.73 to 1321.81
-north  met2   ``irq``                1     1051.33
-north  met2   ``ahb_hwrite``         1     1054.55
-north  met2   ``hclk``               1     1089.97
-north  met2   ``ahb_hready``         1     1147.93
-north  met2   ``ahb_hsel``           1     1151.15
-north  met2   ``ahb_htrans[1:0]``    2     1154.37 to 1325.03
-north  met2   ``hresetn``            1     1286.39
+north  met2   ``ahb_hwdata[31:0]``   32    951.51 to 1321.81
+north  met2   ``hclk``               1     974.05
+north  met2   ``ahb_hsel``           1     996.59
+north  met2   ``ahb_htrans[1:0]``    2     1032.01 to 1325.03
+north  met2   ``ahb_hready``         1     1035.23
+north  met2   ``ahb_hwrite``         1     1044.89
+north  met2   ``ahb_haddr[11:0]``    12    1048.11 to 1363.67
+north  met2   ``irq``                1     1112.51
+north  met2   ``hresetn``            1     1196.23
 north  met2   ``ahb_hsize[2:0]``     3     1328.25 to 1334.69
 north  met2   ``ahb_hprot[3:0]``     4     1337.91 to 1347.57
 north  met2   ``ahb_hburst[2:0]``    3     1350.79 to 1357.23
 north  met2   ``ahb_hreadyout``      1     1366.89
-east   met3   ``link_data[15:0]``    16    430.10 to 515.10
-east   met3   ``link_erasure[1:0]``  2     453.90 to 487.90
-east   met3   ``link_valid``         1     501.50
-east   met3   ``link_track[1:0]``    2     504.90 to 508.30
-east   met3   ``link_ready``         1     511.70
+east   met3   ``link_data[15:0]``    16    450.50 to 542.30
+east   met3   ``link_erasure[1:0]``  2     481.10 to 511.70
+east   met3   ``link_valid``         1     508.30
+east   met3   ``link_track[1:0]``    2     515.10 to 538.90
+east   met3   ``link_ready``         1     518.50
 south  met2   ``scan_out[7:0]``      8     742.21 to 764.75
 south  met2   ``scan_en``            1     767.97
 south  met2   ``scan_in[7:0]``       8     771.19 to 793.73
@@ -221,9 +227,10 @@ AHB-Lite outputs, ``irq``            hclk                        0.0, 9.0      2
 ``core_rst_n``                                 max delay 11.764                buf_4
 ===================================  ========  ================  ============  ============
 
-In run 13 the budgets count from ``gen_track[0].u_track.backward_levels[19]$_DFF_P_/CLK``
-for ``core_clk`` and from ``u_status_cdc.mirror_armed_q[3]$_DFF_PN0_/CLK`` for
-``hclk`` (slow session of either mode).
+In run 22 the budgets count from
+``gen_track[2].u_track.u_detector.u_sample_store.gen_row[41].value[0]$_DFF_P_/CLK``
+for ``core_clk`` and from ``u_status_cdc.mirror_corrected_q[10]$_DFF_PN0_/CLK``
+for ``hclk`` (slow session of either mode).
 
 The models state each port's timing from the rising edge at its clock port,
 so they include the insertion delay. Setup and hold are those of the worst
@@ -233,32 +240,32 @@ neighbour's register that is balanced with the block's registers changes its
 output only after the block's clock has arrived, so it meets that hold by its
 own clock-to-output.
 
-Port timing of the models in ns (run 13):
+Port timing of the models in ns (run 22):
 
 =====================  ========  ========  =======  =======  =========  =========
 ports                  clock     setup ss  hold ss  hold ff  output ss  output ff
 =====================  ========  ========  =======  =======  =========  =========
-``ahb_haddr[11:0]``    hclk      1.002     -0.274   -0.044
-``ahb_hrdata[31:0]``   hclk                                  7.898      1.689
-``ahb_hready``         hclk      1.345     -0.802   -0.195
-``ahb_hsel``           hclk      1.325     -0.804   -0.199
-``ahb_htrans[1:0]``    hclk      1.242     -0.724   -0.174
-``ahb_hwdata[31:0]``   hclk      1.725     -0.199   -0.046
-``ahb_hwrite``         hclk      2.534     -1.887   -0.574
-``hresetn``            hclk      4.434     0.391    0.091
-``irq``                hclk                                  2.194      0.747
-``link_data[15:0]``    core_clk                              4.272      1.445
-``link_erasure[1:0]``  core_clk                              4.200      1.475
-``link_ready``         core_clk  1.081     0.834    0.404
-``link_track[1:0]``    core_clk                              4.173      1.450
-``link_valid``         core_clk                              4.126      1.463
-``sample_data[23:0]``  core_clk  -1.045    1.571    0.632
-``sample_valid[3:0]``  core_clk  -0.850    1.469    0.594
-``scan_in[0]``         hclk      0.680     -0.398   -0.183
-``scan_in[7:1]``       core_clk  -0.589    2.085    0.774
-``scan_out[0]``        hclk                                  3.486      1.211
-``scan_out[7:1]``      core_clk                              5.268      1.660
-``core_rst_n``         core_clk  -2.998
+``ahb_haddr[11:0]``    hclk      0.926     -0.166   -0.009
+``ahb_hrdata[31:0]``   hclk                                  7.724      1.614
+``ahb_hready``         hclk      1.211     -0.660   -0.141
+``ahb_hsel``           hclk      1.257     -0.748   -0.170
+``ahb_htrans[1:0]``    hclk      2.270     -1.665   -0.502
+``ahb_hwdata[31:0]``   hclk      1.683     -0.192   -0.037
+``ahb_hwrite``         hclk      1.227     -0.666   -0.143
+``hresetn``            hclk      4.044     0.390    0.079
+``irq``                hclk                                  2.237      0.762
+``link_data[15:0]``    core_clk                              4.204      1.443
+``link_erasure[1:0]``  core_clk                              4.104      1.446
+``link_ready``         core_clk  1.114     0.826    0.395
+``link_track[1:0]``    core_clk                              4.359      1.463
+``link_valid``         core_clk                              4.191      1.485
+``sample_data[23:0]``  core_clk  -1.106    1.647    0.660
+``sample_valid[3:0]``  core_clk  -0.871    1.541    0.621
+``scan_in[0]``         hclk      0.772     -0.442   -0.188
+``scan_in[7:1]``       core_clk  -0.462    1.950    0.724
+``scan_out[0]``        hclk                                  3.735      1.268
+``scan_out[7:1]``      core_clk                              5.437      1.595
+``core_rst_n``         core_clk  -3.088
 =====================  ========  ========  =======  =======  =========  =========
 
 ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_haddr[1:0]`` and
@@ -277,7 +284,7 @@ every met4 strap of their net that they cross. The pairs are 160 um apart,
 within the 180 um that the specification allows, and every band has at least
 one. The SRAMs have no met5 obstruction, so the straps may pass over them.
 
-Met5 straps and the met4 straps that each crosses (run 13):
+Met5 straps and the met4 straps that each crosses (run 22):
 
 ====  =========  =========  ======================  ===========  ===========
 pair  VPWR y um  VGND y um  over                    VPWR straps  VGND straps
@@ -292,7 +299,7 @@ pair  VPWR y um  VGND y um  over                    VPWR straps  VGND straps
 7     1138.00    1146.00    north band              44           44
 ====  =========  =========  ======================  ===========  ===========
 
-Bands and macro rows as built (run 13):
+Bands and macro rows as built (run 22):
 
 ======================  ==================  ===========  ===========
 region                  y um                VPWR straps  VGND straps
@@ -311,16 +318,16 @@ strap is cut back to leave the router room at the pins (specification,
 Power). The abstract's supply pins are the same straps.
 
 The block's static IR drop is computed with ideal supplies at exactly these
-crossings, 176 on ``VPWR`` and 168 on ``VGND``, with the 116.2 mW of the
+crossings, 176 on ``VPWR`` and 168 on ``VGND``, with the 116.1 mW of the
 sustained workload at tt and each SRAM counted at 4 mW.
 
-Static IR drop (run 13, sign-off):
+Static IR drop (run 22, sign-off):
 
 ====  ======  =======  ==============================================  =================
 rail  drop %  drop mV  worst at                                        position um
 ====  ======  =======  ==============================================  =================
-VPWR  0.42    7.57     metric store of track 2                         1329.57, 898.95
-VGND  0.42    7.50     metric store of track 2                         1329.57, 898.95
+VPWR  0.42    7.58     metric store of track 2                         1329.57, 898.95
+VGND  0.42    7.51     metric store of track 2                         1329.57, 898.95
 ====  ======  =======  ==============================================  =================
 
 The drops of the block and of the chip's grid add. The block's 0.42% is
@@ -338,19 +345,19 @@ so no chain crosses a clock and none needs a lockup latch. The SRAM chip
 selects are held inactive while ``scan_en`` is 1. Every scan port is on the
 south edge (see Pins).
 
-Scan chains as stitched (run 13):
+Scan chains as stitched (run 22):
 
 =====  ===============  ================  ========  ==========
 chain  scan in          scan out          clock     flip-flops
 =====  ===============  ================  ========  ==========
-0      ``scan_in[0]``   ``scan_out[0]``   hclk      353
-1      ``scan_in[1]``   ``scan_out[1]``   core_clk  1006
-2      ``scan_in[2]``   ``scan_out[2]``   core_clk  1005
-3      ``scan_in[3]``   ``scan_out[3]``   core_clk  1006
-4      ``scan_in[4]``   ``scan_out[4]``   core_clk  1005
-5      ``scan_in[5]``   ``scan_out[5]``   core_clk  1006
-6      ``scan_in[6]``   ``scan_out[6]``   core_clk  1005
-7      ``scan_in[7]``   ``scan_out[7]``   core_clk  1006
+0      ``scan_in[0]``   ``scan_out[0]``   hclk      355
+1      ``scan_in[1]``   ``scan_out[1]``   core_clk  1033
+2      ``scan_in[2]``   ``scan_out[2]``   core_clk  1032
+3      ``scan_in[3]``   ``scan_out[3]``   core_clk  1033
+4      ``scan_in[4]``   ``scan_out[4]``   core_clk  1032
+5      ``scan_in[5]``   ``scan_out[5]``   core_clk  1033
+6      ``scan_in[6]``   ``scan_out[6]``   core_clk  1032
+7      ``scan_in[7]``   ``scan_out[7]``   core_clk  1033
 =====  ===============  ================  ========  ==========
 
 ECO revision
@@ -379,29 +386,27 @@ met5 crossings therefore stay as above. The netlist, layout, parasitics,
 models and timing change, and new flip-flops join existing clock leaves and
 scan chains.
 
-The figures of the ECO revision are still open: ECO 2 has not been routed
-(run 17 stopped in its ECO stage on a setup miss at the arbiter, and ECO 2 has
-not run on run 20's ECO 1), so the ECO revision has no database to write views
-from. They will be written by
+The figures of the ECO revision are still open. Neither ECO has been laid out
+on run 22's database, so no routed database of ``eco1`` or ``eco2`` exists on
+the current base to write views from. Runs 15 to 20 applied the ECOs to the
+earlier base of run 14, whose RTL predates the current one, and none of their
+figures carry over. The figures will be written by
 ``make handoff integration-figures FLOW=build/eco2/flow``, with
 ``HANDOFF_SIGNOFF`` naming the revision's own sign-off folder and
 ``HANDOFF_RUN`` its run, and each figure then names that run. The views of the
-intermediate revision ``eco1`` (run 20) are built the same way from
-``build/eco1/flow``; it is not delivered. In run 20 some new flip-flops of
-``eco1`` moved to leaves of the free-running tree, with their clock gate's
-enable at the flip-flop, and its chains hold 365, 1011, 1006, 1011, 1010, 1016,
-1009 and 1006 flip-flops.
+intermediate revision ``eco1`` are built the same way from
+``build/eco1/flow``. It is not delivered.
 
 ===================================  ==========  ================================
 figure                               base        ECO revision
 ===================================  ==========  ================================
 register fields and reset values     reserved    still open, from the interface
                                                  description of the revision
-clock insertion delay                run 13      still open
-port timing of the models            run 13      still open
-setup and hold by mode and corner    run 13      still open
-static IR drop                       run 13      still open
-scan chain lengths                   run 13      still open
-pins, abstract, met5 crossings       run 13      expected unchanged, still open
+clock insertion delay                run 22      still open
+port timing of the models            run 22      still open
+setup and hold by mode and corner    run 22      still open
+static IR drop                       run 22      still open
+scan chain lengths                   run 22      still open
+pins, abstract, met5 crossings       run 22      expected unchanged, still open
                                                  until the ECO build confirms it
 ===================================  ==========  ================================

@@ -46,9 +46,12 @@ final netlist passed (``make scan-shift``: 355, 1,033, 1,032, 1,033, 1,032,
 1,033, 1,032 and 1,033 flip-flops), and the clock report on the extracted wires
 met every budget (``make route_clocks``).
 
-The four-state reset run (``scripts/xcheck.sh``) did not compile: Icarus
-refuses the part select of a variably indexed element that the post-processor
-used to place the drop count in the result word. The RTL was rewritten with a
-net of its own for the count (3b64d53). The function is the same, but
-synthesis maps the changed module differently, so run 22's layout does not
-belong to the RTL at 3b64d53, and run 23 lays the base out again from it.
+The four-state reset run (``scripts/xcheck.sh``) did not compile on the RTL:
+Icarus refuses the part select of a variably indexed element that the
+post-processor uses to place the drop count in the result word. Run 23 tried a
+rewrite that Icarus accepts and went back to this layout (see its record); the
+four-state run now simulates the synthesized netlist with the kit's cell
+models, and passed on this build's netlist (2,046 core cycles, 144 words on
+the link). ``signoff run`` was repeated on this build with the configuration of
+the landing (``runs/22_signoff.txt`` is the first run; the repeat is recorded
+in ``runs/signoff.csv``).

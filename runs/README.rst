@@ -73,10 +73,21 @@ run  change                      stage reached   WNS (ns)  TNS (ns)  hold    ove
      chains again, flip-flops    (FAIL: clocks,  (sign-    (sign-    (sign-            +0                2,583,784
      to the free-running tree,   electrical)     off)      off)      off)
      ECO buffers out and back
+21   mended RTL (status          sign-off        +0.453    0         +0.130  0 (11     0      42,499     die
+     mirrors, decoder pace,      (FAIL:          (sign-    (sign-    (sign-  iter.)    +0                2,583,784
+     21-bit drop count), flow    antenna,        off)      off)      off)
+     from synthesis              electrical)
+22   third repair round, own     sign-off        +0.453    0         +0.131  0 (11     0      42,505     die
+     diodes where the rounds     (PASS)          (sign-    (sign-    (sign-  iter.)    +0                2,583,784
+     leave an antenna net                        off)      off)      off)
+23   post-processor rewritten    sign-off        -0.271    -0.271    +0.509  0         not    42,175     die
+     for Icarus, from synthesis  (stopped:       (flow;    (flow)    (flow)            run               2,583,784
+     closing round               setup, slew)    -0.506
+                                                 after)
 ===  ==========================  ==============  ========  ========  ======  ========  =====  =========  ===========
 
 Cells are placed cells without tap, fill or decap cells (run 07: 1,189 of them
-antenna diodes). For runs 06, 07, 12 to 16 and 18 to 20, DRC is the deck's count, and the
+antenna diodes). For runs 06, 07, 12 to 16 and 18 to 22, DRC is the deck's count, and the
 second figure the router markers that sign-off's checker found; for run 15 it is the
 ECO router's own count. Run 18 is the base's release run on run 14's build. Run 17
 stopped before routing, and its slack is the ECO stage's own placement estimate.
