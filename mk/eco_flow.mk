@@ -14,6 +14,8 @@ ECO_BASE_STAMP ?= $(FINISH)
 ECO_THREADS := 12
 ECO_ANTENNA_ROUNDS := 4
 ECO_OPENROAD := openroad -exit -no_init -threads $(ECO_THREADS)
+# stages after the ECO's own route run their script through flow/eco_session.tcl, which drops
+# repeated route guides ahead of each detailed route
 
 eco_run = mkdir -p $(2)/logs $(2)/reports $(2)/stamps && rm -f $(2)/stamps/$(1).* && \
   { $(3) > $(2)/logs/$(1).log 2>&1 || { tail -40 $(2)/logs/$(1).log; exit 1; }; } && \
@@ -80,12 +82,12 @@ $$($(1)_ROUTE): | $$($(1)_PATCH)
 	echo $$($(1)_ROUTE_KEY) > $$@
 
 # antennas left by the stage's own rounds, repaired with the fill taken out
-$(1)_ANTENNA_KEY := $$(call key,flow/eco_antenna.tcl flow/incremental.tcl $$(CHECKS) flow/config.tcl,$$(ECO_ANTENNA_ROUNDS) $$($(1)_ROUTE_KEY))
+$(1)_ANTENNA_KEY := $$(call key,flow/eco_session.tcl flow/eco_antenna.tcl flow/incremental.tcl $$(CHECKS) flow/config.tcl,$$(ECO_ANTENNA_ROUNDS) $$($(1)_ROUTE_KEY))
 $(1)_ANTENNA := $$($(1)_STAMPS)/antenna.$$($(1)_ANTENNA_KEY)
 $$($(1)_ANTENNA): | $$($(1)_ROUTE)
 	$$(call eco_run,antenna,$$($(1)_FLOW),ECO_NAME=$(1) ROUTE_DB=$$($(1)_FLOW)/route.odb \
 	  ANTENNA_DB=$$($(1)_FLOW)/antenna.odb ANTENNA_ROUNDS=$$(ECO_ANTENNA_ROUNDS) REPORT_DIR=$$($(1)_FLOW)/reports \
-	  ROUTE_DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_drt_violations.rpt $$(ECO_OPENROAD) flow/eco_antenna.tcl,$$($(1)_ANTENNA_KEY))
+	  ROUTE_DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_drt_violations.rpt STAGE_SCRIPT=flow/eco_antenna.tcl $$(ECO_OPENROAD) flow/eco_session.tcl,$$($(1)_ANTENNA_KEY))
 
 # a repair round on the extracted wires of the routed change, which also mends net names,
 # port loads and the clock leaves of the new flip-flops of the patches named; without
@@ -97,7 +99,7 @@ $$($(1)_STAMPS)/antenna_spef_%.$$($(1)_ANTENNA_SPEF_KEY): | $$($(1)_ANTENNA)
 	$$(call eco_run,antenna_spef_$$*,$$($(1)_FLOW),CORNER=$$* FINAL_DB=$$($(1)_FLOW)/antenna.odb \
 	  SPEF=$$($(1)_FLOW)/antenna_spef/$$*.spef $$(ECO_OPENROAD) flow/extract.tcl,$$($(1)_ANTENNA_SPEF_KEY))
 
-$(1)_REPAIR_KEY := $$(call key,flow/eco_repair.tcl flow/incremental.tcl flow/corners.tcl $$(CHECKS) flow/config.tcl \
+$(1)_REPAIR_KEY := $$(call key,flow/eco_session.tcl flow/eco_repair.tcl flow/incremental.tcl flow/corners.tcl $$(CHECKS) flow/config.tcl \
   $$(CONSTRAINTS),$$(ECO_ANTENNA_ROUNDS) $(10) $$($(1)_ANTENNA_SPEF_KEY))
 $(1)_REPAIR := $$($(1)_STAMPS)/repair.$$($(1)_REPAIR_KEY)
 # as in the ECO stage, a run that stops on a pin without an access point names its cell,
@@ -107,7 +109,7 @@ $$($(1)_REPAIR): | $$($(1)_ANTENNA_SPEF)
 	for attempt in 1 2 3 4 5; do \
 	  ECO_NAME=$(1) ANTENNA_DB=$$($(1)_FLOW)/antenna.odb SPEF_DIR=$$($(1)_FLOW)/antenna_spef PATCH="$(10)" \
 	    REPAIR_DB=$$($(1)_FLOW)/repair.odb FUNC_SDC=$$(FUNC_SDC) ANTENNA_ROUNDS=$$(ECO_ANTENNA_ROUNDS) \
-	    REPORT_DIR=$$($(1)_FLOW)/reports $$(ECO_OPENROAD) flow/eco_repair.tcl > $$($(1)_FLOW)/logs/repair.log 2>&1 && break; \
+	    REPORT_DIR=$$($(1)_FLOW)/reports STAGE_SCRIPT=flow/eco_repair.tcl $$(ECO_OPENROAD) flow/eco_session.tcl > $$($(1)_FLOW)/logs/repair.log 2>&1 && break; \
 	  tail -40 $$($(1)_FLOW)/logs/repair.log; \
 	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/repair.log && [ $$$$attempt -lt 5 ] || exit 1; \
 	  cp $$($(1)_FLOW)/logs/repair.log $$($(1)_FLOW)/logs/repair_$$$$attempt.log; \
@@ -123,7 +125,7 @@ $$($(1)_STAMPS)/repair_spef_%.$$($(1)_REPAIR_SPEF_KEY): | $$($(1)_REPAIR)
 	$$(call eco_run,repair_spef_$$*,$$($(1)_FLOW),CORNER=$$* FINAL_DB=$$($(1)_FLOW)/repair.odb \
 	  SPEF=$$($(1)_FLOW)/repair_spef/$$*.spef $$(ECO_OPENROAD) flow/extract.tcl,$$($(1)_REPAIR_SPEF_KEY))
 
-$(1)_CLEAN_KEY := $$(call key,flow/eco_clean.tcl flow/incremental.tcl flow/corners.tcl $$(CHECKS) flow/config.tcl \
+$(1)_CLEAN_KEY := $$(call key,flow/eco_session.tcl flow/eco_clean.tcl flow/incremental.tcl flow/corners.tcl $$(CHECKS) flow/config.tcl \
   $$(CONSTRAINTS),$$(ECO_ANTENNA_ROUNDS) $$($(1)_REPAIR_SPEF_KEY))
 $(1)_CLEAN := $$($(1)_STAMPS)/clean.$$($(1)_CLEAN_KEY)
 $$($(1)_CLEAN): | $$($(1)_REPAIR_SPEF)
@@ -132,7 +134,7 @@ $$($(1)_CLEAN): | $$($(1)_REPAIR_SPEF)
 	  ECO_NAME=$(1) REPAIR_DB=$$($(1)_FLOW)/repair.odb SPEF_DIR=$$($(1)_FLOW)/repair_spef START_DEF=$(2)/final.def \
 	    DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_repair_drt_violations.rpt CLEAN_DB=$$($(1)_FLOW)/clean.odb \
 	    FUNC_SDC=$$(FUNC_SDC) ANTENNA_ROUNDS=$$(ECO_ANTENNA_ROUNDS) REPORT_DIR=$$($(1)_FLOW)/reports \
-	    $$(ECO_OPENROAD) flow/eco_clean.tcl > $$($(1)_FLOW)/logs/clean.log 2>&1 && break; \
+	    STAGE_SCRIPT=flow/eco_clean.tcl $$(ECO_OPENROAD) flow/eco_session.tcl > $$($(1)_FLOW)/logs/clean.log 2>&1 && break; \
 	  tail -40 $$($(1)_FLOW)/logs/clean.log; \
 	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/clean.log && [ $$$$attempt -lt 5 ] || exit 1; \
 	  cp $$($(1)_FLOW)/logs/clean.log $$($(1)_FLOW)/logs/clean_$$$$attempt.log; \
@@ -142,7 +144,7 @@ $$($(1)_CLEAN): | $$($(1)_REPAIR_SPEF)
 # antennas of the last round's wires, a diode at each pin over the ratio, in a session of its
 # own; as in the ECO stage, a run that stops on a pin without an access point names its cell
 # for the next of up to five runs
-$(1)_CLEAN_ANTENNA_KEY := $$(call key,flow/eco_diodes.tcl flow/incremental.tcl $$(CHECKS) flow/config.tcl,$$(ECO_ANTENNA_ROUNDS) $$($(1)_CLEAN_KEY))
+$(1)_CLEAN_ANTENNA_KEY := $$(call key,flow/eco_session.tcl flow/eco_diodes.tcl flow/incremental.tcl $$(CHECKS) flow/config.tcl,$$(ECO_ANTENNA_ROUNDS) $$($(1)_CLEAN_KEY))
 $(1)_CLEAN_ANTENNA := $$($(1)_STAMPS)/clean_antenna.$$($(1)_CLEAN_ANTENNA_KEY)
 $$($(1)_CLEAN_ANTENNA): | $$($(1)_CLEAN)
 	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/clean_antenna.* $$($(1)_FLOW)/reports/$(1)_clean_diodes_blocked_cells.txt
@@ -150,7 +152,7 @@ $$($(1)_CLEAN_ANTENNA): | $$($(1)_CLEAN)
 	  ECO_NAME=$(1)_clean ROUTE_DB=$$($(1)_FLOW)/clean.odb ANTENNA_DB=$$($(1)_FLOW)/clean_antenna.odb \
 	    ANTENNA_ROUNDS=$$(ECO_ANTENNA_ROUNDS) REPORT_DIR=$$($(1)_FLOW)/reports \
 	    ROUTE_DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_clean_drt_violations.rpt \
-	    $$(ECO_OPENROAD) flow/eco_diodes.tcl > $$($(1)_FLOW)/logs/clean_antenna.log 2>&1 && break; \
+	    STAGE_SCRIPT=flow/eco_diodes.tcl $$(ECO_OPENROAD) flow/eco_session.tcl > $$($(1)_FLOW)/logs/clean_antenna.log 2>&1 && break; \
 	  tail -40 $$($(1)_FLOW)/logs/clean_antenna.log; \
 	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/clean_antenna.log && [ $$$$attempt -lt 5 ] || exit 1; \
 	  cp $$($(1)_FLOW)/logs/clean_antenna.log $$($(1)_FLOW)/logs/clean_antenna_$$$$attempt.log; \
@@ -158,14 +160,14 @@ $$($(1)_CLEAN_ANTENNA): | $$($(1)_CLEAN)
 	echo $$($(1)_CLEAN_ANTENNA_KEY) > $$@
 
 # diodes inside a neighbour's padding against npc.2 move, since the fill stage checks it
-$(1)_PADDING_KEY := $$(call key,flow/eco_padding.tcl flow/incremental.tcl $$(CHECKS) flow/config.tcl,$$($(1)_CLEAN_ANTENNA_KEY))
+$(1)_PADDING_KEY := $$(call key,flow/eco_session.tcl flow/eco_padding.tcl flow/incremental.tcl $$(CHECKS) flow/config.tcl,$$($(1)_CLEAN_ANTENNA_KEY))
 $(1)_PADDING := $$($(1)_STAMPS)/padding.$$($(1)_PADDING_KEY)
 $$($(1)_PADDING): | $$($(1)_CLEAN_ANTENNA)
 	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/padding.* $$($(1)_FLOW)/reports/$(1)_padding_blocked_cells.txt
 	for attempt in 1 2 3 4 5; do \
 	  ECO_NAME=$(1) ROUTE_DB=$$($(1)_FLOW)/clean_antenna.odb PADDING_DB=$$($(1)_FLOW)/padding.odb \
 	    REPORT_DIR=$$($(1)_FLOW)/reports ROUTE_DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_clean_diodes_drt_violations.rpt \
-	    $$(ECO_OPENROAD) flow/eco_padding.tcl > $$($(1)_FLOW)/logs/padding.log 2>&1 && break; \
+	    STAGE_SCRIPT=flow/eco_padding.tcl $$(ECO_OPENROAD) flow/eco_session.tcl > $$($(1)_FLOW)/logs/padding.log 2>&1 && break; \
 	  tail -40 $$($(1)_FLOW)/logs/padding.log; \
 	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/padding.log && [ $$$$attempt -lt 5 ] || exit 1; \
 	  cp $$($(1)_FLOW)/logs/padding.log $$($(1)_FLOW)/logs/padding_$$$$attempt.log; \
@@ -176,7 +178,7 @@ $$($(1)_PADDING): | $$($(1)_CLEAN_ANTENNA)
 # ECO taken out of nets of the revision before, the ECO's diodes off nets over the slew limit,
 # and new flip-flops without room beside their gate's sinks moved to the free-running tree
 # with the gate's enable (flow/eco_stitch.tcl); then diodes and padding as after the last round
-$(1)_STITCH_KEY := $$(call key,flow/eco_stitch.tcl flow/extract.tcl flow/incremental.tcl flow/corners.tcl $$(CHECKS) \
+$(1)_STITCH_KEY := $$(call key,flow/eco_session.tcl flow/eco_stitch.tcl flow/extract.tcl flow/incremental.tcl flow/corners.tcl $$(CHECKS) \
   flow/config.tcl $$(CONSTRAINTS),$$($(1)_PADDING_KEY))
 $(1)_STITCH := $$($(1)_STAMPS)/stitch.$$($(1)_STITCH_KEY)
 $$($(1)_STITCH): | $$($(1)_PADDING)
@@ -184,14 +186,14 @@ $$($(1)_STITCH): | $$($(1)_PADDING)
 	for attempt in 1 2 3 4 5; do \
 	  ECO_NAME=$(1) ROUTE_DB=$$($(1)_FLOW)/padding.odb START_DEF=$(2)/final.def STITCH_DB=$$($(1)_FLOW)/stitch.odb \
 	    FUNC_SDC=$$(FUNC_SDC) REPORT_DIR=$$($(1)_FLOW)/reports \
-	    $$(ECO_OPENROAD) flow/eco_stitch.tcl > $$($(1)_FLOW)/logs/stitch.log 2>&1 && break; \
+	    STAGE_SCRIPT=flow/eco_stitch.tcl $$(ECO_OPENROAD) flow/eco_session.tcl > $$($(1)_FLOW)/logs/stitch.log 2>&1 && break; \
 	  tail -40 $$($(1)_FLOW)/logs/stitch.log; \
 	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/stitch.log && [ $$$$attempt -lt 5 ] || exit 1; \
 	  cp $$($(1)_FLOW)/logs/stitch.log $$($(1)_FLOW)/logs/stitch_$$$$attempt.log; \
 	done
 	echo $$($(1)_STITCH_KEY) > $$@
 
-$(1)_STITCH_ANTENNA_KEY := $$(call key,flow/eco_diodes.tcl flow/incremental.tcl $$(CHECKS) flow/config.tcl,$$(ECO_ANTENNA_ROUNDS) $$($(1)_STITCH_KEY))
+$(1)_STITCH_ANTENNA_KEY := $$(call key,flow/eco_session.tcl flow/eco_diodes.tcl flow/incremental.tcl $$(CHECKS) flow/config.tcl,$$(ECO_ANTENNA_ROUNDS) $$($(1)_STITCH_KEY))
 $(1)_STITCH_ANTENNA := $$($(1)_STAMPS)/stitch_antenna.$$($(1)_STITCH_ANTENNA_KEY)
 $$($(1)_STITCH_ANTENNA): | $$($(1)_STITCH)
 	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/stitch_antenna.* $$($(1)_FLOW)/reports/$(1)_stitch_diodes_blocked_cells.txt
@@ -199,21 +201,21 @@ $$($(1)_STITCH_ANTENNA): | $$($(1)_STITCH)
 	  ECO_NAME=$(1)_stitch ROUTE_DB=$$($(1)_FLOW)/stitch.odb ANTENNA_DB=$$($(1)_FLOW)/stitch_antenna.odb \
 	    ANTENNA_ROUNDS=$$(ECO_ANTENNA_ROUNDS) REPORT_DIR=$$($(1)_FLOW)/reports \
 	    ROUTE_DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_stitch_drt_violations.rpt \
-	    $$(ECO_OPENROAD) flow/eco_diodes.tcl > $$($(1)_FLOW)/logs/stitch_antenna.log 2>&1 && break; \
+	    STAGE_SCRIPT=flow/eco_diodes.tcl $$(ECO_OPENROAD) flow/eco_session.tcl > $$($(1)_FLOW)/logs/stitch_antenna.log 2>&1 && break; \
 	  tail -40 $$($(1)_FLOW)/logs/stitch_antenna.log; \
 	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/stitch_antenna.log && [ $$$$attempt -lt 5 ] || exit 1; \
 	  cp $$($(1)_FLOW)/logs/stitch_antenna.log $$($(1)_FLOW)/logs/stitch_antenna_$$$$attempt.log; \
 	done
 	echo $$($(1)_STITCH_ANTENNA_KEY) > $$@
 
-$(1)_STITCH_PADDING_KEY := $$(call key,flow/eco_padding.tcl flow/incremental.tcl $$(CHECKS) flow/config.tcl,$$($(1)_STITCH_ANTENNA_KEY))
+$(1)_STITCH_PADDING_KEY := $$(call key,flow/eco_session.tcl flow/eco_padding.tcl flow/incremental.tcl $$(CHECKS) flow/config.tcl,$$($(1)_STITCH_ANTENNA_KEY))
 $(1)_STITCH_PADDING := $$($(1)_STAMPS)/stitch_padding.$$($(1)_STITCH_PADDING_KEY)
 $$($(1)_STITCH_PADDING): | $$($(1)_STITCH_ANTENNA)
 	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/stitch_padding.* $$($(1)_FLOW)/reports/$(1)_stitch_padding_blocked_cells.txt
 	for attempt in 1 2 3 4 5; do \
 	  ECO_NAME=$(1)_stitch ROUTE_DB=$$($(1)_FLOW)/stitch_antenna.odb PADDING_DB=$$($(1)_FLOW)/stitch_padding.odb \
 	    REPORT_DIR=$$($(1)_FLOW)/reports ROUTE_DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_stitch_diodes_drt_violations.rpt \
-	    $$(ECO_OPENROAD) flow/eco_padding.tcl > $$($(1)_FLOW)/logs/stitch_padding.log 2>&1 && break; \
+	    STAGE_SCRIPT=flow/eco_padding.tcl $$(ECO_OPENROAD) flow/eco_session.tcl > $$($(1)_FLOW)/logs/stitch_padding.log 2>&1 && break; \
 	  tail -40 $$($(1)_FLOW)/logs/stitch_padding.log; \
 	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/stitch_padding.log && [ $$$$attempt -lt 5 ] || exit 1; \
 	  cp $$($(1)_FLOW)/logs/stitch_padding.log $$($(1)_FLOW)/logs/stitch_padding_$$$$attempt.log; \
