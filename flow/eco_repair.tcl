@@ -90,11 +90,15 @@ proc electrical_misses {} {
 puts $report "routed:   [corner_slacks $repair_corners]; [electrical_misses]"
 
 # a net named like a cell makes the netlist unreadable, so it takes a suffix; renamed
-# after the SPEF is read, it keeps its extracted wires
+# after the SPEF is read, it keeps its extracted wires. It stays the same net to the global
+# router, so it must not count as new: renew_new_nets replaced 21 renamed nets, some of them
+# on moved flip-flops, and global_route -end_incremental then stopped on signal 11
 set renamed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
+    set name "[$net getName]_net"
+    $net rename $name
+    set net_before($name) 1
     incr renamed
   }
 }
