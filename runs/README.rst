@@ -85,9 +85,14 @@ run  change                      stage reached   WNS (ns)  TNS (ns)  hold    ove
      closing round               setup, slew)    -0.506
                                                  after)
 24   ECO 1 on run 22: patch,     ECO stage (142  +0.453    0         +0.069  not read  142    not read   die
-     placement, repair, route    router markers, (place-   (place-   (place-           router            2,583,784
-     and three diode rounds      16 antenna      ment)     ment)     ment,             markers
-                                 nets)                               ff)
+     placement, repair, route    router          (place-   (place-   (ECO              mark-             2,583,784
+     and three diode rounds      markers, 16     ment)     ment)     stage,            ers
+                                 antenna nets)                       ff)
+25   ECO 1 on run 22: stage      repair stage    +0.430    0         +0.119  not read  not    not read   die
+     without diode rounds,       (route          (repair   (repair   (re-              read              2,583,784
+     repeated guides dropped,    running)        stage,    stage)    pair
+     renamed nets kept                           extract-            stage,
+                                                 ed)                 ff)
 ===  ==========================  ==============  ========  ========  ======  ========  =====  =========  ===========
 
 Cells are placed cells without tap, fill or decap cells (run 07: 1,189 of them
@@ -95,4 +100,5 @@ antenna diodes). For runs 06, 07, 12 to 16 and 18 to 22, DRC is the deck's count
 second figure the router markers that sign-off's checker found; for run 15 it is the
 ECO router's own count, as for run 24. Run 18 is the base's release run on run 14's build. Run 17
 stopped before routing, and its slack is the ECO stage's own placement estimate. So is run 24's,
-after the ECO stage's repair.
+after the ECO stage's repair. Run 25's slack is the repair stage's own, on the
+extracted wires of the antenna stage's database.
