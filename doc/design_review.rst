@@ -583,20 +583,22 @@ a rule of the specification or the interface.
        (70 to 85 um on ``shadow_clk_981`` and ``config_clk_746``), whose clock
        pin slew rose from 78.6 and 86.5 ps in the base to 158.9 and 153.2 ps.
      - high
-     - Open. The stitch stage takes the ECO's diodes off nets over the slew limit
-       at ss only; clock leaves over 150 ps should lose theirs too, and the
-       diode scripts should keep diodes on a clock net beside its pin.
-     - Run 20, ``reports/eco1_stitch_leaves_end.txt``.
+     - The stitch stage takes the ECO's diodes off clock leaves over 150 ps at
+       tt as well as off nets over the slew limit at ss (8e50bff). The diode
+       scripts still do not keep a clock net's diode beside its pin.
+     - Run 20, ``reports/eco1_stitch_leaves_end.txt``. The change has not run
+       on a database yet.
    * - R11-18
      - In the stitch stage the new mux2 selects stayed on the input side of the
        shadow gates' enable buffer when that buffer went back (0.889 ns at
        ``place8481/X``), and drivers were sized on the input nets of buffers
        put back, which loads base nets (0.798 and 0.812 ns).
      - medium
-     - Open. Pins that the stage joins to a net whose buffer goes back must go
-       with the buffer's loads, and the input net of a buffer put back must be
-       left to it.
-     - Run 20, ``reports/eco1_stitch_electrical_end.txt``.
+     - Pins that the first pass joined to a net while its buffer was out go to
+       the buffer's output with its loads when it goes back, and the driver of
+       a buffer put back is not sized (8e50bff).
+     - Run 20, ``reports/eco1_stitch_electrical_end.txt``. The change has not
+       run on a database yet.
    * - R11-19
      - ``extract_parasitics`` in the stitch stage's own session left a wire that
        the detailed router then refused (DRT-1010, non-orthogonal, on
@@ -649,3 +651,25 @@ a rule of the specification or the interface.
        specification).
      - ``test=eco`` of the ECO revision: thresholds 40 and 17 follow the round
        robin, threshold 0 serves the held track first.
+   * - R25-1
+     - A diode round of ``flow/eco_diodes.tcl`` on ECO 1's routed database:
+       by the time of its route, 5,810 nets that the round did not touch carry
+       every route guide twice, and the router's first pass lays them all again
+       (6,919 markers; the ECO stage's own diode rounds took 74 to 111 minutes
+       each in run 24). Run 22's final database already holds 760,694 repeated
+       guides.
+     - high
+     - Every ECO stage after the ECO's own route runs through
+       ``flow/eco_session.tcl``, which drops each repeated guide ahead of each
+       detailed route. The step that writes the copies was not isolated.
+     - Run 25: the same round left 16 markers after its first pass with the
+       copies dropped.
+   * - R25-2
+     - ECO 1's repair stage on run 22 renames 21 nets that carry a cell's name
+       and moves 32 new flip-flops: ``global_route -end_incremental`` stops on
+       signal 11, since the renamed nets were taken for new ones and replaced
+       while the global router held them as changed.
+     - high
+     - A renamed net is recorded as an old net, so it is not replaced.
+     - Run 25: the stage stopped with the rename and the moves both in, passed
+       without either, and passes the global route with the fix.

@@ -51,10 +51,11 @@ npc padding, ``global_connect``, an incremental global route over 20 nets
 without wires) did not double any guide, so the step that does was not
 isolated. ``flow/eco_session.tcl`` now runs every ECO stage after the ECO's own
 route and drops each repeated guide ahead of each detailed route. The base's
-stages do not use it, so run 22 stands. The ECO stage itself does not use it
-either, although its own global route had doubled the repeats, since that
-would have restarted ECO 1 from its route; whether its 9,455 first-pass
-markers come partly from them was not measured.
+stages do not use it, so run 22 stands. The ECO stage does not use it either.
+Its own global route doubles the repeats, but a copy of the stage run through
+the session script (4 threads, stopped after the first pass) dropped 1,533,132
+of them and still left 9,455 markers after its first pass, the same count, so
+the ECO stage's markers are the patch's own.
 
 Antenna stage
 -------------
