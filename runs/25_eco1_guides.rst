@@ -113,6 +113,20 @@ Its global route wrote repeated guides on 5,615 nets again, from a database
 that had none. Its detailed route still left 8,548 markers after the first
 pass, since the 166 nets include every net of the 32 moved flip-flops.
 
+Where the ECO stage's markers sit
+---------------------------------
+
+A copy of the ECO stage stopped after two passes (3 threads, 9,554 and then
+4,207 markers) shows where the route works hardest. 2,465 of the 4,207
+markers lie at x 1,000 to 1,200 um and y 600 to 700 um, in the logic band below
+the 40 um channel between the metric stores of tracks 1 and 2, and 731 more at
+y 1,100 to 1,200 um above that channel. The nets most often named are buffered
+nets of that area (``net7715``, ``net7723``, ``net7717``, 84 to 98 markers
+each), two scan-enable branches and a sample-store row clock. Run 24's last
+142 markers sat in the same place. 22 of the 133 cells named for ECO 1 lie in
+those two areas (4 driver buffers, 8 hold multiplexers, 5 selects and 5 ceiling
+flip-flops), so most markers are on base nets that the new wires crowd.
+
 What was not run
 ----------------
 
