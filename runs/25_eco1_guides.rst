@@ -111,7 +111,9 @@ route::
 
 Its global route wrote repeated guides on 5,615 nets again, from a database
 that had none. Its detailed route still left 8,548 markers after the first
-pass, since the 166 nets include every net of the 32 moved flip-flops.
+pass, since the 166 nets include every net of the 32 moved flip-flops. After 90
+minutes the route stood at 748 markers after its eighteenth pass (181 after
+the seventeenth), and it was stopped with the session.
 
 Where the ECO stage's markers sit
 ---------------------------------
@@ -130,6 +132,6 @@ flip-flops), so most markers are on base nets that the new wires crowd.
 What was not run
 ----------------
 
-The rest of the repair stage's route and every stage after it (last round,
+The end of the repair stage's route, its antenna rounds and every stage after it (last round,
 diodes, padding, stitch, fill, finish, extraction), ECO 1's sign-off, and all of
 ECO 2 on this base. The stitch stage's changes of 8e50bff have still not run.
