@@ -109,8 +109,8 @@ route::
     route:    37 cells added, resized or moved (1 added), 1 new nets, 166 nets routed again
     guides:   22944 repeated route guides dropped on 5615 nets
 
-Its global route wrote repeated guides on 5,615 nets again, from a database
-that had none. Its detailed route still left 8,548 markers after the first
+Its global route wrote repeated guides on 5,615 nets again, on the antenna
+stage's database, whose repeats were dropped ahead of its last route. Its detailed route still left 8,548 markers after the first
 pass, since the 166 nets include every net of the 32 moved flip-flops. After 90
 minutes the route stood at 748 markers after its eighteenth pass (181 after
 the seventeenth), and it was stopped with the session.
