@@ -13,6 +13,9 @@ ECO_BASE_STAMP ?= $(FINISH)
 # the detailed router's result depends on its thread count, so the count is fixed
 ECO_THREADS := 12
 ECO_ANTENNA_ROUNDS := 4
+# the repair and last rounds route the change again, so their antennas wait for the diode stage
+# after the stitch stage
+ECO_REPAIR_ANTENNA_ROUNDS := 0
 ECO_OPENROAD := openroad -exit -no_init -threads $(ECO_THREADS)
 # stages after the ECO's own route run their script through flow/eco_session.tcl, which drops
 # repeated route guides ahead of each detailed route
@@ -100,7 +103,7 @@ $$($(1)_STAMPS)/antenna_spef_%.$$($(1)_ANTENNA_SPEF_KEY): | $$($(1)_ANTENNA)
 	  SPEF=$$($(1)_FLOW)/antenna_spef/$$*.spef $$(ECO_OPENROAD) flow/extract.tcl,$$($(1)_ANTENNA_SPEF_KEY))
 
 $(1)_REPAIR_KEY := $$(call key,flow/eco_session.tcl flow/eco_repair.tcl flow/incremental.tcl flow/corners.tcl $$(CHECKS) flow/config.tcl \
-  $$(CONSTRAINTS),$$(ECO_ANTENNA_ROUNDS) $(10) $$($(1)_ANTENNA_SPEF_KEY))
+  $$(CONSTRAINTS),$$(ECO_REPAIR_ANTENNA_ROUNDS) $(10) $$($(1)_ANTENNA_SPEF_KEY))
 $(1)_REPAIR := $$($(1)_STAMPS)/repair.$$($(1)_REPAIR_KEY)
 # as in the ECO stage, a run that stops on a pin without an access point names its cell,
 # and the next of up to five runs routes that cell's nets again too
@@ -108,7 +111,7 @@ $$($(1)_REPAIR): | $$($(1)_ANTENNA_SPEF)
 	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/repair.* $$($(1)_FLOW)/reports/$(1)_repair_blocked_cells.txt
 	for attempt in 1 2 3 4 5; do \
 	  ECO_NAME=$(1) ANTENNA_DB=$$($(1)_FLOW)/antenna.odb SPEF_DIR=$$($(1)_FLOW)/antenna_spef PATCH="$(10)" \
-	    REPAIR_DB=$$($(1)_FLOW)/repair.odb FUNC_SDC=$$(FUNC_SDC) ANTENNA_ROUNDS=$$(ECO_ANTENNA_ROUNDS) \
+	    REPAIR_DB=$$($(1)_FLOW)/repair.odb FUNC_SDC=$$(FUNC_SDC) ANTENNA_ROUNDS=$$(ECO_REPAIR_ANTENNA_ROUNDS) \
 	    REPORT_DIR=$$($(1)_FLOW)/reports STAGE_SCRIPT=flow/eco_repair.tcl $$(ECO_OPENROAD) flow/eco_session.tcl > $$($(1)_FLOW)/logs/repair.log 2>&1 && break; \
 	  tail -40 $$($(1)_FLOW)/logs/repair.log; \
 	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/repair.log && [ $$$$attempt -lt 5 ] || exit 1; \
@@ -141,50 +144,19 @@ $$($(1)_CLEAN): | $$($(1)_REPAIR_SPEF)
 	done
 	echo $$($(1)_CLEAN_KEY) > $$@
 
-# antennas of the last round's wires, a diode at each pin over the ratio, in a session of its
-# own; as in the ECO stage, a run that stops on a pin without an access point names its cell
-# for the next of up to five runs
-$(1)_CLEAN_ANTENNA_KEY := $$(call key,flow/eco_session.tcl flow/eco_diodes.tcl flow/incremental.tcl $$(CHECKS) flow/config.tcl,$$(ECO_ANTENNA_ROUNDS) $$($(1)_CLEAN_KEY))
-$(1)_CLEAN_ANTENNA := $$($(1)_STAMPS)/clean_antenna.$$($(1)_CLEAN_ANTENNA_KEY)
-$$($(1)_CLEAN_ANTENNA): | $$($(1)_CLEAN)
-	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/clean_antenna.* $$($(1)_FLOW)/reports/$(1)_clean_diodes_blocked_cells.txt
-	for attempt in 1 2 3 4 5; do \
-	  ECO_NAME=$(1)_clean ROUTE_DB=$$($(1)_FLOW)/clean.odb ANTENNA_DB=$$($(1)_FLOW)/clean_antenna.odb \
-	    ANTENNA_ROUNDS=$$(ECO_ANTENNA_ROUNDS) REPORT_DIR=$$($(1)_FLOW)/reports \
-	    ROUTE_DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_clean_drt_violations.rpt \
-	    STAGE_SCRIPT=flow/eco_diodes.tcl $$(ECO_OPENROAD) flow/eco_session.tcl > $$($(1)_FLOW)/logs/clean_antenna.log 2>&1 && break; \
-	  tail -40 $$($(1)_FLOW)/logs/clean_antenna.log; \
-	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/clean_antenna.log && [ $$$$attempt -lt 5 ] || exit 1; \
-	  cp $$($(1)_FLOW)/logs/clean_antenna.log $$($(1)_FLOW)/logs/clean_antenna_$$$$attempt.log; \
-	done
-	echo $$($(1)_CLEAN_ANTENNA_KEY) > $$@
-
-# diodes inside a neighbour's padding against npc.2 move, since the fill stage checks it
-$(1)_PADDING_KEY := $$(call key,flow/eco_session.tcl flow/eco_padding.tcl flow/incremental.tcl $$(CHECKS) flow/config.tcl,$$($(1)_CLEAN_ANTENNA_KEY))
-$(1)_PADDING := $$($(1)_STAMPS)/padding.$$($(1)_PADDING_KEY)
-$$($(1)_PADDING): | $$($(1)_CLEAN_ANTENNA)
-	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/padding.* $$($(1)_FLOW)/reports/$(1)_padding_blocked_cells.txt
-	for attempt in 1 2 3 4 5; do \
-	  ECO_NAME=$(1) ROUTE_DB=$$($(1)_FLOW)/clean_antenna.odb PADDING_DB=$$($(1)_FLOW)/padding.odb \
-	    REPORT_DIR=$$($(1)_FLOW)/reports ROUTE_DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_clean_diodes_drt_violations.rpt \
-	    STAGE_SCRIPT=flow/eco_padding.tcl $$(ECO_OPENROAD) flow/eco_session.tcl > $$($(1)_FLOW)/logs/padding.log 2>&1 && break; \
-	  tail -40 $$($(1)_FLOW)/logs/padding.log; \
-	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/padding.log && [ $$$$attempt -lt 5 ] || exit 1; \
-	  cp $$($(1)_FLOW)/logs/padding.log $$($(1)_FLOW)/logs/padding_$$$$attempt.log; \
-	done
-	echo $$($(1)_PADDING_KEY) > $$@
-
 # scan chains stitched again beside new flip-flops that the last round moved, buffers of the
 # ECO taken out of nets of the revision before, the ECO's diodes off nets over the slew limit,
 # and new flip-flops without room beside their gate's sinks moved to the free-running tree
-# with the gate's enable (flow/eco_stitch.tcl); then diodes and padding as after the last round
+# with the gate's enable (flow/eco_stitch.tcl); then a diode at each pin over the antenna
+# ratio, and diodes inside a neighbour's padding against npc.2 moved, since the fill stage
+# checks it
 $(1)_STITCH_KEY := $$(call key,flow/eco_session.tcl flow/eco_stitch.tcl flow/extract.tcl flow/incremental.tcl flow/corners.tcl $$(CHECKS) \
-  flow/config.tcl $$(CONSTRAINTS),$$($(1)_PADDING_KEY))
+  flow/config.tcl $$(CONSTRAINTS),$$($(1)_CLEAN_KEY))
 $(1)_STITCH := $$($(1)_STAMPS)/stitch.$$($(1)_STITCH_KEY)
-$$($(1)_STITCH): | $$($(1)_PADDING)
+$$($(1)_STITCH): | $$($(1)_CLEAN)
 	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/stitch.* $$($(1)_FLOW)/reports/$(1)_stitch_blocked_cells.txt
 	for attempt in 1 2 3 4 5; do \
-	  ECO_NAME=$(1) ROUTE_DB=$$($(1)_FLOW)/padding.odb START_DEF=$(2)/final.def STITCH_DB=$$($(1)_FLOW)/stitch.odb \
+	  ECO_NAME=$(1) ROUTE_DB=$$($(1)_FLOW)/clean.odb START_DEF=$(2)/final.def STITCH_DB=$$($(1)_FLOW)/stitch.odb \
 	    FUNC_SDC=$$(FUNC_SDC) REPORT_DIR=$$($(1)_FLOW)/reports \
 	    STAGE_SCRIPT=flow/eco_stitch.tcl $$(ECO_OPENROAD) flow/eco_session.tcl > $$($(1)_FLOW)/logs/stitch.log 2>&1 && break; \
 	  tail -40 $$($(1)_FLOW)/logs/stitch.log; \
