@@ -2,8 +2,8 @@
 # base's second repair round does. The ECO stage repairs on placement estimates, and the
 # routed wires of its long nets came out slower (run 16: 115 pins over the slew limit at
 # ss). The stage also mends what sign-off found in that run: nets named like a cell (the
-# netlist then cannot be read), new loads on an input port ahead of its buffer, and new
-# flip-flops far from the other sinks of their clock leaf
+# netlist then cannot be read) and new loads on an input port ahead of its buffer. New
+# flip-flops far from their leaf's sinks are left to the last round, which moves them once
 source flow/config.tcl
 source flow/checks.tcl
 source flow/corners.tcl
@@ -134,52 +134,8 @@ set mended [mend_slew $block ${prefix}_mend.txt $report]
 puts $report "repaired: [corner_slacks $repair_corners]; [electrical_misses]; [array size repair_net] nets over the slew limit repaired, $mended mended"
 report_check_types -violators -max_slew -digits 3 > ${prefix}_slew_left.txt
 
-# a new flip-flop more than 40 um from the nearest other sink of its leaf moves beside the
-# leaf's sinks, since its wire slows every clock pin of the leaf
-set registers {}
-foreach file $::env(PATCH) {
-  source $file
-  lappend registers {*}$patch_registers
-}
-set moved_flops {}
-foreach entry $registers {
-  set inst [$block findInst [lindex $entry 0]]
-  if {$inst eq "NULL"} {
-    error "register [lindex $entry 0] of the patch is not in the database"
-  }
-  set leaf [[$inst findITerm CLK] getNet]
-  set box [$inst getBBox]
-  set fx [expr {([$box xMin] + [$box xMax]) / 2}]
-  set fy [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
-  set x 0
-  set y 0
-  set count 0
-  foreach iterm [$leaf getITerms] {
-    set sink [$iterm getInst]
-    if {$sink eq $inst || ![$iterm isInputSignal]} {
-      continue
-    }
-    set other [$sink getBBox]
-    set sx [expr {([$other xMin] + [$other xMax]) / 2}]
-    set sy [expr {([$other yMin] + [$other yMax]) / 2}]
-    set distance [expr {abs($sx - $fx) + abs($sy - $fy)}]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
-    }
-    set x [expr {$x + $sx}]
-    set y [expr {$y + $sy}]
-    incr count
-  }
-  if {$count > 0 && $nearest > 40 * $dbu} {
-    $inst setLocation [expr {$x / $count - [$box getDX] / 2}] [expr {$y / $count}]
-    lappend moved_flops $inst
-  }
-}
-puts $report "leaves:   [llength $moved_flops] new flip-flops moved beside the sinks of their leaf"
-
 # new, resized and moved cells are legalized with every other cell locked
-set changed [lsort -unique [concat [changed_cells $block] $moved_flops]]
+set changed [changed_cells $block]
 legalize_cells $block $changed
 
 # wires of the nets on changed cells and of the nets whose pins moved

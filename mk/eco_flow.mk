@@ -36,8 +36,8 @@ ECO2_PATCH_OPTIONS := $(ECO2_CUTS) --new-leaves-only
 # $(1) revision, $(2) folder of the revision before, $(3) its synthesized netlist, $(4) its
 # stamp, $(5) its key, $(6) rtl patch, $(7) source folder of the revision before, $(8) routed
 # names of the cells of the revision before, $(9) further options of the patch generator,
-# $(10) the patches whose new flip-flops the repair round may move, $(11) the revision's own
-# settings for the ECO stage, sourced in place of its patch (they source the patch)
+# $(10) the patches of new flip-flops, which call for the last round and the stitch stage,
+# $(11) the revision's own settings for the ECO stage, sourced in place of its patch (they source the patch)
 define eco_revision
 $(1)_FLOW := build/$(1)/flow
 $(1)_STAMPS := build/$(1)/flow/stamps
@@ -92,9 +92,8 @@ $$($(1)_ANTENNA): | $$($(1)_ROUTE)
 	  ANTENNA_DB=$$($(1)_FLOW)/antenna.odb ANTENNA_ROUNDS=$$(ECO_ANTENNA_ROUNDS) REPORT_DIR=$$($(1)_FLOW)/reports \
 	  ROUTE_DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_drt_violations.rpt STAGE_SCRIPT=flow/eco_antenna.tcl $$(ECO_OPENROAD) flow/eco_session.tcl,$$($(1)_ANTENNA_KEY))
 
-# a repair round on the extracted wires of the routed change, which also mends net names,
-# port loads and the clock leaves of the new flip-flops of the patches named; without
-# patches named, the antenna stage goes straight to the fill
+# a repair round on the extracted wires of the routed change, which also mends net names and
+# port loads; a revision without new flip-flops goes from the antenna stage straight to the fill
 ifneq ($(10),)
 $(1)_ANTENNA_SPEF_KEY := $$(call key,flow/extract.tcl flow/config.tcl,$$($(1)_ANTENNA_KEY))
 $(1)_ANTENNA_SPEF := $$(foreach corner,$$(CORNERS),$$($(1)_STAMPS)/antenna_spef_$$(corner).$$($(1)_ANTENNA_SPEF_KEY))
@@ -110,7 +109,7 @@ $(1)_REPAIR := $$($(1)_STAMPS)/repair.$$($(1)_REPAIR_KEY)
 $$($(1)_REPAIR): | $$($(1)_ANTENNA_SPEF)
 	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/repair.* $$($(1)_FLOW)/reports/$(1)_repair_blocked_cells.txt
 	for attempt in 1 2 3 4 5; do \
-	  ECO_NAME=$(1) ANTENNA_DB=$$($(1)_FLOW)/antenna.odb SPEF_DIR=$$($(1)_FLOW)/antenna_spef PATCH="$(10)" \
+	  ECO_NAME=$(1) ANTENNA_DB=$$($(1)_FLOW)/antenna.odb SPEF_DIR=$$($(1)_FLOW)/antenna_spef \
 	    REPAIR_DB=$$($(1)_FLOW)/repair.odb FUNC_SDC=$$(FUNC_SDC) ANTENNA_ROUNDS=$$(ECO_REPAIR_ANTENNA_ROUNDS) \
 	    REPORT_DIR=$$($(1)_FLOW)/reports STAGE_SCRIPT=flow/eco_repair.tcl $$(ECO_OPENROAD) flow/eco_session.tcl > $$($(1)_FLOW)/logs/repair.log 2>&1 && break; \
 	  tail -40 $$($(1)_FLOW)/logs/repair.log; \
