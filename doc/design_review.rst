@@ -673,3 +673,33 @@ a rule of the specification or the interface.
      - A renamed net is recorded as an old net, so it is not replaced.
      - Run 25: the stage stopped with the rename and the moves both in, passed
        without either, and passes the global route with the fix.
+   * - R26-1
+     - ECO 1's repair stage moves the 32 new flip-flops that lie more than 40 um
+       from the other sinks of their leaf, and so routes every net of each
+       again (166 nets): its route left 8,548 markers after the first pass and
+       had not ended after 90 minutes, and the last round moves the same
+       flip-flops to another leaf after it.
+     - medium
+     - The repair stage leaves new flip-flops where the ECO stage put them, and
+       the last round moves them once. The diode and padding stages run once,
+       after the stitch stage.
+     - Run 26: the repair stage routed 32 nets again in 7 minutes, 0 markers.
+   * - R26-2
+     - ECO 1's stage moves a base cell that repair widened to a span of its new
+       size where it cannot grow in place: the sample-store flip-flop
+       ``gen_row[34].value[4]`` of track 2 went 133 um from its place, its row
+       clock then reads 177 ps at tt (at most 150), and the antenna stage's
+       diodes took its old place, so the last round cannot put it back.
+     - high
+     - None yet. A base cell that cannot keep its place should keep its size.
+     - Run 26, the stitch stage's own measure on extracted wires.
+   * - R26-3
+     - ECO 1's antenna stage puts 24 diodes inside the densest part of the base
+       (x 1,000 to 1,060 um, y 645 to 705 um, the sample store of track 2 and
+       the shadow levels), in banks of up to 8 on one base net that the ECO's
+       route had laid again. Every later route leaves its markers there (62 of
+       62 after the stitch stage's first route).
+     - high
+     - None yet. Diodes belong outside that window, or the base nets keep
+       their wires.
+     - Run 26, the stitch stage's markers.
