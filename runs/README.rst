@@ -93,6 +93,11 @@ run  change                      stage reached   WNS (ns)  TNS (ns)  hold    ove
      repeated guides dropped,    running)        stage,    stage)    pair
      renamed nets kept                           extract-            stage,
                                                  ed)                 ff)
+26   ECO 1 on run 22: repair     diode stage     +0.438    0         +0.128  not read  12     not read   die
+     stage without flip-flop     (fourth         (stitch   (stitch   (ff,              mark-             2,583,784
+     moves, stitch stage after   round           stage,    stage)    esti-             ers
+     the last round              routing)        extract-            mate)
+                                                 ed)
 ===  ==========================  ==============  ========  ========  ======  ========  =====  =========  ===========
 
 Cells are placed cells without tap, fill or decap cells (run 07: 1,189 of them
@@ -101,4 +106,6 @@ second figure the router markers that sign-off's checker found; for run 15 it is
 ECO router's own count, as for run 24. Run 18 is the base's release run on run 14's build. Run 17
 stopped before routing, and its slack is the ECO stage's own placement estimate. So is run 24's,
 after the ECO stage's repair. Run 25's slack is the repair stage's own, on the
-extracted wires of the antenna stage's database.
+extracted wires of the antenna stage's database. Run 26's slack and hold are
+the stitch stage's own, and its DRC the diode stage's router markers after its
+third round.
