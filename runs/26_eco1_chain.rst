@@ -35,11 +35,20 @@ stitch, route 2       16          368, 66                                      a
 diodes, round 1       26 nets     3,564, 12                                    about 40 min
 diodes, round 2       11 nets     1,206, 12                                    about 30 min
 diodes, round 3       2 nets      946, 12                                      about 30 min
+diodes, round 4       3 nets      1,097, 12                                    about 30 min
+padding               none        not routed: stopped on an antenna net        1 min
 ====================  ==========  ===========================================  =========
 
 For the diode rounds the second column gives the nets that took a diode. They
-left 11, 2 and then 3 nets over the antenna ratio, and the fourth round was
-routing when the session closed.
+left 11, 2, 3 and then 1 net over the antenna ratio; the stage added 45 diodes
+in 134 minutes. The padding stage moved no diode and stopped, as it must, on
+the net still over the ratio::
+
+    padding:  0 diodes moved, 1 nets over the antenna ratio
+    Error: eco_session.tcl, 40 1 nets over the antenna ratio after the diodes moved
+
+The net is ``shadow_levels[28]``, to ``backward_levels[28]`` of track 1. Which
+rounds gave it diodes was not read.
 
 The repair stage's report::
 
@@ -109,8 +118,8 @@ scan-enable branch.
 What was not run
 ----------------
 
-The fourth diode round, the padding, fill, finish, GDS and extraction stages
-of ECO 1, its sign-off and scan shift, and all of ECO 2 on this base. The
+ECO 1's fill, finish, GDS and extraction stages, its sign-off and scan shift,
+since the padding stage stopped, and all of ECO 2 on this base. The
 last round, the stitch stage and the diode stage ran for the first time on the
 mended base, and the stitch stage's changes of 8e50bff for the first time at
 all.

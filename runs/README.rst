@@ -93,10 +93,10 @@ run  change                      stage reached   WNS (ns)  TNS (ns)  hold    ove
      repeated guides dropped,    running)        stage,    stage)    pair
      renamed nets kept                           extract-            stage,
                                                  ed)                 ff)
-26   ECO 1 on run 22: repair     diode stage     +0.438    0         +0.128  not read  12     not read   die
-     stage without flip-flop     (fourth         (stitch   (stitch   (ff,              mark-             2,583,784
-     moves, stitch stage after   round           stage,    stage)    esti-             ers
-     the last round              routing)        extract-            mate)
+26   ECO 1 on run 22: repair     padding stage   +0.438    0         +0.128  not read  12     not read   die
+     stage without flip-flop     (stopped: one   (stitch   (stitch   (ff,              mark-             2,583,784
+     moves, stitch stage after   antenna net)    stage,    stage)    esti-             ers
+     the last round                              extract-            mate)
                                                  ed)
 ===  ==========================  ==============  ========  ========  ======  ========  =====  =========  ===========
 
@@ -108,4 +108,4 @@ stopped before routing, and its slack is the ECO stage's own placement estimate.
 after the ECO stage's repair. Run 25's slack is the repair stage's own, on the
 extracted wires of the antenna stage's database. Run 26's slack and hold are
 the stitch stage's own, and its DRC the diode stage's router markers after its
-third round.
+fourth round.
