@@ -92,6 +92,11 @@ of their new size). The antenna stage's diodes took its old place, so the
 last round could not put it back. Five leaves of the tree's tile level read
 150 to 160 ps.
 
+Against run 22's final database, the ECO stage's database has 12 base cells
+at new places, each one size up: 4 flip-flops (``sdfxtp_1`` to ``sdfxtp_2``,
+moved 133, 45, 16 and 3 um; two of them the ``result_side`` registers of the
+post-processors of tracks 0 and 2) and 8 gates and buffers (4 to 40 um).
+
 All 62 markers after the stitch stage's first route lay within x 1,000 to
 1,100 um and y 640 to 700 um, 40 of them in 1,000 to 1,050 by 650 to 700. Against
 run 22's final database that window holds 24 new diodes from the antenna stage
