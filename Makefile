@@ -141,20 +141,13 @@ $(STAMPS)/route_spef_%.$(ROUTE_SPEF_KEY): | $(DETAIL_ROUTE)
 	$(call run,route_spef_$*,CORNER=$* FINAL_DB=$(FLOW)/route.odb SPEF=$(FLOW)/route_spef/$*.spef \
 	  $(OPENROAD) flow/extract.tcl,$(ROUTE_SPEF_KEY))
 
-# repair on the extracted wires, and the router over what it changed. A run that stops on a
-# pin without an access point names its cell, and the next of up to five runs routes that
-# cell's nets again too
+# repair on the extracted wires, and the router over what it changed
 REPAIR_SCRIPTS := flow/route_repair.tcl flow/incremental.tcl flow/corners.tcl $(CHECKS) flow/config.tcl $(CONSTRAINTS)
 define repair_round
 	mkdir -p $(LOGS) $(REPORTS) $(STAMPS) && rm -f $(STAMPS)/route_$(1).* $(REPORTS)/$(1)_blocked_cells.txt
-	for attempt in 1 2 3 4 5; do \
-	  REPAIR_NAME=$(1) ROUTE_DB=$(2) SPEF_DIR=$(3) REPAIR_DB=$(4) FUNC_SDC=$(FUNC_SDC) \
-	    REPORT_DIR=$(REPORTS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route_repair.tcl \
-	    > $(LOGS)/route_$(1).log 2>&1 && break; \
-	  tail -40 $(LOGS)/route_$(1).log; \
-	  grep -q 'DRT-1231' $(LOGS)/route_$(1).log && [ $$attempt -lt 5 ] || exit 1; \
-	  cp $(LOGS)/route_$(1).log $(LOGS)/route_$(1)_$$attempt.log; \
-	done
+	scripts/retry_route.sh $(LOGS)/route_$(1).log env REPAIR_NAME=$(1) ROUTE_DB=$(2) SPEF_DIR=$(3) \
+	  REPAIR_DB=$(4) FUNC_SDC=$(FUNC_SDC) REPORT_DIR=$(REPORTS) \
+	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route_repair.tcl
 	echo $(5) > $(STAMPS)/route_$(1).$(5)
 endef
 
@@ -201,29 +194,33 @@ CLOSE_ANTENNA := $(STAMPS)/close_antenna.$(CLOSE_ANTENNA_KEY)
 close_antenna: $(CLOSE_ANTENNA)
 $(CLOSE_ANTENNA): | $(ROUTE_REPAIR3)
 	mkdir -p $(LOGS) $(STAMPS) && rm -f $(STAMPS)/close_antenna.* $(REPORTS)/close_diodes_blocked_cells.txt
-	for attempt in 1 2 3 4 5; do \
-	  ECO_NAME=close ROUTE_DB=$(FLOW)/repair3.odb ANTENNA_DB=$(FLOW)/close_antenna.odb ANTENNA_ROUNDS=4 \
-	    REPORT_DIR=$(REPORTS) ROUTE_DRT_REPORT=$(REPORTS)/repair3_drt_violations.rpt \
-	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_diodes.tcl > $(LOGS)/close_antenna.log 2>&1 && break; \
-	  tail -40 $(LOGS)/close_antenna.log; \
-	  grep -q 'DRT-1231' $(LOGS)/close_antenna.log && [ $$attempt -lt 5 ] || exit 1; \
-	  cp $(LOGS)/close_antenna.log $(LOGS)/close_antenna_$$attempt.log; \
-	done
+	scripts/retry_route.sh $(LOGS)/close_antenna.log env ECO_NAME=close ROUTE_DB=$(FLOW)/repair3.odb ANTENNA_DB=$(FLOW)/close_antenna.odb ANTENNA_ROUNDS=4 \
+	  REPORT_DIR=$(REPORTS) ROUTE_DRT_REPORT=$(REPORTS)/repair3_drt_violations.rpt \
+	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_diodes.tcl
 	echo $(CLOSE_ANTENNA_KEY) > $@
 
 CLOSE_PADDING_KEY := $(call key,flow/eco_padding.tcl flow/incremental.tcl $(CHECKS) flow/config.tcl,$(CLOSE_ANTENNA_KEY))
 CLOSE_PADDING := $(STAMPS)/close_padding.$(CLOSE_PADDING_KEY)
 $(CLOSE_PADDING): | $(CLOSE_ANTENNA)
 	mkdir -p $(LOGS) $(STAMPS) && rm -f $(STAMPS)/close_padding.* $(REPORTS)/close_padding_blocked_cells.txt
-	for attempt in 1 2 3 4 5; do \
-	  ECO_NAME=close ROUTE_DB=$(FLOW)/close_antenna.odb PADDING_DB=$(FLOW)/close_padding.odb \
-	    REPORT_DIR=$(REPORTS) ROUTE_DRT_REPORT=$(REPORTS)/close_diodes_drt_violations.rpt \
-	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_padding.tcl > $(LOGS)/close_padding.log 2>&1 && break; \
-	  tail -40 $(LOGS)/close_padding.log; \
-	  grep -q 'DRT-1231' $(LOGS)/close_padding.log && [ $$attempt -lt 5 ] || exit 1; \
-	  cp $(LOGS)/close_padding.log $(LOGS)/close_padding_$$attempt.log; \
-	done
+	scripts/retry_route.sh $(LOGS)/close_padding.log env ECO_NAME=close ROUTE_DB=$(FLOW)/close_antenna.odb PADDING_DB=$(FLOW)/close_padding.odb \
+	  REPORT_DIR=$(REPORTS) ROUTE_DRT_REPORT=$(REPORTS)/close_diodes_drt_violations.rpt \
+	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_padding.tcl
 	echo $(CLOSE_PADDING_KEY) > $@
+
+# the padding stage must fail on a net over the antenna ratio that it did not find over ahead
+# of its moves; the third repair round leaves a net over the ratio for the diode stage
+padding-check-selftest: | $(ROUTE_REPAIR3)
+	mkdir -p $(FLOW)/selftest
+	sed 's/^set carried \[over_ratio_nets .*\]$$/set carried {}/' flow/eco_padding.tcl > $(FLOW)/selftest/eco_padding.tcl
+	grep -q '^set carried {}$$' $(FLOW)/selftest/eco_padding.tcl
+	! ECO_NAME=selftest ROUTE_DB=$(FLOW)/repair3.odb PADDING_DB=$(FLOW)/selftest/padding.odb \
+	  REPORT_DIR=$(FLOW)/selftest ROUTE_DRT_REPORT=$(REPORTS)/repair3_drt_violations.rpt \
+	  $(OPENROAD) $(FLOW)/selftest/eco_padding.tcl > $(FLOW)/selftest/padding.log 2>&1
+	grep -q 'nets over the antenna ratio after the diodes moved that were within it before' $(FLOW)/selftest/padding.log
+	@echo "the padding stage failed on a net over the antenna ratio that it took to be within it before, as it must"
+
+.PHONY: padding-check-selftest
 
 FILL_KEY := $(call key,flow/fill.tcl $(CHECKS) flow/config.tcl,$(ROUTE_THREADS) $(CLOSE_PADDING_KEY))
 FILL := $(STAMPS)/fill.$(FILL_KEY)
@@ -314,14 +311,12 @@ ci-flow: | $(GLOBAL_PLACE)
 ci:
 	bash scripts/ci_checks.sh
 
-# the whole sign-off from a clean checkout: the base layout and the two ECO revisions on it,
-# hand-off views of the base and of the delivered ECO revision, the command and the
-# project's own scripts on each revision. A revision that does not build leaves its steps
-# failed in the tally, and the others are still judged
-signoff: gds route_report eco1
-	$(MAKE) handoff
-	-$(MAKE) eco2 && $(MAKE) handoff FLOW=build/eco2/flow
-	bash scripts/signoff_checks.sh
+# the whole sign-off from a clean checkout: the base layout, hand-off views and checks, then
+# each ECO revision on the routed revision before it, with hand-off views of the delivered one
+# (scripts/signoff_checks.sh). A revision that does not build leaves its checks failed in the
+# tally, and the others are still judged
+signoff:
+	MAKE="$(MAKE)" bash scripts/signoff_checks.sh
 
 clean:
 	rm -rf $(FLOW)

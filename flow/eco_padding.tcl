@@ -1,8 +1,6 @@
-# diodes that abut a cell inside its padding against npc.2, moved before the fill. The fill
-# stage checks every padding, and a diode of the repair round's antenna rounds stood against
-# the left side of an and2_0 (run 19). A diode forms no pair of the npc list, so this is no
-# spacing error, but the check is kept: each such diode goes to the nearest span of two free
-# sites that keeps every neighbour's padding, within 50 um, and its net is routed again
+# diodes that abut a cell inside its padding against npc.2 move to the nearest span of two
+# free sites that keeps every neighbour's padding, within 50 um, and their nets are routed
+# again. A diode forms no pair of the npc list, but the fill stage checks every padding
 source flow/config.tcl
 source flow/checks.tcl
 source flow/incremental.tcl
@@ -21,6 +19,33 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 pad_npc_cells
 set report [open ${prefix}.txt w]
 fconfigure $report -buffering line
+
+# nets over the antenna ratio in a checker's report, which must name as many as it counted
+proc over_ratio_nets {file count} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set nets {}
+  set net ""
+  foreach line $lines {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$net eq ""} {
+        error "$file: a violation outside a net's section: $line"
+      }
+      lappend nets $net
+    }
+  }
+  set nets [lsort -unique $nets]
+  if {[llength $nets] != $count} {
+    error "$file names [llength $nets] nets over the ratio, and the checker counted $count"
+  }
+  return $nets
+}
+
+# a net that the stage before left over the ratio stays listed; one that the moves put over
+# stops the stage
+set carried [over_ratio_nets ${prefix}_antennas_before.txt [check_antennas -report_file ${prefix}_antennas_before.txt]]
 
 foreach {master sides} $npc_padding {
   set npc_sides($master) $sides
@@ -162,11 +187,18 @@ if {$misplaced ne {}} {
   file copy -force $::env(ROUTE_DRT_REPORT) ${prefix}_drt_violations.rpt
 }
 check_placement -verbose
-set antennas [check_antennas -report_file ${prefix}_antennas.txt]
-puts $report "padding:  [llength $misplaced] diodes moved, $antennas nets over the antenna ratio"
+set over [over_ratio_nets ${prefix}_antennas.txt [check_antennas -report_file ${prefix}_antennas.txt]]
+set added {}
+foreach net $over {
+  if {$net ni $carried} {
+    lappend added $net
+  }
+}
+puts $report "padding:  [llength $misplaced] diodes moved, [llength $over] nets over the antenna ratio,\
+  [llength $carried] of them over before the moves: $carried"
 close $report
-if {$antennas > 0} {
-  error "$antennas nets over the antenna ratio after the diodes moved"
+if {$added ne {}} {
+  error "[llength $added] nets over the antenna ratio after the diodes moved that were within it before: $added"
 }
 
 write_db $::env(PADDING_DB)

@@ -66,22 +66,15 @@ $$($(1)_PATCH): | $$($(1)_SYNTH)
 	  --liberty $$(ECO_LIBERTY) --prefix $(1) $(9) --patch $$($(1)_FLOW)/patch.tcl \
 	  --names $$($(1)_FLOW)/patch_names.tsv --report $$($(1)_FLOW)/reports/patch.txt,$$($(1)_PATCH_KEY))
 
-# the patch on the routed database, repair and the router over what changed; a run that stops
-# on a pin without an access point names its cell, and the next of up to five runs routes that
-# cell's nets again too
+# the patch on the routed database, repair and the router over what changed
 $(1)_ROUTE_KEY := $$(call key,$$(ECO_SCRIPTS) $(11),$$(ECO_THREADS) $$($(1)_PATCH_KEY))
 $(1)_ROUTE := $$($(1)_STAMPS)/route.$$($(1)_ROUTE_KEY)
 $$($(1)_ROUTE): | $$($(1)_PATCH)
 	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/route.* $$($(1)_FLOW)/reports/$(1)_blocked_cells.txt
-	for attempt in 1 2 3 4 5; do \
-	  ECO_NAME=$(1) BASE_DB=$(2)/final.odb SPEF_DIR=$(2)/spef PATCH=$(if $(11),$(11),$$($(1)_FLOW)/patch.tcl) \
+	scripts/retry_route.sh $$($(1)_FLOW)/logs/route.log env ECO_NAME=$(1) BASE_DB=$(2)/final.odb SPEF_DIR=$(2)/spef PATCH=$(if $(11),$(11),$$($(1)_FLOW)/patch.tcl) \
 	    ECO_PATCH_TCL=$$($(1)_FLOW)/patch.tcl \
 	    ECO_DB=$$($(1)_FLOW)/route.odb FUNC_SDC=$$(FUNC_SDC) REPORT_DIR=$$($(1)_FLOW)/reports \
-	    $$(ECO_OPENROAD) flow/eco.tcl > $$($(1)_FLOW)/logs/route.log 2>&1 && break; \
-	  tail -40 $$($(1)_FLOW)/logs/route.log; \
-	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/route.log && [ $$$$attempt -lt 5 ] || exit 1; \
-	  cp $$($(1)_FLOW)/logs/route.log $$($(1)_FLOW)/logs/route_$$$$attempt.log; \
-	done
+	    $$(ECO_OPENROAD) flow/eco.tcl
 	echo $$($(1)_ROUTE_KEY) > $$@
 
 # antennas left by the stage's own rounds, repaired with the fill taken out
@@ -104,18 +97,11 @@ $$($(1)_STAMPS)/antenna_spef_%.$$($(1)_ANTENNA_SPEF_KEY): | $$($(1)_ANTENNA)
 $(1)_REPAIR_KEY := $$(call key,flow/eco_session.tcl flow/eco_repair.tcl flow/incremental.tcl flow/corners.tcl $$(CHECKS) flow/config.tcl \
   $$(CONSTRAINTS),$$(ECO_REPAIR_ANTENNA_ROUNDS) $(10) $$($(1)_ANTENNA_SPEF_KEY))
 $(1)_REPAIR := $$($(1)_STAMPS)/repair.$$($(1)_REPAIR_KEY)
-# as in the ECO stage, a run that stops on a pin without an access point names its cell,
-# and the next of up to five runs routes that cell's nets again too
 $$($(1)_REPAIR): | $$($(1)_ANTENNA_SPEF)
 	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/repair.* $$($(1)_FLOW)/reports/$(1)_repair_blocked_cells.txt
-	for attempt in 1 2 3 4 5; do \
-	  ECO_NAME=$(1) ANTENNA_DB=$$($(1)_FLOW)/antenna.odb SPEF_DIR=$$($(1)_FLOW)/antenna_spef \
+	scripts/retry_route.sh $$($(1)_FLOW)/logs/repair.log env ECO_NAME=$(1) ANTENNA_DB=$$($(1)_FLOW)/antenna.odb SPEF_DIR=$$($(1)_FLOW)/antenna_spef \
 	    REPAIR_DB=$$($(1)_FLOW)/repair.odb FUNC_SDC=$$(FUNC_SDC) ANTENNA_ROUNDS=$$(ECO_REPAIR_ANTENNA_ROUNDS) \
-	    REPORT_DIR=$$($(1)_FLOW)/reports STAGE_SCRIPT=flow/eco_repair.tcl $$(ECO_OPENROAD) flow/eco_session.tcl > $$($(1)_FLOW)/logs/repair.log 2>&1 && break; \
-	  tail -40 $$($(1)_FLOW)/logs/repair.log; \
-	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/repair.log && [ $$$$attempt -lt 5 ] || exit 1; \
-	  cp $$($(1)_FLOW)/logs/repair.log $$($(1)_FLOW)/logs/repair_$$$$attempt.log; \
-	done
+	    REPORT_DIR=$$($(1)_FLOW)/reports STAGE_SCRIPT=flow/eco_repair.tcl $$(ECO_OPENROAD) flow/eco_session.tcl
 	echo $$($(1)_REPAIR_KEY) > $$@
 
 # a last round on the repaired database's extracted wires: base cells that the ECO stage
@@ -132,15 +118,10 @@ $(1)_CLEAN_KEY := $$(call key,flow/eco_session.tcl flow/eco_clean.tcl flow/incre
 $(1)_CLEAN := $$($(1)_STAMPS)/clean.$$($(1)_CLEAN_KEY)
 $$($(1)_CLEAN): | $$($(1)_REPAIR_SPEF)
 	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/clean.* $$($(1)_FLOW)/reports/$(1)_clean_blocked_cells.txt
-	for attempt in 1 2 3 4 5; do \
-	  ECO_NAME=$(1) REPAIR_DB=$$($(1)_FLOW)/repair.odb SPEF_DIR=$$($(1)_FLOW)/repair_spef START_DEF=$(2)/final.def \
+	scripts/retry_route.sh $$($(1)_FLOW)/logs/clean.log env ECO_NAME=$(1) REPAIR_DB=$$($(1)_FLOW)/repair.odb SPEF_DIR=$$($(1)_FLOW)/repair_spef START_DEF=$(2)/final.def \
 	    DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_repair_drt_violations.rpt CLEAN_DB=$$($(1)_FLOW)/clean.odb \
 	    FUNC_SDC=$$(FUNC_SDC) ANTENNA_ROUNDS=$$(ECO_ANTENNA_ROUNDS) REPORT_DIR=$$($(1)_FLOW)/reports \
-	    STAGE_SCRIPT=flow/eco_clean.tcl $$(ECO_OPENROAD) flow/eco_session.tcl > $$($(1)_FLOW)/logs/clean.log 2>&1 && break; \
-	  tail -40 $$($(1)_FLOW)/logs/clean.log; \
-	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/clean.log && [ $$$$attempt -lt 5 ] || exit 1; \
-	  cp $$($(1)_FLOW)/logs/clean.log $$($(1)_FLOW)/logs/clean_$$$$attempt.log; \
-	done
+	    STAGE_SCRIPT=flow/eco_clean.tcl $$(ECO_OPENROAD) flow/eco_session.tcl
 	echo $$($(1)_CLEAN_KEY) > $$@
 
 # scan chains stitched again beside new flip-flops that the last round moved, buffers of the
@@ -154,43 +135,28 @@ $(1)_STITCH_KEY := $$(call key,flow/eco_session.tcl flow/eco_stitch.tcl flow/ext
 $(1)_STITCH := $$($(1)_STAMPS)/stitch.$$($(1)_STITCH_KEY)
 $$($(1)_STITCH): | $$($(1)_CLEAN)
 	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/stitch.* $$($(1)_FLOW)/reports/$(1)_stitch_blocked_cells.txt
-	for attempt in 1 2 3 4 5; do \
-	  ECO_NAME=$(1) ROUTE_DB=$$($(1)_FLOW)/clean.odb START_DEF=$(2)/final.def STITCH_DB=$$($(1)_FLOW)/stitch.odb \
+	scripts/retry_route.sh $$($(1)_FLOW)/logs/stitch.log env ECO_NAME=$(1) ROUTE_DB=$$($(1)_FLOW)/clean.odb START_DEF=$(2)/final.def STITCH_DB=$$($(1)_FLOW)/stitch.odb \
 	    FUNC_SDC=$$(FUNC_SDC) REPORT_DIR=$$($(1)_FLOW)/reports \
-	    STAGE_SCRIPT=flow/eco_stitch.tcl $$(ECO_OPENROAD) flow/eco_session.tcl > $$($(1)_FLOW)/logs/stitch.log 2>&1 && break; \
-	  tail -40 $$($(1)_FLOW)/logs/stitch.log; \
-	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/stitch.log && [ $$$$attempt -lt 5 ] || exit 1; \
-	  cp $$($(1)_FLOW)/logs/stitch.log $$($(1)_FLOW)/logs/stitch_$$$$attempt.log; \
-	done
+	    STAGE_SCRIPT=flow/eco_stitch.tcl $$(ECO_OPENROAD) flow/eco_session.tcl
 	echo $$($(1)_STITCH_KEY) > $$@
 
 $(1)_STITCH_ANTENNA_KEY := $$(call key,flow/eco_session.tcl flow/eco_diodes.tcl flow/incremental.tcl $$(CHECKS) flow/config.tcl,$$(ECO_ANTENNA_ROUNDS) $$($(1)_STITCH_KEY))
 $(1)_STITCH_ANTENNA := $$($(1)_STAMPS)/stitch_antenna.$$($(1)_STITCH_ANTENNA_KEY)
 $$($(1)_STITCH_ANTENNA): | $$($(1)_STITCH)
 	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/stitch_antenna.* $$($(1)_FLOW)/reports/$(1)_stitch_diodes_blocked_cells.txt
-	for attempt in 1 2 3 4 5; do \
-	  ECO_NAME=$(1)_stitch ROUTE_DB=$$($(1)_FLOW)/stitch.odb ANTENNA_DB=$$($(1)_FLOW)/stitch_antenna.odb \
+	scripts/retry_route.sh $$($(1)_FLOW)/logs/stitch_antenna.log env ECO_NAME=$(1)_stitch ROUTE_DB=$$($(1)_FLOW)/stitch.odb ANTENNA_DB=$$($(1)_FLOW)/stitch_antenna.odb \
 	    ANTENNA_ROUNDS=$$(ECO_ANTENNA_ROUNDS) REPORT_DIR=$$($(1)_FLOW)/reports \
 	    ROUTE_DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_stitch_drt_violations.rpt \
-	    STAGE_SCRIPT=flow/eco_diodes.tcl $$(ECO_OPENROAD) flow/eco_session.tcl > $$($(1)_FLOW)/logs/stitch_antenna.log 2>&1 && break; \
-	  tail -40 $$($(1)_FLOW)/logs/stitch_antenna.log; \
-	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/stitch_antenna.log && [ $$$$attempt -lt 5 ] || exit 1; \
-	  cp $$($(1)_FLOW)/logs/stitch_antenna.log $$($(1)_FLOW)/logs/stitch_antenna_$$$$attempt.log; \
-	done
+	    STAGE_SCRIPT=flow/eco_diodes.tcl $$(ECO_OPENROAD) flow/eco_session.tcl
 	echo $$($(1)_STITCH_ANTENNA_KEY) > $$@
 
 $(1)_STITCH_PADDING_KEY := $$(call key,flow/eco_session.tcl flow/eco_padding.tcl flow/incremental.tcl $$(CHECKS) flow/config.tcl,$$($(1)_STITCH_ANTENNA_KEY))
 $(1)_STITCH_PADDING := $$($(1)_STAMPS)/stitch_padding.$$($(1)_STITCH_PADDING_KEY)
 $$($(1)_STITCH_PADDING): | $$($(1)_STITCH_ANTENNA)
 	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/stitch_padding.* $$($(1)_FLOW)/reports/$(1)_stitch_padding_blocked_cells.txt
-	for attempt in 1 2 3 4 5; do \
-	  ECO_NAME=$(1)_stitch ROUTE_DB=$$($(1)_FLOW)/stitch_antenna.odb PADDING_DB=$$($(1)_FLOW)/stitch_padding.odb \
+	scripts/retry_route.sh $$($(1)_FLOW)/logs/stitch_padding.log env ECO_NAME=$(1)_stitch ROUTE_DB=$$($(1)_FLOW)/stitch_antenna.odb PADDING_DB=$$($(1)_FLOW)/stitch_padding.odb \
 	    REPORT_DIR=$$($(1)_FLOW)/reports ROUTE_DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_stitch_diodes_drt_violations.rpt \
-	    STAGE_SCRIPT=flow/eco_padding.tcl $$(ECO_OPENROAD) flow/eco_session.tcl > $$($(1)_FLOW)/logs/stitch_padding.log 2>&1 && break; \
-	  tail -40 $$($(1)_FLOW)/logs/stitch_padding.log; \
-	  grep -q 'DRT-1231' $$($(1)_FLOW)/logs/stitch_padding.log && [ $$$$attempt -lt 5 ] || exit 1; \
-	  cp $$($(1)_FLOW)/logs/stitch_padding.log $$($(1)_FLOW)/logs/stitch_padding_$$$$attempt.log; \
-	done
+	    STAGE_SCRIPT=flow/eco_padding.tcl $$(ECO_OPENROAD) flow/eco_session.tcl
 	echo $$($(1)_STITCH_PADDING_KEY) > $$@
 $(1)_FILL_INPUT_KEY := $$($(1)_STITCH_PADDING_KEY)
 $(1)_FILL_INPUT := $$($(1)_STITCH_PADDING)
