@@ -1064,41 +1064,44 @@ proc electrical_misses {} {
 puts $report "patched:  [corner_slacks $repair_corners]; [electrical_misses]; [llength $changed_nets] nets with\
   changed pins estimated from placement, $dropped of them dropped from the extracted wires"
 
-# repair_design on the changed nets alone: every other net is held, so that the base's own
-# nets stay as extracted. A base cell that drives a changed net may be sized up, and keeps its
-# place where the fill beside it gives the room
-set held_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![info exists is_changed_net([$net getName])]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
+# repair_design on the changed and new nets alone: every other net is held, so that the base's
+# own nets stay as extracted. Then timing repair with every base cell held that repair has not
+# sized. A base cell that drives a changed net may be sized up where the fill beside it gives
+# the room
+proc repair_changed_nets {} {
+  global block is_changed_net is_new master_before pins_before
+  set held_nets {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && [info exists pins_before($name)] && ![info exists is_changed_net($name)]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+  repair_design
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![info exists is_new([$inst getName])] && [info exists master_before([$inst getName])]
+        && $master_before([$inst getName]) eq [[$inst getMaster] getName] && ![[$inst getMaster] isFiller]
+        && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  repair_timing -setup -setup_margin 0.05
+  repair_timing -hold -hold_margin 0.05
+  foreach inst $held {
+    $inst setDoNotTouch 0
   }
 }
-set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
-repair_design
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-puts $report "design:   [corner_slacks $repair_corners]; [electrical_misses]"
 
-# timing repair with every base cell held
-set held {}
-foreach inst [$block getInsts] {
-  if {![info exists is_new([$inst getName])] && [info exists master_before([$inst getName])]
-      && $master_before([$inst getName]) eq [[$inst getMaster] getName] && ![[$inst getMaster] isFiller]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
-
-# a base cell made wider grows into the fill on its right, or else moves to a span of its
-# new width; a repair cell takes fill sites like the patch's cells
-proc grow_in_place {inst old_width} {
+# a base cell made wider grows into the fill on its right; a repair cell takes fill sites like
+# the patch's cells
+proc grow_in_place {inst old_width {check_only 0}} {
   global fill_rows site_width fill_master fill_removed fill_added row_orient eco
   set box [$inst getBBox]
   set y [$box yMin]
@@ -1135,6 +1138,9 @@ proc grow_in_place {inst old_width} {
   if {$leftover == 0 && ($next >= $count || [lindex $fills $next 0] != $end || [lindex $fills $next 2] eq "")} {
     return 0
   }
+  if {$check_only} {
+    return 1
+  }
   for {set index $first} {$index <= $last} {incr index} {
     set fill [lindex $fills $index 2]
     if {$fill ne ""} {
@@ -1156,6 +1162,46 @@ proc grow_in_place {inst old_width} {
   set fill_rows($y) [concat [lrange $fills 0 [expr {$first - 1}]] $kept [lrange $fills [expr {$last + 1}] end]]
   return 1
 }
+foreach inst [$block getInsts] {
+  set master_patched([$inst getName]) [[$inst getMaster] getName]
+}
+repair_changed_nets
+puts $report "design:   [corner_slacks $repair_corners]; [electrical_misses]"
+
+# a base cell that repair sized up without room to grow in place gets its size back and is
+# held, and repair runs again, so that it buffers the cell's net instead. Room of the new
+# size can lie far from the cell's loads and clock leaf, and its old sites then go to other
+# cells before the last round could put it back
+set kept_size {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set stuck {}
+  foreach inst [changed_cells $block] {
+    set name [$inst getName]
+    if {[info exists is_new($name)] || [[$inst getMaster] isFiller] || ![info exists master_before($name)]
+        || $master_patched($name) eq [[$inst getMaster] getName]} {
+      continue
+    }
+    set old_width [[[ord::get_db] findMaster $master_before($name)] getWidth]
+    if {[[$inst getMaster] getWidth] > $old_width && ![grow_in_place $inst $old_width 1]} {
+      lappend stuck $inst
+    }
+  }
+  if {$stuck eq {}} {
+    break
+  }
+  foreach inst $stuck {
+    $inst swapMaster [[ord::get_db] findMaster $master_patched([$inst getName])]
+    $inst setDoNotTouch 1
+    lappend kept_size $inst
+  }
+  repair_changed_nets
+  puts $report "sizes:    pass $pass, [llength $stuck] base cells given their size back without room to grow;\
+    [corner_slacks $repair_corners]; [electrical_misses]"
+}
+foreach inst $kept_size {
+  $inst setDoNotTouch 0
+}
+
 set repaired {}
 set grown 0
 set base_moved 0
