@@ -157,8 +157,9 @@ route_repair: $(ROUTE_REPAIR)
 $(ROUTE_REPAIR): | $(ROUTE_SPEF)
 	$(call repair_round,repair,$(FLOW)/route.odb,$(FLOW)/route_spef,$(FLOW)/repair.odb,$(ROUTE_REPAIR_KEY))
 
-# a second round on the wires of the first: its new nets were estimated from placement, and
-# routed across the memory rows some came out longer and over the slew limit (run 12)
+# a second and a third round, each on the extracted wires of the round before, since a round
+# estimates its new nets from placement, and routed across the memory rows some come out
+# longer and over the slew limit
 REPAIR_SPEF_KEY := $(call key,flow/extract.tcl flow/config.tcl,$(ROUTE_REPAIR_KEY))
 REPAIR_SPEF := $(foreach corner,$(CORNERS),$(STAMPS)/repair_spef_$(corner).$(REPAIR_SPEF_KEY))
 $(STAMPS)/repair_spef_%.$(REPAIR_SPEF_KEY): | $(ROUTE_REPAIR)
@@ -171,9 +172,6 @@ route_repair2: $(ROUTE_REPAIR2)
 $(ROUTE_REPAIR2): | $(REPAIR_SPEF)
 	$(call repair_round,repair2,$(FLOW)/repair.odb,$(FLOW)/repair_spef,$(FLOW)/repair2.odb,$(ROUTE_REPAIR2_KEY))
 
-# fill
-# a third round on the wires of the second, whose new nets were estimated too (run 21: two
-# nets over the slew limit on the extracted wires)
 REPAIR2_SPEF_KEY := $(call key,flow/extract.tcl flow/config.tcl,$(ROUTE_REPAIR2_KEY))
 REPAIR2_SPEF := $(foreach corner,$(CORNERS),$(STAMPS)/repair2_spef_$(corner).$(REPAIR2_SPEF_KEY))
 $(STAMPS)/repair2_spef_%.$(REPAIR2_SPEF_KEY): | $(ROUTE_REPAIR2)
@@ -187,8 +185,8 @@ $(ROUTE_REPAIR3): | $(REPAIR2_SPEF)
 	$(call repair_round,repair3,$(FLOW)/repair2.odb,$(FLOW)/repair2_spef,$(FLOW)/repair3.odb,$(ROUTE_REPAIR3_KEY))
 
 # diodes placed by the stage's own script where the repair's antenna rounds leave a net over
-# the ratio, each net routed again whole (run 21: six diodes of the rounds joined a net
-# above the met1 wire that broke the side-area rule), and diodes out of npc padding
+# the ratio, each net routed again whole, since a diode of the rounds can join the net above
+# the wire that breaks the rule; then diodes out of npc padding
 CLOSE_ANTENNA_KEY := $(call key,flow/eco_diodes.tcl flow/incremental.tcl $(CHECKS) flow/config.tcl,$(ROUTE_THREADS) $(ROUTE_REPAIR3_KEY))
 CLOSE_ANTENNA := $(STAMPS)/close_antenna.$(CLOSE_ANTENNA_KEY)
 close_antenna: $(CLOSE_ANTENNA)

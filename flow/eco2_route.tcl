@@ -1,17 +1,16 @@
 # ECO 2's own settings for the ECO stage (flow/eco.tcl), which sources this file where it
-# sources a revision's patch, so that ECO 1's stage, keyed on flow/eco.tcl, stays as it ran
+# sources a revision's patch
 source $::env(ECO_PATCH_TCL)
 
-# the stage's own diode rounds took 15 minutes each on ECO 1 and left nets over the ratio;
-# the antenna stage that follows repairs them with the fill out
+# no diode rounds in the stage: the antenna stage that follows repairs with the fill out
 set antenna_rounds 0
 
-# ECO 2's mask sits at the head of the link's word path through the arbiter (run 17:
-# -1.070 ns at ss after repair_design). Setup repair may size the old gates of the arbiter
-# and of the link stage that carry it, which the ECO must change; their buffers and
-# inverters, which the repair could take out, and every other base cell stay held. Holding an arbiter gate stopped the repair in run 17 (ODB-0370, a buffer in
-# front of a held gate); a stop here is written to the stage's report and the stage goes
-# on, so that the routed database and sign-off give the slack it leaves
+# ECO 2's mask sits at the head of the link's word path through the arbiter. Setup repair
+# may size the old gates of the arbiter and of the link stage that carry it, which the ECO
+# must change; their buffers and inverters, which the repair could take out, and every other
+# base cell stay held. Repair can stop on a buffer in front of a held gate (ODB-0370): a stop
+# here is written to the stage's report and the stage goes on, so that the routed database
+# and sign-off give the slack it leaves
 rename repair_timing eco_stage_repair_timing
 proc repair_timing {args} {
   global block report

@@ -6,8 +6,7 @@
 #   and 0.05 ns, on the extracted wires of the repaired database. A cell moved back is no
 #   longer counted among the frozen figures' moved cells. ECO cells standing in its old
 #   place are legalized again beside it.
-# - pins over the slew or capacitance limit on the extracted wires (run 16's repair round
-#   left 172 at ss after its router and diodes), mended by sizing their drivers, since a
+# - pins over the slew or capacitance limit on the extracted wires, mended by sizing their drivers, since a
 #   buffer would count against the budget; a base cell grows only into free sites on its
 #   right, so that it keeps its place, and no size may take a corner's slack below the
 #   floor above.
@@ -302,10 +301,9 @@ foreach inst [lsort -unique $shoved] {
 }
 puts $report "aside:    [llength [lsort -unique $shoved]] ECO cells set aside, up to [format %.1f $displacement] um"
 
-# a new flip-flop more than 20 um from the base sinks of its clock gate's leaf: in run 16
-# the held and shadow leaves lie where the rows hold no free span for a flip-flop within
-# 70 um, and the new flip-flops lay 40 to 137 um from their leaf's sinks, which took those
-# leaves over 150 ps of clock pin slew at tt. Such a flip-flop moves to the leaf of a copy of
+# a new flip-flop more than 20 um from the base sinks of its clock gate's leaf, which can
+# take the leaf over 150 ps of clock pin slew at tt: the held and shadow leaves lie where the
+# rows hold no free span for a flip-flop within 70 um. Such a flip-flop moves to the leaf of a copy of
 # the same clock gate (the same gated clock) with a free span within 40 um of one of its base
 # sinks, and takes that span; each um counts, each sink of the leaf 25 um and each new sink
 # 40 um more, so that the new flip-flops spread over the copies

@@ -1,8 +1,8 @@
 # repair of an ECO's routed database on its own extracted wires, ahead of its fill, as the
-# base's second repair round does. The ECO stage repairs on placement estimates, and the
-# routed wires of its long nets came out slower (run 16: 115 pins over the slew limit at
-# ss). The stage also mends what sign-off found in that run: nets named like a cell (the
-# netlist then cannot be read) and new loads on an input port ahead of its buffer. New
+# base's second repair round does, since the ECO stage repairs on placement estimates and the
+# routed wires of its long nets come out slower. The stage also renames nets named like a
+# cell, which would make the netlist unreadable, and moves new loads on an input port behind
+# its buffer. New
 # flip-flops far from their leaf's sinks are left to the last round, which moves them once
 source flow/config.tcl
 source flow/checks.tcl

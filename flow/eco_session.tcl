@@ -1,8 +1,7 @@
 # an ECO stage after the ECO's own route runs its script here, with every route guide that
-# repeats another guide of its net dropped ahead of each detailed route. On ECO 1's routed
-# database a diode round's global_route -end_incremental wrote a second copy of the guides of
-# 5,810 nets that it had not changed, and the router's first pass then laid those nets again
-# and left 6,919 markers; with the copies dropped it left 16
+# repeats another guide of its net dropped ahead of each detailed route. An incremental global
+# route on a routed ECO database writes a second copy of the guides of thousands of nets that
+# it did not change, and the router's first pass would lay those nets again
 
 proc drop_duplicate_guides {args} {
   set dropped 0

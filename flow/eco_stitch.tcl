@@ -1,6 +1,6 @@
-# a stage on an ECO's routed database after its diodes and padding, ahead of the fill, for
-# what the sign-off of ECO 1's run 19 found over its limits: 97 pins over the slew limit at
-# ss and 59 clock pins over 150 ps at tt. Two passes of the router, each on its own changes.
+# a stage on an ECO's routed database after the last round, ahead of its diodes, padding and
+# fill, for pins over the slew limit at ss and clock pins over 150 ps at tt. Two passes of the
+# router, each on its own changes.
 #
 # first pass, on the start's extracted wires
 # - clock leaves over 150 ps at tt with a new flip-flop more than 20 um from the leaf's base
@@ -22,22 +22,21 @@
 #   size where it is free.
 # - scan chains. The last round moves a new flip-flop to a copy of its clock gate with room
 #   beside the sinks, up to 140 um from where the ECO stage stitched it, and the register
-#   before it in its chain, a base flip-flop that keeps its size, then drove a long scan-in
-#   wire (1.161 ns at track_ceiling[5]/SCD in run 19). A new flip-flop more than 40 um from
+#   before it in its chain, a base flip-flop that keeps its size, then drives a long scan-in
+#   wire. A new flip-flop more than 40 um from
 #   the register before or after it in its chain leaves the chain, whose two ends join again,
 #   and goes in ahead of a register on the same clock near its place: the nearest on its own
 #   leaf, or on another leaf at 30 um more; among those within 20 um of the best, the one in
 #   the shortest chain, so that the lengths stay as balanced as the ECO stage left them. It
 #   moves only where its scan wires get shorter by 20 um. The chain report is written again.
-# - buffers of the ECO on nets of the revision before. The repair round put buffers on long
-#   nets of the base whose extracted wires had met every limit in the base's sign-off (the
-#   step clock gates' enable, two a222oi outputs); with the buffer in, the base driver drove
-#   a longer wire than before (0.09 to 0.17 ns over at ss). A buffer of the ECO whose input
+# - buffers of the ECO on nets of the revision before. The repair round can put buffers on
+#   long nets of the base whose extracted wires met every limit in the base's sign-off, and
+#   with the buffer in, the base driver drives a longer wire than before. A buffer of the ECO whose input
 #   and output nets join to exactly the pins of a net of the revision before is taken out,
 #   and so is one in series on a net of the ECO (a new driver feeds it alone, and it feeds
 #   one cell).
 # - the ECO's diodes on nets over the slew limit on the stage's own extracted wires come off
-#   (one base net's wire had grown from 681 to 1,542 um around its diode), and so do those on
+#   (a wire can grow around its diode), and so do those on
 #   clock leaves over 150 ps at tt; the diode stage after this one gives back what the new
 #   wires need, beside the pins that the checker names.
 #
@@ -673,8 +672,7 @@ foreach inst [$block getInsts] {
 }
 
 # the ECO's diodes off the nets over the slew limit at the start, and off the clock leaves
-# over the limit at tt (run 20: two leaves read 158.9 and 153.2 ps, against 78.6 and 86.5 ps in
-# the base, with diodes of the ECO's antenna rounds 70 to 85 um from their sinks)
+# over the limit at tt, where a diode of the antenna rounds can sit far from the leaf's sinks
 set diodes_off 0
 set diode_nets $start_slow
 foreach entry [leaves_over] {
@@ -1050,7 +1048,7 @@ foreach item [lsort -real -decreasing -index 0 $restore_order] {
   lassign $entry name master x y orient input_name output_name loads series
   set input [$block findNet $input_name]
   # where the input net was over the limit at the start, the buffer helps only right beside
-  # its driver (run 20: 51 um away it took the a222oi's slew from 0.810 to 0.935 ns)
+  # its driver: further away it adds its own wire to the driver's load
   set driver [net_driver $input]
   if {[info exists start_worst($input_name)] && $driver ne "" && ![string match *dbBTerm* $driver]} {
     lassign [centre $driver] want_x want_y
@@ -1076,7 +1074,6 @@ foreach item [lsort -real -decreasing -index 0 $restore_order] {
   set load_x 0
   set load_y 0
   # pins that this stage joined to the input net while the buffer was out go with its loads
-  # (run 20: five new mux2 selects stayed on the input side of the shadow gates' enable buffer)
   set joined {}
   set pins_out [split $input_pins_out($name) { }]
   foreach iterm [$input getITerms] {
@@ -1134,7 +1131,7 @@ foreach name $pass1_slow {
     continue
   }
   # a buffer that went back carries the loads now, and a larger driver would only load the
-  # net ahead of it (run 20: two base nets in the post-processors rose to 0.80 ns so)
+  # net ahead of it
   if {$name in $restored_inputs} {
     puts $report "size:     driver of $name kept at its size: its buffer went back"
     continue
