@@ -40,6 +40,15 @@ if {$violations > 0} {
       lappend locked $inst
     }
   }
+
+  # the nets of every cell that an earlier run of the stage found a pin without an access point
+  # on (DRT-1231) are routed again with the first round's diodes
+  set blocked [blocked_cells $block ${prefix}_blocked_cells.txt]
+  if {$blocked ne {}} {
+    global_route -start_incremental
+    clear_cell_wires $blocked
+    global_route -end_incremental
+  }
   for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
     repair_antennas $antenna_diode -iterations 1
     route_changes ${prefix}_drt_$round.log ${prefix}_drt_violations.rpt ${prefix}_blocked_cells.txt

@@ -81,9 +81,11 @@ $$($(1)_ROUTE): | $$($(1)_PATCH)
 $(1)_ANTENNA_KEY := $$(call key,flow/eco_session.tcl flow/eco_antenna.tcl flow/incremental.tcl $$(CHECKS) flow/config.tcl,$$(ECO_ANTENNA_ROUNDS) $$($(1)_ROUTE_KEY))
 $(1)_ANTENNA := $$($(1)_STAMPS)/antenna.$$($(1)_ANTENNA_KEY)
 $$($(1)_ANTENNA): | $$($(1)_ROUTE)
-	$$(call eco_run,antenna,$$($(1)_FLOW),ECO_NAME=$(1) ROUTE_DB=$$($(1)_FLOW)/route.odb \
+	mkdir -p $$($(1)_FLOW)/logs && rm -f $$($(1)_STAMPS)/antenna.* $$($(1)_FLOW)/reports/$(1)_antenna_repair_blocked_cells.txt
+	scripts/retry_route.sh $$($(1)_FLOW)/logs/antenna.log env ECO_NAME=$(1) ROUTE_DB=$$($(1)_FLOW)/route.odb \
 	  ANTENNA_DB=$$($(1)_FLOW)/antenna.odb ANTENNA_ROUNDS=$$(ECO_ANTENNA_ROUNDS) REPORT_DIR=$$($(1)_FLOW)/reports \
-	  ROUTE_DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_drt_violations.rpt STAGE_SCRIPT=flow/eco_antenna.tcl $$(ECO_OPENROAD) flow/eco_session.tcl,$$($(1)_ANTENNA_KEY))
+	  ROUTE_DRT_REPORT=$$($(1)_FLOW)/reports/$(1)_drt_violations.rpt STAGE_SCRIPT=flow/eco_antenna.tcl $$(ECO_OPENROAD) flow/eco_session.tcl
+	echo $$($(1)_ANTENNA_KEY) > $$@
 
 # a repair round on the extracted wires of the routed change, which also mends net names and
 # port loads; a revision without new flip-flops goes from the antenna stage straight to the fill
