@@ -691,8 +691,10 @@ a rule of the specification or the interface.
        clock then reads 177 ps at tt (at most 150), and the antenna stage's
        diodes took its old place, so the last round cannot put it back.
      - high
-     - None yet. A base cell that cannot keep its place should keep its size.
-     - Run 26, the stitch stage's own measure on extracted wires.
+     - A base cell that repair widens without room to grow in place gets its
+       size back and is held, and repair runs again and buffers its net.
+     - Run 27, the ECO stage's report: 12 base cells given their size back,
+       0 moved. The clock leaves are measured again at the stitch stage.
    * - R26-3
      - ECO 1's antenna stage puts 24 diodes inside the densest part of the base
        (x 1,000 to 1,060 um, y 645 to 705 um, the sample store of track 2 and
@@ -703,3 +705,30 @@ a rule of the specification or the interface.
      - None yet. Diodes belong outside that window, or the base nets keep
        their wires.
      - Run 26, the stitch stage's markers.
+   * - R27-1
+     - ``make signoff`` from a clean checkout built ECO 1 ahead of every check,
+       so when ECO 1's padding stage stopped, the target ended without judging
+       the base or any revision.
+     - high
+     - The tally builds and judges one revision after another. The base is
+       judged before the ECO revisions are built, and a revision that does
+       not build counts its checks as failed.
+     - Run 27: base SIGNOFF PASS, then ECO 1's layout failed, 9 passed and 7
+       failed. With ``MAKE=false`` the tally reads 0 passed, 15 failed.
+   * - R27-2
+     - ECO 1's padding stage stopped on a net that the diode stage before it
+       had left over the antenna ratio, so no ECO 1 database reached its fill
+       or sign-off.
+     - medium
+     - The padding stage fails only on a net that its own moves put over the
+       ratio, and reports the nets over it before them, which the fill stage
+       and sign-off count.
+     - ``make padding-check-selftest``, a step of the tally (run 27).
+   * - R27-3
+     - ECO 1's antenna stage had no retry for a route that stops at DRT-1231,
+       unlike every other routing stage, and stopped on a reset pin of
+       ``u_config_cdc.u_req_sync.first_q``.
+     - medium
+     - The stage runs under the retry script and routes the listed cells'
+       nets again in its first round.
+     - Run 27, the antenna stage's second run.
