@@ -102,3 +102,47 @@ routing stage without a retry, and it had no reader of its blocked-cell list,
 so ECO 1's layout failed and the tally ended. It now runs under the retry
 script and routes the listed cells' nets again in its first round (the
 commit after 323348c). ``make eco1`` then went on from the antenna stage.
+
+ECO 1 after the antenna stage
+-----------------------------
+
+``make eco1`` on 12 threads, with the stages' own reports:
+
+====================  ==========  =====================================  =========
+stage                 nets        router markers: after the first        elapsed
+                      routed      pass, at the end
+                      again
+====================  ==========  =====================================  =========
+ECO stage             356         6,508, 0                               34 min
+antenna, round 1      42 nets     2,709, 0                               16 min
+antenna, round 2      7 nets      811, 0                                 24 min
+antenna, round 3      1 net       133, 0                                 4 min
+antenna, round 4      1 net       295, 0                                 6 min
+repair                33          not read, 0                            4 min
+last round (clean)    115         2,566, 0                               33 min
+====================  ==========  =====================================  =========
+
+The antenna stage (62 minutes with its stopped first run, against 97 in run
+25) added 129 diodes, against 194, and left 2 nets over the ratio (``net9091``
+and ``eco1_drive_8``), against 0. It ran four rounds, and the fourth put a
+second net over. The last round ended with 17 nets over the ratio, which
+are left to the diode stage after the stitch stage. The repair stage found 17
+pins over the slew limit on the extracted wires, repaired them with 4 cells
+changed, and routed 33 nets again. The last round found 67 pins over slew or
+capacitance, moved 24 new flip-flops to another leaf of their clock gate
+(23 in run 26), sized 6 ECO cells, and ended with 0 pins over a limit and 0
+router markers (2 in run 26). One base cell stays sized in place
+(``gen_track[1].u_track.cell17``, a211oi_2), since back at its old size it
+gives 69 pins over a limit. Setup at ss reads +0.431 ns and hold at ff +0.129 ns on
+the repaired database's extracted wires.
+
+What was not run
+----------------
+
+The stitch stage started at the end of the session and was stopped with it.
+ECO 1's diode, padding, fill and later stages, its sign-off and scan shift,
+all of ECO 2, and so the padding stage's new rule on an ECO database, have
+not run. A stopped routing run still writes only the first cell that the
+router names, so the first repair round needed one more run than its stops
+asked for. The antenna stage's diodes in the densest window of the base
+(review row R26-3) were not counted in this run.
