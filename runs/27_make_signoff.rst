@@ -136,10 +136,28 @@ router markers (2 in run 26). One base cell stays sized in place
 gives 69 pins over a limit. Setup at ss reads +0.431 ns and hold at ff +0.129 ns on
 the repaired database's extracted wires.
 
+The stitch stage (``reports/eco1_stitch.txt``, 45 minutes) then ran both its
+routes to 0 router markers, against 62 and 66 in run 26::
+
+    start:    53 pins over the slew or capacitance limit at ss on 13 nets; 12 clock leaves over 150 ps at tt
+    route 1:  172 nets routed again, 0 router markers
+    pass 1:   30 pins over the slew or capacitance limit at ss; 6 clock leaves over the limit at tt
+    route 2:  24 nets routed again, 0 router markers
+    end:      10 pins over the slew or capacitance limit at ss; 6 clock leaves over the limit at tt;
+              34 nets over the antenna ratio, for the diode stage; 239 cells added and 1 moved
+    timing:   setup slow 0.438 fast 4.143, hold slow 0.520 fast 0.128 ns
+
+Against run 26's end (17 pins over slew, 8 clock leaves over 150 ps), it
+leaves 10 pins, on new ceiling flip-flops (sdfxtp_1, up to 1.091 ns before
+their sizing) that have no room for a stronger size, and 6 leaves, among them
+five leaves of the free-running tree at 151 to 161 ps that the stage leaves
+as they are. The first route took 33 minutes (6,726 markers after its first
+pass), and the second 3.
+
 What was not run
 ----------------
 
-The stitch stage started at the end of the session and was stopped with it.
+The diode stage started at the end of the session and was stopped with it.
 ECO 1's diode, padding, fill and later stages, its sign-off and scan shift,
 all of ECO 2, and so the padding stage's new rule on an ECO database, have
 not run. A stopped routing run still writes only the first cell that the

@@ -100,7 +100,7 @@ run  change                      stage reached   WNS (ns)  TNS (ns)  hold    ove
                                                  ed)
 27   make signoff from an empty  sign-off        +0.453    0         +0.131  0         0      42,505     die
      build folder; ECO stage     (base PASS);    (sign-    (sign-    (sign-            +0                2,583,784
-     keeps base cells at their   ECO 1 stitch    off)      off)      off)
+     keeps base cells at their   ECO 1 diode     off)      off)      off)
      size                        stage (stopped
                                  with the
                                  session)
@@ -114,5 +114,5 @@ stopped before routing, and its slack is the ECO stage's own placement estimate.
 after the ECO stage's repair. Run 25's slack is the repair stage's own, on the
 extracted wires of the antenna stage's database. Run 26's slack and hold are
 the stitch stage's own, and its DRC the diode stage's router markers after its
-fourth round. Run 27's figures are the base's sign-off; ECO 1 reached its stitch
-stage with 0 router markers after the last round.
+fourth round. Run 27's figures are the base's sign-off; ECO 1's stitch stage ended
+with 0 router markers.
