@@ -59,6 +59,7 @@ module prml #(
   logic [NUM_TRACKS-1:0][15:0] mirror_failed;
   logic [NUM_TRACKS-1:0][15:0] mirror_corrected;
   logic [NUM_TRACKS-1:0][15:0] mirror_dropped;
+  logic                        mirror_stale;
   logic [NUM_TRACKS-1:0]       overflow_event;
 
   logic [NUM_TRACKS-1:0]       sample_valid_q;
@@ -131,6 +132,7 @@ module prml #(
     .mirror_failed       (mirror_failed),
     .mirror_corrected    (mirror_corrected),
     .mirror_dropped      (mirror_dropped),
+    .mirror_stale        (mirror_stale),
     .overflow_event      (overflow_event),
     .irq                 (irq)
   );
@@ -175,6 +177,7 @@ module prml #(
     .mirror_failed    (mirror_failed),
     .mirror_corrected (mirror_corrected),
     .mirror_dropped   (mirror_dropped),
+    .mirror_stale     (mirror_stale),
     .overflow_event   (overflow_event)
   );
 

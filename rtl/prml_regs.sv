@@ -23,6 +23,7 @@ module prml_regs #(
   input  logic [NUM_TRACKS-1:0][15:0] mirror_failed,
   input  logic [NUM_TRACKS-1:0][15:0] mirror_corrected,
   input  logic [NUM_TRACKS-1:0][15:0] mirror_dropped,
+  input  logic                        mirror_stale,
   input  logic [NUM_TRACKS-1:0]       overflow_event,
 
   output logic                        irq
@@ -171,10 +172,11 @@ module prml_regs #(
 
   // read multiplexer
   // counts at word 0x10 + 4t + k, with k 0 failed, 1 corrected, 2 dropped
+  // stale mirrors read as the core's reset state: armed 0, idle 1, counts 0
   always_comb begin
     count_read_data = '0;
     for (int t = 0; t < NUM_TRACKS; t++) begin
-      if (register_address[3:2] == 2'(t)) begin
+      if (register_address[3:2] == 2'(t) && !mirror_stale) begin
         case (register_address[1:0])
           2'd0:    count_read_data = mirror_failed[t];
           2'd1:    count_read_data = mirror_corrected[t];
@@ -211,8 +213,8 @@ module prml_regs #(
         register_read_data[8]              = core_reset_irq_enable_q;
       end
       ADDRESS_TRACK_STATUS: begin
-        register_read_data[NUM_TRACKS-1:0]   = mirror_armed;
-        register_read_data[NUM_TRACKS+7:8]   = mirror_idle;
+        register_read_data[NUM_TRACKS-1:0]   = mirror_stale ? '0 : mirror_armed;
+        register_read_data[NUM_TRACKS+7:8]   = mirror_stale ? '1 : mirror_idle;
         register_read_data[16]               = config_busy;
       end
       default: begin

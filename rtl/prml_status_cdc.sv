@@ -19,6 +19,7 @@ module prml_status_cdc #(
   output logic [NUM_TRACKS-1:0][15:0] mirror_failed,
   output logic [NUM_TRACKS-1:0][15:0] mirror_corrected,
   output logic [NUM_TRACKS-1:0][15:0] mirror_dropped,
+  output logic                        mirror_stale,
   output logic [NUM_TRACKS-1:0]       overflow_event
 );
 
@@ -40,6 +41,7 @@ module prml_status_cdc #(
   logic                        ack_q;
   logic                        load;
   logic                        core_active_sync;
+  logic                        stale_q;
   logic                        mirror_clk;
 
   logic [NUM_TRACKS-1:0]       mirror_armed_q;
@@ -150,7 +152,7 @@ module prml_status_cdc #(
   // in simulation also when the reset is low from time zero
   prml_clock_gate u_mirror_gate (
     .clk     (hclk),
-    .enable  (load | ~core_active_sync | ~hresetn),
+    .enable  (load | ~hresetn),
     .scan_en (scan_en),
     .gclk    (mirror_clk)
   );
@@ -159,16 +161,6 @@ module prml_status_cdc #(
     if (!hresetn) begin
       mirror_armed_q     <= '0;
       mirror_idle_q      <= '0;
-      mirror_failed_q    <= '0;
-      mirror_corrected_q <= '0;
-      mirror_dropped_q   <= '0;
-    end else if (!core_active_sync) begin
-      // the core's own reset state. req_q falls with the core reset, so a
-      // transfer begun before it loads by the third hclk edge of the reset, and
-      // the core is seen active again only after the minimum reset length and
-      // two more hclk edges. No load of pre-reset values can follow.
-      mirror_armed_q     <= '0;
-      mirror_idle_q      <= '1;
       mirror_failed_q    <= '0;
       mirror_corrected_q <= '0;
       mirror_dropped_q   <= '0;
@@ -181,10 +173,26 @@ module prml_status_cdc #(
     end
   end
 
+  // mirrors stale from a core reset until the first transfer after it
+  // req_q falls with the core reset, so a transfer begun before it loads by the
+  // third hclk edge of the reset, and the core is seen active again only after the
+  // minimum reset length and two more hclk edges. The load that clears the flag
+  // therefore carries values from after the reset.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      stale_q <= 1'b0;
+    end else if (!core_active_sync) begin
+      stale_q <= 1'b1;
+    end else if (load) begin
+      stale_q <= 1'b0;
+    end
+  end
+
   assign mirror_armed     = mirror_armed_q;
   assign mirror_idle      = mirror_idle_q;
   assign mirror_failed    = mirror_failed_q;
   assign mirror_corrected = mirror_corrected_q;
   assign mirror_dropped   = mirror_dropped_q;
+  assign mirror_stale     = stale_q;
 
 endmodule
