@@ -17,7 +17,7 @@ diff -ruN base/rtl/prml.sv eco1/rtl/prml.sv
    logic [47:0]                 shadow_levels;
  
    logic [NUM_TRACKS-1:0]       mirror_armed;
-@@ -121,6 +123,7 @@
+@@ -122,6 +124,7 @@
      .register_read_data  (register_read_data),
      .enable              (enable),
      .threshold           (threshold),
@@ -25,7 +25,7 @@ diff -ruN base/rtl/prml.sv eco1/rtl/prml.sv
      .levels              (levels),
      .config_write        (config_write),
      .disable_request     (disable_request),
-@@ -146,6 +149,7 @@
+@@ -148,6 +151,7 @@
      .scan_en          (scan_en),
      .enable           (enable),
      .threshold        (threshold),
@@ -33,7 +33,7 @@ diff -ruN base/rtl/prml.sv eco1/rtl/prml.sv
      .levels           (levels),
      .config_write     (config_write),
      .disable_request  (disable_request),
-@@ -153,6 +157,7 @@
+@@ -155,6 +159,7 @@
      .busy             (config_busy),
      .shadow_enable    (shadow_enable),
      .shadow_threshold (shadow_threshold),
@@ -41,7 +41,7 @@ diff -ruN base/rtl/prml.sv eco1/rtl/prml.sv
      .shadow_levels    (shadow_levels)
    );
  
-@@ -202,6 +207,7 @@
+@@ -205,6 +210,7 @@
        .enable          (shadow_enable[t]),
        .levels          (shadow_levels),
        .threshold       (shadow_threshold),
@@ -137,15 +137,15 @@ diff -ruN base/rtl/prml_postproc.sv eco1/rtl/prml_postproc.sv
    output logic        drop_pulse,
    output logic [20:0] pending_drops,
    output logic        last_dropped,
-@@ -81,6 +83,7 @@
+@@ -84,6 +86,7 @@
    logic             result_side;
    logic             result_last;
    logic             result_partial;
 +  logic             result_uncorrected;
    logic [1:0]       result_codewords;
    logic             result_pending;
-   logic [31:0]      result_next;
-@@ -330,10 +333,15 @@
+   logic [20:0]      result_drops;
+@@ -357,11 +360,16 @@
      end
    end
  
@@ -156,13 +156,14 @@ diff -ruN base/rtl/prml_postproc.sv eco1/rtl/prml_postproc.sv
 +
    assign result_partial   = result_last & last_partial;
    assign result_codewords = result_last ? last_codewords : 2'd3;
+   assign result_drops     = drops_owner[result_side] ? group_drops : '0;
    // the drop count takes bits 31:17 and, for its high bits, the bits 13:8 that no reader needs
--  assign result_next      = {side_drops[result_side][14:0], result_partial, result_codewords,
-+  assign result_next      = {side_drops[result_side][14:0], result_uncorrected, result_codewords,
-                              side_drops[result_side][20:15], side_least_position[result_side],
+-  assign result_next      = {result_drops[14:0], result_partial, result_codewords,
++  assign result_next      = {result_drops[14:0], result_uncorrected, result_codewords,
+                              result_drops[20:15], side_least_position[result_side],
                               side_parity[result_side]};
  
-@@ -354,6 +362,7 @@
+@@ -382,6 +390,7 @@
    assign write_enable  = data_write | result_valid;
    assign write_address = result_valid ? result_address : data_address;
    assign write_data    = result_valid ? result_word : lane;
@@ -182,7 +183,7 @@ diff -ruN base/rtl/prml_regs.sv eco1/rtl/prml_regs.sv
    output logic [47:0]                 levels,
    output logic                        config_write,
    output logic [NUM_TRACKS-1:0]       disable_request,
-@@ -31,6 +32,7 @@
+@@ -32,6 +33,7 @@
    // word addresses
    localparam logic [9:0] ADDRESS_ENABLE       = 10'h000;
    localparam logic [9:0] ADDRESS_THRESHOLD    = 10'h001;
@@ -190,7 +191,7 @@ diff -ruN base/rtl/prml_regs.sv eco1/rtl/prml_regs.sv
    localparam logic [9:0] ADDRESS_LEVELS_LOW   = 10'h004;
    localparam logic [9:0] ADDRESS_LEVELS_HIGH  = 10'h005;
    localparam logic [9:0] ADDRESS_IRQ_STATUS   = 10'h006;
-@@ -43,6 +45,7 @@
+@@ -44,6 +46,7 @@
  
    logic                  write_enable;
    logic                  write_threshold;
@@ -198,7 +199,7 @@ diff -ruN base/rtl/prml_regs.sv eco1/rtl/prml_regs.sv
    logic                  write_levels_low;
    logic                  write_levels_high;
    logic                  write_irq_status;
-@@ -50,6 +53,7 @@
+@@ -51,6 +54,7 @@
  
    logic [NUM_TRACKS-1:0] enable_q;
    logic [5:0]            threshold_q;
@@ -206,7 +207,7 @@ diff -ruN base/rtl/prml_regs.sv eco1/rtl/prml_regs.sv
    logic [23:0]           levels_low_q;
    logic [23:0]           levels_high_q;
    logic [NUM_TRACKS-1:0] overflow_status_q;
-@@ -66,12 +70,13 @@
+@@ -67,12 +71,13 @@
    // write decode
    assign write_enable      = register_write & (register_address == ADDRESS_ENABLE);
    assign write_threshold   = register_write & (register_address == ADDRESS_THRESHOLD);
@@ -221,7 +222,7 @@ diff -ruN base/rtl/prml_regs.sv eco1/rtl/prml_regs.sv
    assign disable_request = write_enable ? ~register_write_data[NUM_TRACKS-1:0] : '0;
  
    // enables and threshold
-@@ -94,6 +99,14 @@
+@@ -95,6 +100,14 @@
      end
    end
  
@@ -236,7 +237,7 @@ diff -ruN base/rtl/prml_regs.sv eco1/rtl/prml_regs.sv
    // levels
    // the gates are open in reset, so that the registers take their reset values
    // in simulation also when the reset is low from time zero
-@@ -131,6 +144,7 @@
+@@ -132,6 +145,7 @@
  
    assign enable    = enable_q;
    assign threshold = threshold_q;
@@ -244,7 +245,7 @@ diff -ruN base/rtl/prml_regs.sv eco1/rtl/prml_regs.sv
    assign levels    = {levels_high_q, levels_low_q};
  
    // interrupt status, set wins over write-1-to-clear
-@@ -194,6 +208,9 @@
+@@ -196,6 +210,9 @@
        ADDRESS_THRESHOLD: begin
          register_read_data[5:0] = threshold_q;
        end

@@ -59,6 +59,10 @@ module prml_postproc (
   logic             drop;
   logic             is_last;
   logic [7:0]       allocate_base;
+  logic             drops_nonzero;
+  logic             drops_clk;
+  logic [20:0]      group_drops;
+  logic [1:0]       drops_owner;
 
   logic [1:0]       side_active;
   logic [1:0]       side_clk;
@@ -67,7 +71,6 @@ module prml_postproc (
   logic [1:0][5:0]  side_least_reliability;
   logic [1:0][6:0]  side_least_position;
   logic [1:0][7:0]  side_base;
-  logic [1:0][20:0] side_drops;
   logic [1:0]       less_reliable;
 
   logic [3:0]       lane_clk;
@@ -83,6 +86,7 @@ module prml_postproc (
   logic             result_partial;
   logic [1:0]       result_codewords;
   logic             result_pending;
+  logic [20:0]      result_drops;
   logic [31:0]      result_next;
   logic             result_clk;
   logic [7:0]       result_address;
@@ -178,6 +182,32 @@ module prml_postproc (
     end
   end
 
+  // drops ahead of each open group
+  // a side opens with drops pending only when the other side's last open dropped, and that
+  // side opens again only after this keep has cleared the count, so both sides share one
+  // register, owned by the side that last kept with drops pending
+  assign drops_nonzero = (pending_drops != '0);
+
+  prml_clock_gate u_drops_gate (
+    .clk     (clk),
+    .enable  (keep & drops_nonzero),
+    .scan_en (scan_en),
+    .gclk    (drops_clk)
+  );
+
+  always_ff @(posedge drops_clk) begin
+    group_drops <= pending_drops;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drops_owner <= '0;
+    end else if (keep) begin
+      drops_owner[side]  <= drops_nonzero;
+      drops_owner[~side] <= drops_owner[~side] & ~drops_nonzero;
+    end
+  end
+
   // parity and least reliable bit of each open group
   // bits come in falling position within each part of a group, and the second part lies above
   // the first, so on equal reliability the new bit is lower unless the kept one is in the first part
@@ -188,7 +218,6 @@ module prml_postproc (
     logic [6:0]  least_position;
     logic        second_part;
     logic [7:0]  base;
-    logic [20:0] drops;
 
     assign less_reliable[s] = (in_reliability < least_reliability)
                               | ((in_reliability == least_reliability) & (new_side | second_part));
@@ -224,8 +253,7 @@ module prml_postproc (
     end
 
     always_ff @(posedge open_clk[s]) begin
-      base  <= allocate_base;
-      drops <= pending_drops;
+      base <= allocate_base;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -243,7 +271,6 @@ module prml_postproc (
     assign side_least_reliability[s] = least_reliability;
     assign side_least_position[s]    = least_position;
     assign side_base[s]              = base;
-    assign side_drops[s]             = drops;
   end
 
   // data words, one byte per bit
@@ -332,9 +359,10 @@ module prml_postproc (
 
   assign result_partial   = result_last & last_partial;
   assign result_codewords = result_last ? last_codewords : 2'd3;
+  assign result_drops     = drops_owner[result_side] ? group_drops : '0;
   // the drop count takes bits 31:17 and, for its high bits, the bits 13:8 that no reader needs
-  assign result_next      = {side_drops[result_side][14:0], result_partial, result_codewords,
-                             side_drops[result_side][20:15], side_least_position[result_side],
+  assign result_next      = {result_drops[14:0], result_partial, result_codewords,
+                             result_drops[20:15], side_least_position[result_side],
                              side_parity[result_side]};
 
   // the side can open its next group before the write port is free, so the result is held here
