@@ -13,6 +13,7 @@ module prml_sram (
   logic        read_select_n;
   logic [31:0] macro_read_data;
   logic        read_pending;
+  logic        capture_clk;
 
   // chip selects stay off during shift so the chains cannot write the array
   assign write_select_n = ~(write_enable & ~scan_en);
@@ -38,10 +39,15 @@ module prml_sram (
     read_pending <= ~read_select_n;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= macro_read_data;
-    end
+  prml_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (read_pending),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    read_data <= macro_read_data;
   end
 
 endmodule
