@@ -614,9 +614,10 @@ a rule of the specification or the interface.
        reset, so the record's bit 0 is the 47th sample driven, and counts read
        during a 2 to 4 us reset give their values from before it.
      - high
-     - The mirrors follow the core's reset as the ``hclk`` side sees it, through
-       a synchronizer of their own, and take the core's reset state (armed 0,
-       idle 1, counts 0) until the first transfer after the reset.
+     - The ``hclk`` side sees the core's reset through a synchronizer of its
+       own, and from then until the first transfer after the reset the read
+       multiplexer gives the core's reset state (armed 0, idle 1, counts 0) in
+       place of the mirrors.
      - ``test=core_reset``: the software sequence at resets of 0.6, 1.2 and
        2.0 us, and every mirror read from 1.1 us into a 2 to 4 us reset.
    * - R21-2
@@ -732,3 +733,13 @@ a rule of the specification or the interface.
      - The stage runs under the retry script and routes the listed cells'
        nets again in its first round.
      - Run 27, the antenna stage's second run.
+   * - R28-1
+     - Starting utilization at the frozen outline: the RTL mended under R21-1
+       to R21-3 gives 49.5%, against 48% within 1.0.
+     - medium
+     - The reset state of the mirrors is selected at the read multiplexer, the
+       two sides of the post-processor share one register for the drops ahead
+       of a group, and the SRAM wrappers' read captures are clock-gated in place
+       of a hold multiplexer on each bit. The floorplan check gives 48.7%.
+     - The floorplan check of CI; ``test=core_reset``, ``test=stalls`` and
+       ``make long-bench``.

@@ -359,12 +359,14 @@ comes from one transfer, so a count read while it is counting is a value it
 really had. A mirror is at most about 1 us old.
 
 The ``hclk`` side also synchronizes the core's reset state from a flip-flop
-that the core reset clears. While it sees the core in reset, the mirrors hold
-the core's own reset state (armed bits 0, idle bits 1, counts 0) and a
-completed transfer does not load them. The core's request falls with the
-reset, so a transfer that began before the reset loads by the third ``hclk``
-edge of the reset. The core is seen out of reset only after the minimum reset
-length, so no value from before the reset is loaded after it.
+that the core reset clears. A stale flag is set while that side sees the core
+in reset and is cleared by the first completed transfer after it. While the
+flag is set, the read multiplexer gives the core's own reset state (armed bits
+0, idle bits 1, counts 0) in place of the mirrors. The core's request falls
+with the reset, so a transfer that began before the reset loads by the third
+``hclk`` edge of the reset. The core is seen out of reset only after the
+minimum reset length, so the transfer that clears the flag carries values from
+after the reset.
 
 Counts are 16 bits, saturate at 65535, and are cleared when the track leaves
 idle and by a core reset.
