@@ -31,9 +31,16 @@ proc changed_cells {block} {
 # access point and the router stopped (DRT-1231)
 proc legalize_cells {block cells} {
   set moving {}
+  set firm {}
   foreach inst $cells {
     set moving_cell([$inst getName]) 1
     dpl::set_padding_inst $inst 1 1
+    # a port register sized up is still FIRM, and the detailed placer leaves a FIRM cell
+    # where it stands, on top of its neighbours
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend firm $inst
+    }
   }
   set locked {}
   foreach inst [$block getInsts] {
@@ -45,6 +52,9 @@ proc legalize_cells {block cells} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $firm {
+    $inst setPlacementStatus FIRM
   }
   check_placement -verbose
 }
