@@ -17,7 +17,7 @@ diff -ruN eco1/rtl/prml.sv eco2/rtl/prml.sv
    logic [47:0]                 shadow_levels;
  
    logic [NUM_TRACKS-1:0]       mirror_armed;
-@@ -71,6 +73,7 @@
+@@ -72,6 +74,7 @@
    logic [NUM_TRACKS-1:0]       word_take;
    logic [NUM_TRACKS-1:0]       armed;
    logic [NUM_TRACKS-1:0]       idle;
@@ -25,7 +25,7 @@ diff -ruN eco1/rtl/prml.sv eco2/rtl/prml.sv
    logic [NUM_TRACKS-1:0]       drop_pulse;
    logic [NUM_TRACKS-1:0][15:0] failed_count;
    logic [NUM_TRACKS-1:0][15:0] corrected_count;
-@@ -124,6 +127,7 @@
+@@ -125,6 +128,7 @@
      .enable              (enable),
      .threshold           (threshold),
      .ceiling             (ceiling),
@@ -33,7 +33,7 @@ diff -ruN eco1/rtl/prml.sv eco2/rtl/prml.sv
      .levels              (levels),
      .config_write        (config_write),
      .disable_request     (disable_request),
-@@ -150,6 +154,7 @@
+@@ -152,6 +156,7 @@
      .enable           (enable),
      .threshold        (threshold),
      .ceiling          (ceiling),
@@ -41,7 +41,7 @@ diff -ruN eco1/rtl/prml.sv eco2/rtl/prml.sv
      .levels           (levels),
      .config_write     (config_write),
      .disable_request  (disable_request),
-@@ -158,6 +163,7 @@
+@@ -160,6 +165,7 @@
      .shadow_enable    (shadow_enable),
      .shadow_threshold (shadow_threshold),
      .shadow_ceiling   (shadow_ceiling),
@@ -49,7 +49,7 @@ diff -ruN eco1/rtl/prml.sv eco2/rtl/prml.sv
      .shadow_levels    (shadow_levels)
    );
  
-@@ -208,11 +214,13 @@
+@@ -211,11 +217,13 @@
        .levels          (shadow_levels),
        .threshold       (shadow_threshold),
        .ceiling         (shadow_ceiling),
@@ -63,7 +63,7 @@ diff -ruN eco1/rtl/prml.sv eco2/rtl/prml.sv
        .drop_pulse      (drop_pulse[t]),
        .failed_count    (failed_count[t]),
        .corrected_count (corrected_count[t]),
-@@ -227,6 +235,7 @@
+@@ -230,6 +238,7 @@
      .clk         (core_clk),
      .rst_n       (core_reset_n),
      .word_valid  (word_valid),
@@ -219,7 +219,7 @@ diff -ruN eco1/rtl/prml_regs.sv eco2/rtl/prml_regs.sv
    output logic [47:0]                 levels,
    output logic                        config_write,
    output logic [NUM_TRACKS-1:0]       disable_request,
-@@ -30,14 +31,15 @@
+@@ -31,14 +32,15 @@
  );
  
    // word addresses
@@ -243,7 +243,7 @@ diff -ruN eco1/rtl/prml_regs.sv eco2/rtl/prml_regs.sv
  
    // target [1, 2, 1] times 6
    localparam logic [23:0] LEVELS_LOW_RESET  = {6'sd12, 6'sd0, -6'sd12, -6'sd24};
-@@ -46,6 +48,7 @@
+@@ -47,6 +49,7 @@
    logic                  write_enable;
    logic                  write_threshold;
    logic                  write_ceiling;
@@ -251,7 +251,7 @@ diff -ruN eco1/rtl/prml_regs.sv eco2/rtl/prml_regs.sv
    logic                  write_levels_low;
    logic                  write_levels_high;
    logic                  write_irq_status;
-@@ -54,6 +57,7 @@
+@@ -55,6 +58,7 @@
    logic [NUM_TRACKS-1:0] enable_q;
    logic [5:0]            threshold_q;
    logic [5:0]            ceiling_q;
@@ -259,7 +259,7 @@ diff -ruN eco1/rtl/prml_regs.sv eco2/rtl/prml_regs.sv
    logic [23:0]           levels_low_q;
    logic [23:0]           levels_high_q;
    logic [NUM_TRACKS-1:0] overflow_status_q;
-@@ -68,15 +72,17 @@
+@@ -69,15 +73,17 @@
    logic [15:0]           count_read_data;
  
    // write decode
@@ -285,7 +285,7 @@ diff -ruN eco1/rtl/prml_regs.sv eco2/rtl/prml_regs.sv
    assign disable_request = write_enable ? ~register_write_data[NUM_TRACKS-1:0] : '0;
  
    // enables and threshold
-@@ -107,6 +113,14 @@
+@@ -108,6 +114,14 @@
      end
    end
  
@@ -300,7 +300,7 @@ diff -ruN eco1/rtl/prml_regs.sv eco2/rtl/prml_regs.sv
    // levels
    // the gates are open in reset, so that the registers take their reset values
    // in simulation also when the reset is low from time zero
-@@ -142,10 +156,11 @@
+@@ -143,10 +157,11 @@
      end
    end
  
@@ -316,7 +316,7 @@ diff -ruN eco1/rtl/prml_regs.sv eco2/rtl/prml_regs.sv
  
    // interrupt status, set wins over write-1-to-clear
    always_ff @(posedge hclk or negedge hresetn) begin
-@@ -211,6 +226,9 @@
+@@ -213,6 +228,9 @@
        ADDRESS_CEILING: begin
          register_read_data[5:0] = ceiling_q;
        end
@@ -345,50 +345,54 @@ diff -ruN eco1/rtl/prml_track.sv eco2/rtl/prml_track.sv
    output logic        drop_pulse,
    output logic [15:0] failed_count,
    output logic [15:0] corrected_count,
-@@ -68,6 +70,10 @@
+@@ -68,6 +70,11 @@
    logic [31:0]  buffer_read_data;
    logic         result_valid;
    logic [31:0]  result_word;
 +  logic         direct_result;
 +  logic         buffer_word_in;
-+  logic [7:0]   buffer_words;
++  logic [7:0]   buffer_space;
 +  logic [7:0]   word_toggle;
++  logic [8:0]   space_margin;
    logic         fail_pulse;
    logic         correct_pulse;
    logic [20:0]  pending_drops;
-@@ -192,6 +198,31 @@
+@@ -192,6 +199,34 @@
      end
    end
  
-+  // words held in the reliability buffer
++  // free words in the reliability buffer, 255 less the words held
 +  // a result that the decoder takes from the post-processor is never read from the buffer,
 +  // so its write does not count
 +  assign buffer_word_in = buffer_write_enable & ~direct_result;
 +
-+  // a bit toggles when every bit below it is 1 on a write, or 0 on a read
++  // a bit toggles when every bit below it is 0 on a write, or 1 on a read
 +  always_comb begin
 +    word_toggle[0] = buffer_word_in ^ buffer_read_enable;
 +    for (int i = 1; i < 8; i++) begin
-+      word_toggle[i] = word_toggle[i - 1] & (buffer_words[i - 1] ^ buffer_read_enable);
++      word_toggle[i] = word_toggle[i - 1] & (buffer_space[i - 1] ^ buffer_word_in);
 +    end
 +  end
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      buffer_words <= '0;
++      buffer_space <= '1;
 +    end else begin
-+      buffer_words <= buffer_words ^ word_toggle;
++      buffer_space <= buffer_space ^ word_toggle;
 +    end
 +  end
 +
++  // the count is kept as its complement, so that the compare with the threshold is the borrow
++  // of one subtraction, which is set when the words held are not above the threshold
 +  // the arbiter registers the compare beside its own logic, so that the whole cycle lies on
 +  // the run across the die
-+  assign above_next = buffer_words > arb_limit;
++  assign space_margin = {1'b0, ~arb_limit} - {1'b0, buffer_space} - 9'd1;
++  assign above_next   = ~space_margin[8];
 +
    // group counts, cleared on leaving idle
    prml_clock_gate u_failed_gate (
      .clk     (clk),
-@@ -303,6 +334,7 @@
+@@ -303,6 +338,7 @@
      .read_sequence   (read_sequence),
      .result_valid    (result_valid),
      .result_word     (result_word),
