@@ -87,7 +87,7 @@ diff -ruN eco1/rtl/prml_arbiter.sv eco2/rtl/prml_arbiter.sv
    logic       found;
  
 +  logic [NUM_TRACKS-1:0] above;
-+  logic [NUM_TRACKS-1:0] urgent;
++  logic                  none_above;
 +  // kept as a net of its own, so that the change joins the old arbiter logic where it
 +  // read word_valid
 +  (* keep *) logic [NUM_TRACKS-1:0] eligible;
@@ -102,8 +102,8 @@ diff -ruN eco1/rtl/prml_arbiter.sv eco2/rtl/prml_arbiter.sv
 +  end
 +
 +  // tracks above the threshold first, then all tracks
-+  assign urgent   = word_valid & above;
-+  assign eligible = (|urgent) ? urgent : word_valid;
++  assign none_above = ~|(word_valid & above);
++  assign eligible   = word_valid & (above | {NUM_TRACKS{none_above}});
 +
    // first track with a word, counting upward from the one after the last grant
    always_comb begin
