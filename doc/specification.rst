@@ -976,38 +976,48 @@ Synthesis figures
 ~~~~~~~~~~~~~~~~~
 
 Synthesis of the patched sources with the base script and settings
-(``flow/synth.tcl``, 4 tracks) gives 32,466 cells for the base, 32,603 for
-``eco1`` and 33,128 for ``eco2``, without the eight SRAM instances. Cells are
+(``flow/synth.tcl``, 4 tracks) gives 31,820 cells for the base, 32,151 for
+``eco1`` and 31,893 for ``eco2``, without the eight SRAM instances. Cells are
 counted by the module path in their names.
 
 ====================================  ===========  ============  ============
 modules (tracks counted together)     patched in   ``eco1`` -    ``eco2`` -
                                                    base          ``eco1``
 ====================================  ===========  ============  ============
-register slave                        both         +33           +24
+register slave                        both         +27           +16
 configuration crossing                both         +12           +16
-arbiter                               ECO 2        -12           +41
-track logic outside its submodules    both         +56           +240
-post-processors                       ECO 1        +24           +24
-decoders                              ECO 2        -24           -32
-detectors                             neither      +48           +212
-total                                                +137          +525
+arbiter                               ECO 2        -12           +39
+track logic outside its submodules    both         +48           +190
+post-processors                       ECO 1        +64           -27
+decoders                              ECO 2        0             -64
+detectors                             neither      +192          -428
+total                                                +331          -258
 ====================================  ===========  ============  ============
 
 ABC maps unchanged logic differently when names elsewhere in the design
-change, which moves the detectors, which neither ECO touches, by 48 and 212
+change, which moves the detectors, which neither ECO touches, by 192 and -428
 cells. The synthesized totals are therefore no measure of the changes.
 
 The netlist patch that ``flow/eco_patch.py`` builds between the synthesized
 ``eco1`` and ``eco2`` netlists, with the ``eco1`` netlist standing in for the
-routed one, has 307 cells for ECO 2: 241 gates, 6 multiplexers and inverters,
-and 60 flip-flops. The four tracks take 201 of the gates and 32 of the
-flip-flops, the count ``W`` with its compare (8 flip-flops and about 50 gates
-a track); the register slave takes 22 gates and 8 flip-flops, the crossing 16
-flip-flops and the arbiter 18 gates and 4 flip-flops. The count takes 233 of the
-250 cells that ECO 2 may add or move, so the patch exceeds the budget before
-the layout adds any repair cells. Synthesis maps the decoders afresh once the
-signal that a result is taken directly becomes their port, and some of their
-cones then name registers that their function does not depend on; the
-generator's ``--new-leaves-only`` option keeps such cones, which it would
-otherwise build anew (716 cells without it, 394 of them in the decoders).
+routed one and the options of ``ECO2_PATCH_OPTIONS``, has 241 cells for ECO 2:
+175 gates, 6 multiplexers and 60 flip-flops. The four tracks take 140 of the
+gates and 32 of the flip-flops, the count with its compare (8 flip-flops and
+35 gates a track). The register slave takes 22 gates, the 6 multiplexers and 8
+flip-flops, the crossing 16 flip-flops and the arbiter 13 gates and 4
+flip-flops. Each track keeps 255 less ``W`` in its register, so that the
+compare with ARB_THRESHOLD is the borrow of one subtraction. Kept as ``W``,
+with the compare written as ``W > T``, the count took about 47 gates a track
+and the patch 293 cells. The patch leaves 9 of the 250 cells that ECO 2 may
+add or move for the repair cells that the layout adds, which numbered about 50
+in ECO 1. Synthesis maps the decoders afresh once the signal that a result is
+taken directly becomes their port. The generator's ``--new-leaves-only``
+option keeps a cone that then names a register that its function does not
+depend on, which it would otherwise build anew. The present netlists have no
+such cone, and the patch has 241 cells with or without the option.
+
+The figures come from ``make eco1-source eco2-source``, the synthesis command
+of the ``eco_revision`` rule in ``mk/eco_flow.mk`` on each revision's
+``src/rtl``, and ``flow/eco_patch.py --old`` on the ``eco1`` netlist,
+``--new`` on the ``eco2`` netlist and ``--routed`` again on the ``eco1``
+netlist, with ``--liberty`` set to ``ECO_LIBERTY``.
