@@ -881,8 +881,8 @@ Arbiter threshold (ECO 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ECO 2 compares the number of words in each track's reliability buffer with
-ARB_THRESHOLD (``T`` below). Each track counts them in an 8-bit register
-``W``, which follows the buffer's two ports:
+ARB_THRESHOLD (``T`` below). Each track counts them (``W``), keeping
+``255 - W`` in an 8-bit register, and ``W`` follows the buffer's two ports:
 
 * ``W`` rises by one at the end of each cycle in which the post-processor
   writes a data word or a result word to the buffer, except a result word that
@@ -1006,9 +1006,7 @@ gates and 32 of the flip-flops, the count with its compare (8 flip-flops and
 35 gates a track). The register slave takes 22 gates, the 6 multiplexers and 8
 flip-flops, the crossing 16 flip-flops and the arbiter 13 gates and 4
 flip-flops. Each track keeps 255 less ``W`` in its register, so that the
-compare with ARB_THRESHOLD is the borrow of one subtraction. Kept as ``W``,
-with the compare written as ``W > T``, the count took about 47 gates a track
-and the patch 293 cells. The patch leaves 9 of the 250 cells that ECO 2 may
+compare with ARB_THRESHOLD is the borrow of one subtraction. The patch leaves 9 of the 250 cells that ECO 2 may
 add or move for the repair cells that the layout adds, which numbered about 50
 in ECO 1. Synthesis maps the decoders afresh once the signal that a result is
 taken directly becomes their port. The generator's ``--new-leaves-only``

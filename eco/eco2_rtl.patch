@@ -361,7 +361,7 @@ diff -ruN eco1/rtl/prml_track.sv eco2/rtl/prml_track.sv
      end
    end
  
-+  // free words in the reliability buffer, 255 less the words held
++  // 255 less the words held in the reliability buffer
 +  // a result that the decoder takes from the post-processor is never read from the buffer,
 +  // so its write does not count
 +  assign buffer_word_in = buffer_write_enable & ~direct_result;
