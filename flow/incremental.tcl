@@ -30,10 +30,11 @@ proc changed_cells {block} {
 # a site clear on each side: abutting a routed cell, one left a flip-flop's reset pin without an
 # access point and the router stopped (DRT-1231)
 proc legalize_cells {block cells} {
-  set moving {}
+  global master_before
   set firm {}
   foreach inst $cells {
     set moving_cell([$inst getName]) 1
+    set origin([$inst getName]) [$inst getLocation]
     dpl::set_padding_inst $inst 1 1
     # a port register sized up is still FIRM, and the detailed placer leaves a FIRM cell
     # where it stands, on top of its neighbours
@@ -50,6 +51,38 @@ proc legalize_cells {block cells} {
     }
   }
   detailed_placement
+
+  # a flip-flop sized up where its row is full can be carried far off its clock leaf (150 um,
+  # and 288 ps of clock slew at tt on the leaf). Such a register keeps its old size and place,
+  # is not sized again, and the other cells are legalized anew around it
+  set reach [expr {25 * [$block getDbUnitsPerMicron]}]
+  set kept {}
+  foreach inst $cells {
+    set name [$inst getName]
+    if {![info exists master_before($name)] || ![regexp {__s?e?df} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign $origin($name) x0 y0
+    if {abs($x - $x0) + abs($y - $y0) > $reach} {
+      lappend kept $inst
+    }
+  }
+  if {$kept ne {}} {
+    foreach inst $cells {
+      $inst setLocation {*}$origin([$inst getName])
+    }
+    foreach inst $kept {
+      $inst swapMaster [[ord::get_db] findMaster $master_before([$inst getName])]
+      $inst setDoNotTouch 1
+      dpl::set_padding_inst $inst 0 0
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    detailed_placement
+  }
+  puts "legalized: [llength $cells] cells, [llength $kept] flip-flops kept at their old size and place"
+
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
