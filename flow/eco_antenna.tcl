@@ -41,16 +41,19 @@ if {$violations > 0} {
     }
   }
 
-  # the nets of every cell that an earlier run of the stage found a pin without an access point
-  # on (DRT-1231) are routed again with the first round's diodes
   set blocked [blocked_cells $block ${prefix}_blocked_cells.txt]
-  if {$blocked ne {}} {
-    global_route -start_incremental
-    clear_cell_wires $blocked
-    global_route -end_incremental
-  }
   for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
     repair_antennas $antenna_diode -iterations 1
+
+    # the nets of every cell that an earlier run of the stage found a pin without an access point
+    # on (DRT-1231) are routed again with the first round's diodes. They are cleared after the
+    # repair, which gives each net without wires a wire built from its global route, and the
+    # router leaves such a wire as it is, open
+    if {$round == 1 && $blocked ne {}} {
+      global_route -start_incremental
+      clear_cell_wires $blocked
+      global_route -end_incremental
+    }
     route_changes ${prefix}_drt_$round.log ${prefix}_drt_violations.rpt ${prefix}_blocked_cells.txt
     set violations [check_antennas -report_file ${prefix}_$round.txt]
     puts $report "round $round: $violations nets over the ratio"
