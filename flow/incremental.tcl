@@ -34,7 +34,7 @@ proc legalize_cells {block cells} {
   set firm {}
   foreach inst $cells {
     set moving_cell([$inst getName]) 1
-    set origin([$inst getName]) [$inst getLocation]
+    set origin([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient]]
     dpl::set_padding_inst $inst 1 1
     # a port register sized up is still FIRM, and the detailed placer leaves a FIRM cell
     # where it stands, on top of its neighbours
@@ -70,7 +70,9 @@ proc legalize_cells {block cells} {
   }
   if {$kept ne {}} {
     foreach inst $cells {
-      $inst setLocation {*}$origin([$inst getName])
+      lassign $origin([$inst getName]) x y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
     }
     foreach inst $kept {
       $inst swapMaster [[ord::get_db] findMaster $master_before([$inst getName])]
