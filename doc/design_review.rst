@@ -645,11 +645,11 @@ a rule of the specification or the interface.
        one just opened counts 54 words and is served first, and values 18k to
        18k + 17 act alike, since whole slots of 18 words were compared.
      - medium
-     - Each track counts the words written to its buffer and not yet read, in
-       an 8-bit register, and compares the count with all 8 bits of
-       ARB_THRESHOLD. The patch generator's estimate is 307 cells, 233 of them
-       the count, over the budget of 250 (see Synthesis figures in the
-       specification).
+     - Each track counts the words written to its buffer and not yet read,
+       keeping 255 less the count in an 8-bit register, and compares the count
+       with all 8 bits of ARB_THRESHOLD by one borrow. The patch generator's
+       estimate is 241 cells of the budget of 250 (see Synthesis figures in
+       the specification), before the layout's repair cells.
      - ``test=eco`` of the ECO revision: thresholds 40 and 17 follow the round
        robin, threshold 0 serves the held track first.
    * - R25-1
@@ -743,3 +743,32 @@ a rule of the specification or the interface.
        of a hold multiplexer on each bit. The floorplan check gives 48.7%.
      - The floorplan check of CI; ``test=core_reset``, ``test=stalls`` and
        ``make long-bench``.
+   * - R28-2
+     - The first repair round on the routed base sizes up two port registers
+       of the register slave. They are FIRM, so the detailed placer leaves
+       them where they stand, each over a ``buf_4`` beside it, and the stage
+       stops on DPL-0033.
+     - medium
+     - ``legalize_cells`` makes a FIRM cell of its list PLACED for the
+       legalization and FIRM again after it.
+     - Run 29, the first repair round.
+   * - R28-3
+     - Repair sizes up three of track 2's backward level registers, and the
+       legalization with every other cell locked carries them up to 150 um
+       from the cluster of their clock gate copy: 288 ps of clock slew at tt
+       on the leaf's eight registers, and 0.158 ns of core_clk skew at ff.
+     - high
+     - A flip-flop that the legalization would carry more than 25 um keeps
+       its old size and place and is not sized again, and the other cells are
+       legalized anew around it.
+     - Run 29, sign-off's clock checks and ``make route_clocks``.
+   * - R28-4
+     - ECO 1's antenna stage, run again after a DRT-1231 stop, takes the
+       wires off the named cell's nets before ``repair_antennas``, which gives
+       them wires from the global routes. The router leaves those wires, and
+       a reset net of 41 pins is open in 38 pieces at sign-off.
+     - high
+     - The stage takes the wires off after the first round's repair, as the
+       base's repair rounds do.
+     - Run 28; a scratch run of the stage's first round routed the net again.
+       A full ECO 1 layout with the change has not run.

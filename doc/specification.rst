@@ -702,7 +702,8 @@ core height                     two macro rows of 397.5 um and the bands,
 core                            2,119.22 by 1,185.92 um, 2,513,221 um2
 die                             10 um margin on each side, 2,139.46 by
                                 1,207.68 um, 2,583,784 um2
-starting utilization            48.2%
+starting utilization            48.2% at RTL freeze, 48.7% with the present
+                                RTL (floorplan check)
 ==============================  ================================================
 
 An earlier outline (2,139.46 by 1,221.28 um) was derived from the cell area of

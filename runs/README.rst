@@ -104,6 +104,16 @@ run  change                      stage reached   WNS (ns)  TNS (ns)  hold    ove
      size                        stage (stopped
                                  with the
                                  session)
+28   ECO 1 on run 27's base,     sign-off (FAIL: +0.447    0         +0.129  not read  0      42,869     die
+     from the diode stage        one open net,   (flow)    (flow)    (flow,            +0                2,583,784
+                                 clock and data                      ff)
+                                 slew)
+29   RTL at 48.7% starting       sign-off (FAIL: +0.093    0         +0.100  0         0      41,532     die
+     utilization (mirror reset   clock pin slew  (sign-    (sign-    (sign-            +0                2,583,784
+     state at the read           at tt); rerun   off)      off)      off)
+     multiplexer, shared drop    with R28-3
+     count, gated captures)      stopped at the
+                                 supply check
 ===  ==========================  ==============  ========  ========  ======  ========  =====  =========  ===========
 
 Cells are placed cells without tap, fill or decap cells (run 07: 1,189 of them
@@ -115,4 +125,6 @@ after the ECO stage's repair. Run 25's slack is the repair stage's own, on the
 extracted wires of the antenna stage's database. Run 26's slack and hold are
 the stitch stage's own, and its DRC the diode stage's router markers after its
 fourth round. Run 27's figures are the base's sign-off; ECO 1's stitch stage ended
-with 0 router markers.
+with 0 router markers. Run 28's slack and hold are the flow's final report on extracted wires, and
+its DRC the deck's count and the fill stage's router markers. Run 29's
+figures are its first layout's sign-off.

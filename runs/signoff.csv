@@ -1,19 +1,19 @@
 name,figure,value
 prml-base,bench_latency_cycles,333
 prml-base,bench_track_bits_per_kcycle,941
-prml-base,cell_area_um2,485934
+prml-base,cell_area_um2,477164
 prml-base,core_area_um2,2.51323e+06
 prml-base,die_area_um2,2.58378e+06
-prml-base,excepted_endpoints,3064
+prml-base,excepted_endpoints,3076
 prml-base,exceptions,10
-prml-base,hold_slack_ns,0.130782
+prml-base,hold_slack_ns,0.100115
 prml-base,max_delays_ns,11.764
 prml-base,period_ns,11.764
-prml-base,power_mw,116.07
-prml-base,setup_slack_ns,0.452536
-prml-base,synth_cells,32466
-prml-base,timed_endpoints,36532
-prml-base,wire_length_um,1.8197e+06
+prml-base,power_mw,114.809
+prml-base,setup_slack_ns,0.092528
+prml-base,synth_cells,31820
+prml-base,timed_endpoints,36298
+prml-base,wire_length_um,1.78781e+06
 prml-eco1,bench_latency_cycles,333
 prml-eco1,bench_track_bits_per_kcycle,941
 prml-eco1,cell_area_um2,478444
