@@ -57,29 +57,35 @@ proc legalize_cells {block cells} {
   # is not sized again, and the other cells are legalized anew around it
   set reach [expr {25 * [$block getDbUnitsPerMicron]}]
   set kept {}
-  foreach inst $cells {
-    set name [$inst getName]
-    if {![info exists master_before($name)] || ![regexp {__s?e?df} [[$inst getMaster] getName]]} {
-      continue
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set far {}
+    foreach inst $cells {
+      set name [$inst getName]
+      if {![info exists master_before($name)] || [$inst isDoNotTouch]
+          || ![regexp {__s?e?df} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      lassign $origin($name) x0 y0
+      if {abs($x - $x0) + abs($y - $y0) > $reach} {
+        lappend far $inst
+      }
     }
-    lassign [$inst getLocation] x y
-    lassign $origin($name) x0 y0
-    if {abs($x - $x0) + abs($y - $y0) > $reach} {
-      lappend kept $inst
+    if {$far eq {}} {
+      break
     }
-  }
-  if {$kept ne {}} {
     foreach inst $cells {
       lassign $origin([$inst getName]) x y orient
       $inst setOrient $orient
       $inst setLocation $x $y
     }
-    foreach inst $kept {
+    foreach inst $far {
       $inst swapMaster [[ord::get_db] findMaster $master_before([$inst getName])]
       $inst setDoNotTouch 1
       dpl::set_padding_inst $inst 0 0
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+      lappend kept $inst
     }
     detailed_placement
   }
