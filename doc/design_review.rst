@@ -758,10 +758,13 @@ a rule of the specification or the interface.
        from the cluster of their clock gate copy: 288 ps of clock slew at tt
        on the leaf's eight registers, and 0.158 ns of core_clk skew at ff.
      - high
-     - A flip-flop that the legalization would carry more than 25 um keeps
-       its old size and place and is not sized again, and the other cells are
-       legalized anew around it.
-     - Run 29, sign-off's clock checks and ``make route_clocks``.
+     - A flip-flop that a legalization would carry more than 25 um keeps its
+       old size and place and is not sized again, and the other cells are
+       legalized anew around it, with the check repeated after each
+       legalization (three passes at most).
+     - Run 29: the third layout, with one pass, read 172 ps on six pins of a
+       register carried off by the second legalization. The repeated check
+       has not run in a layout.
    * - R28-4
      - ECO 1's antenna stage, run again after a DRT-1231 stop, takes the
        wires off the named cell's nets before ``repair_antennas``, which gives

@@ -48,8 +48,7 @@ Setup slack at sign-off is +0.093 ns (+0.453 in run 22) and hold +0.100 ns.
 41,532 cells are placed, 1,919 of them antenna diodes (42,505 and 2,058 in run
 22). The clock report (``make route_clocks``) stopped on the specification's
 budget of 0.15 ns of core_clk skew at ff, with 0.158 ns, and read 288 ps of
-pin slew at tt (124 ps in run 22). The picture of this layout is
-``runs/29_route.png``.
+pin slew at tt (124 ps in run 22).
 
 The eight pins at 288 ps are the registers of one clock gate copy,
 ``gen_track[2].u_track.u_config_gate.u_gate``. At the clock tree and through
@@ -77,3 +76,26 @@ them to rows of the other orientation, and putting every moving cell back
 before the second legalization restored its place but not its orientation, so
 their rails lay on the wrong supply and the second legalization found them
 legal. The cells are now put back with their old orientation as well.
+
+Third layout
+------------
+
+From the first repair round again, at eb33123, the rounds kept 3, 3 and 0
+flip-flops at their old size and place, and the layout reached the GDS with
+setup +0.104 ns and hold +0.129 ns at sign-off and 41,535 cells placed (1,915
+diodes). ``signoff run signoff/prml.toml -j 12 --record`` gave SIGNOFF FAIL
+prml-base, 27 checks passed, on clock pin slew at tt alone
+(``runs/29_signoff.txt``)::
+
+    FAIL  clocks       14 of 16 items passed, 233 s
+            fail slew/func/tt_025C_1v80: 172.18 ps (at most 150),
+            gen_track[2].u_track.u_detector.u_sample_store.gen_row[55].value[0]$_DFF_P_/CLK; 6 of 7508 pins over
+
+The clock report reads 0.154 ns of core_clk skew at ff against 0.15. The six
+pins are one sample-store row of track 2. Its register ``value[3]``, sized up
+to ``sdfxtp_2`` in the first repair round, stands 132 um from where the clock
+tree left it: the first legalization had not carried it off, and the second,
+after three other flip-flops were put back, did. The check now repeats after
+each legalization, three passes at most (5413d51), which has not run in a
+layout. ``runs/signoff.csv`` holds this layout's figures, and the picture
+``runs/29_route.png`` shows it.

@@ -108,12 +108,11 @@ run  change                      stage reached   WNS (ns)  TNS (ns)  hold    ove
      from the diode stage        one open net,   (flow)    (flow)    (flow,            +0                2,583,784
                                  clock and data                      ff)
                                  slew)
-29   RTL at 48.7% starting       sign-off (FAIL: +0.093    0         +0.100  0         0      41,532     die
+29   RTL at 48.7% starting       sign-off (FAIL: +0.104    0         +0.129  0         0      41,535     die
      utilization (mirror reset   clock pin slew  (sign-    (sign-    (sign-            +0                2,583,784
      state at the read           at tt); rerun   off)      off)      off)
-     multiplexer, shared drop    with R28-3
-     count, gated captures)      stopped at the
-                                 supply check
+     multiplexer, shared drop    of the third
+     count, gated captures)      layout)
 ===  ==========================  ==============  ========  ========  ======  ========  =====  =========  ===========
 
 Cells are placed cells without tap, fill or decap cells (run 07: 1,189 of them
@@ -127,4 +126,4 @@ the stitch stage's own, and its DRC the diode stage's router markers after its
 fourth round. Run 27's figures are the base's sign-off; ECO 1's stitch stage ended
 with 0 router markers. Run 28's slack and hold are the flow's final report on extracted wires, and
 its DRC the deck's count and the fill stage's router markers. Run 29's
-figures are its first layout's sign-off.
+figures are its third layout's sign-off.

@@ -1,19 +1,19 @@
 name,figure,value
 prml-base,bench_latency_cycles,333
 prml-base,bench_track_bits_per_kcycle,941
-prml-base,cell_area_um2,477164
+prml-base,cell_area_um2,477129
 prml-base,core_area_um2,2.51323e+06
 prml-base,die_area_um2,2.58378e+06
 prml-base,excepted_endpoints,3076
 prml-base,exceptions,10
-prml-base,hold_slack_ns,0.100115
+prml-base,hold_slack_ns,0.128696
 prml-base,max_delays_ns,11.764
 prml-base,period_ns,11.764
-prml-base,power_mw,114.809
-prml-base,setup_slack_ns,0.092528
+prml-base,power_mw,114.794
+prml-base,setup_slack_ns,0.103717
 prml-base,synth_cells,31820
 prml-base,timed_endpoints,36298
-prml-base,wire_length_um,1.78781e+06
+prml-base,wire_length_um,1.78446e+06
 prml-eco1,bench_latency_cycles,333
 prml-eco1,bench_track_bits_per_kcycle,941
 prml-eco1,cell_area_um2,478444
